@@ -1,0 +1,482 @@
+Frame extrapolator specification
+================================
+
+The frame extrapolator produces every other display frame of one eye by
+reprojecting the last rendered frame through a newer head pose. It reads a
+source frame of depth (UNORM16, larger is farther) and color (RGBA8), moves
+every source depth sample through the new pose into a target tile of 32x16
+pixels, keeps the nearest sample per target pixel, fills holes, filters the
+color bilinearly and writes the target frame. It is one engine of two on the
+SoC and is closed on ASAP7 at 1.0625 GHz (941.176 ps) at SS, 0.63 V, 100 C.
+
+The design has two levels. ``lane_tile`` is one lane of arithmetic, hardened
+once and placed eight times. ``frame_extrapolator`` is the top: feeders, the
+lane-to-bank crossbar, the splat banks, the gather sequencer, the write path,
+the register ring and 22 SRAMs. Ports and registers are in the interface
+document (doc/interface.rst); this document says what the logic computes and
+how the work is scheduled.
+
+Frame and tile geometry
+-----------------------
+
+Source and target pixels share one coordinate system. The target frame is
+``TILES_X`` x ``TILES_Y`` tiles of 32x16 pixels, tile ``(tx, ty)`` covering
+pixels ``32tx .. 32tx+31`` and ``16ty .. 16ty+15``. Tiles are processed in
+raster order.
+
+For each target tile a source window of 40x24 pixels is fetched. Its origin
+follows the displacement field that software programs with the pose. In 1/16
+pixel, signed 16-bit:
+
+.. code-block:: text
+
+   Dx(tx, ty) = DX0 + tx * DXC + ty * DXR
+   Dy(tx, ty) = DY0 + tx * DYC + ty * DYR
+
+Frame control steps these sums per tile, with wrap-around in 16 bits, and never
+multiplies. The window origin is
+
+.. code-block:: text
+
+   ox = clamp(32tx - 4 + 8 * ((Dx + 64) >> 7), X_MIN, X_MAX)
+   oy = clamp(16ty - 4 + ((Dy + 8) >> 4),      Y_MIN, Y_MAX)
+
+where ``>>`` is an arithmetic shift, so the displacement is rounded to the
+nearest 8 pixels in x and the nearest row in y. ``X_MIN`` and ``X_MAX`` have
+their low three bits fixed at ``100`` (binary), so ``ox`` is always 4 modulo 8.
+Source buffers carry a guard band so that every window lies inside them; the
+base addresses and pitches put pixel ``x = 8k + 4`` of every row at a 16-byte
+boundary for depth and a 32-byte boundary for color (a whole SRAM word), and
+the pitches are multiples of 64 bytes. Window column ``c`` (0 to 39) and row
+``r`` (0 to 23) hold source pixel ``(ox + c, oy + r)``.
+
+The displacement moves the window by up to 4 pixels less than the true motion
+in x, because of the rounding to 8 pixels, so the parallax that a tile can take
+from its 4-pixel margin depends on how close ``Dx`` lies to a multiple of 8.
+The guaranteed margin is 4 pixels minus the rounding error; this is listed as
+an open item in the review table.
+
+Arithmetic in the lane
+----------------------
+
+Pose format
+~~~~~~~~~~~
+
+The pose is a 3x4 matrix of signed 24-bit coefficients ``m_rc``, with row
+``r`` = 0 (X), 1 (Y), 2 (W) and column ``c`` = 0 (source x), 1 (source y),
+2 (depth), 3 (constant). Each column has its own binary point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - coefficient
+     - value
+   * - ``m00 m01 m10 m11``
+     - ``m * 2^-22`` pixels per pixel
+   * - ``m02 m12``
+     - ``m * 2^-30`` pixels per depth code
+   * - ``m03 m13``
+     - ``m * 2^-10`` pixels
+   * - ``m20 m21``
+     - ``m * 2^-32`` per pixel
+   * - ``m22``
+     - ``m * 2^-40`` per depth code
+   * - ``m23``
+     - ``m * 2^-22``
+
+The identity pose is ``m00 = m11 = m23 = 2^22`` with all others zero.
+
+Screen terms
+~~~~~~~~~~~~
+
+For source pixel ``(u, v)`` (``u = ox + c``, ``v = oy + r``) the screen terms
+are exact:
+
+.. code-block:: text
+
+   SX = m00*u + m01*v + (m03 << 12)      (binary point at 22)
+   SY = m10*u + m11*v + (m13 << 12)      (binary point at 22)
+   SW = m20*u + m21*v + (m23 << 10)      (binary point at 32)
+
+The lane does not multiply per sample. It forms each term once per window from
+the window origin and its lane index, then steps it: ``+8*m_r0`` from one
+depth word to the next and ``+m_r1`` from one window row to the next. Any
+implementation that gives the exact sums is correct.
+
+Truncated products
+~~~~~~~~~~~~~~~~~~
+
+Every product in the lane is a fixed-width truncated product of two unsigned
+operands, as in the truncated multiplication of chapter 3 of "Methods of
+designing built-in check circuits for floating-point computing devices"
+(Lobachev): the ``k`` lowest columns of the partial-product matrix are cut off
+and not computed, and the product is taken from the remaining columns. A fixed
+correction constant ``C`` stands in for the mean of the cut-off columns:
+
+.. code-block:: text
+
+   TP(a, b; k, s, C) = ( sum over i+j >= k of a[i]*b[j]*2^(i+j)  +  C*2^k ) >> s
+
+with ``s >= k``. ``C`` is the cut-off part's mean, ``sum over columns q < k of
+n_q * 2^q / 4``, divided by ``2^k`` and rounded to the nearest integer, where
+``n_q`` is the number of partial-product bits in column ``q`` for the operand
+widths given. The reference model computes ``C`` from that rule and prints it;
+the values are fixed in the table below and in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - a (bits)
+     - b (bits)
+     - k
+     - s
+     - C
+   * - depth products ``|m02|*d``, ``|m12|*d``
+     - 23
+     - 16
+     - 18
+     - 18
+     - 4
+   * - depth product ``|m22|*d``
+     - 23
+     - 16
+     - 16
+     - 16
+     - 4
+   * - refinement ``Wn*R0``
+     - 24
+     - 13
+     - 16
+     - 16
+     - 3
+   * - refinement ``R0*E``
+     - 13
+     - 22
+     - 16
+     - 16
+     - 3
+   * - position ``X*R1``, ``Y*R1``
+     - 25
+     - 18
+     - 20
+     - 23 + sh
+     - 4
+
+The reference model derives each ``C`` from the rule above and checks it
+against this table.
+
+Depth products and sums
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For a coefficient ``m`` the signed product is ``PX = TP(|m02|, d; 18, 18, C)``
+negated when ``m02`` is negative, and likewise for Y and W. Then, in 32-bit
+two's complement with wrap-around:
+
+.. code-block:: text
+
+   X = (SX >> 10) + PX        binary point at 12 (1/4096 pixel)
+   Y = (SY >> 10) + PY
+   W = (SW >> 8)  + PW        binary point at 24
+
+Validity and division
+~~~~~~~~~~~~~~~~~~~~~
+
+The sample is dropped (no splat) unless ``2^23 <= W < 2^25`` (W in [0.5, 2)),
+``0 <= X < 2^25`` and ``0 <= Y < 2^25``.
+
+``Wn`` is ``W >> 1`` with ``sh = 1`` when ``W >= 2^24``, else ``W`` with
+``sh = 0``, so ``Wn`` has 24 bits with its top bit set. The seed is taken from
+a 64-entry table indexed by ``i = Wn[22:17]``:
+
+.. code-block:: text
+
+   SEED[i] = (2^21 / (129 + 2i) + 1) >> 1        (integer division; binary point at 12)
+   R0 = SEED[i]                                  13 bits
+   T  = TP(Wn, R0; 16, 16, C)                    binary point at 20
+   E  = (2^21 - T) mod 2^22                      binary point at 20
+   R1 = TP(R0, E; 16, 16, C)                     binary point at 16, 18 bits
+
+and the target position in 1/16 pixel is
+
+.. code-block:: text
+
+   x16 = (TP(X, R1; 20, 23 + sh, C) + 1) >> 1
+   y16 = (TP(Y, R1; 20, 23 + sh, C) + 1) >> 1
+
+The target pixel is ``(px, py) = (x16 >> 4, y16 >> 4)`` with fractions
+``fx = x16 & 15`` and ``fy = y16 & 15``. The sample splats only if
+``px - 32tx`` is in 0..31 and ``py - 16ty`` in 0..15.
+
+Splat entry
+~~~~~~~~~~~
+
+The sample's source position is moved by the offset between the target pixel
+centre and its projected position. In 1/16 pixel of the window, with texel
+centres at multiples of 16:
+
+.. code-block:: text
+
+   sx = 16c + 8 - fx         signed 11 bits, -7 .. 632
+   sy = 16r + 8 - fy         signed 10 bits, -7 .. 376
+
+A splat carries the target pixel within the tile (``x`` 5 bits, ``y`` 4 bits),
+the depth ``d``, ``sx``, ``sy`` and the source index ``(r, c)``. The buffer
+entry is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:49
+     - zero
+   * - 48
+     - valid
+   * - 47:32
+     - depth
+   * - 31:27
+     - source row ``r``
+   * - 26:21
+     - source column ``c``
+   * - 20:10
+     - ``sx``
+   * - 9:0
+     - ``sy``
+
+The depth-test key is bits 47:21, that is ``{depth, r, c}``. A smaller key is
+nearer and wins. Keys of two samples of one window are never equal, so the
+result of a tile does not depend on the order in which splats arrive.
+
+Gather, hole fill and filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each target pixel the gather has the splatted entry ``e`` (or none), the
+left candidate ``L`` (the nearest valid splatted entry to its left in the same
+tile row, or none) and the above neighbour ``A`` (the output entry of the pixel
+above in the same tile, or none in row 0). The output entry is:
+
+- ``e`` if it is valid;
+- else the one of ``L`` and ``A`` with the larger depth, ``L`` on equal depth,
+  if either is valid;
+- else none, and the pixel is written as RGBA 0.
+
+The output entry gives the filter point ``(sx, sy)``:
+
+.. code-block:: text
+
+   u0 = sx >> 4, fu = sx & 15, u1 = u0 + 1      each u clamped to 0..39
+   v0 = sy >> 4, fv = sy & 15, v1 = v0 + 1      each v clamped to 0..23
+
+and each 8-bit channel of the pixel is
+
+.. code-block:: text
+
+   ((16-fu)(16-fv) t00 + fu(16-fv) t10 + (16-fu) fv t01 + fu fv t11 + 128) >> 8
+
+with ``tij`` the texel at ``(ui, vj)``. The weights are 4-bit fractions and
+the result is rounded to nearest.
+
+The reference model (model/) computes all of the above bit for bit, and the
+testbench compares every output pixel against it.
+
+Schedule
+--------
+
+Each target tile passes through four stages, each one tile period long, and
+the stages of consecutive tiles overlap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - depth fetch
+     - color fetch
+     - splat
+     - gather and write
+   * - p
+     - window p+1
+     - window p
+     - window p
+     - tile p-1
+
+Read order
+~~~~~~~~~~
+
+Every read is a single-beat INCR burst of 64 bytes. A depth row of a window is
+80 bytes starting 16-byte aligned, so 2 beats; a color row is 160 bytes
+starting 32-byte aligned, so 3 beats. A window is 24 x 5 = 120 beats. Per pair
+of window rows the feeder issues the 4 depth beats of window p+1 and the 6
+color beats of window p in one fixed order, with the same color beat of the
+even and the odd row adjacent, and keeps ``axi_rd_rready`` high in steady
+state. No read crosses a 4 KB boundary, because each is one aligned beat.
+Reads carry one ID and return in order; a tag FIFO names the destination of
+each outstanding beat. The feeder keeps up to 32 reads outstanding, which
+covers a read latency of up to 32 cycles at full rate.
+
+Depth SRAM
+~~~~~~~~~~
+
+Two ``fakeram_256x128`` macros hold the depth windows ping-pong, 8 samples a
+word. Window row ``r``, word ``k`` (samples ``8k .. 8k+7``) is at address
+``5r + k``. Sample ``j`` of a word is bits ``16j+15 : 16j``. The feeder writes
+one word a cycle into the macro that the splat does not read.
+
+Color SRAM
+~~~~~~~~~~
+
+Four ``fakeram7_64x256`` banks hold two color windows, 8 texels a word, texel
+``j`` at bits ``32j+31 : 32j`` as ``{A, B, G, R}`` with R in the low byte.
+Row ``r``, block ``b`` (texels ``8b .. 8b+7``) lies in bank
+``{r[0], b[0] ^ r[1]}`` at address ``{slot, 5q + r[1]*(x ? 2 : 3) + (b >> 1)}``
+where ``q = r >> 2``, ``x = b[0] ^ r[1]`` and ``slot`` is the window's parity.
+A pair of rows ``2i, 2i+1`` and a pair of blocks ``b, b+1`` fall in four
+distinct banks, so a color beat pair is written in one cycle and a segment is
+read in one cycle.
+
+Splat
+~~~~~
+
+The top reads one depth word a cycle and hands sample ``j`` to lane ``j``,
+in the order row 0 word 0, row 0 word 1, ... row 23 word 4. Lane ``j`` of
+window row ``r``, word ``k`` holds source pixel ``(8k + j, r)``. Each lane
+transforms its sample and, if it lands in the tile, sends a splat to the
+crossbar. The bank of target pixel ``(x, y)`` is ``x mod 8`` and its address
+in the bank is ``{y[3:0], x[4:3]}``.
+
+Each lane has an 8-entry FIFO in the crossbar. Each bank takes one request a
+cycle, chosen round-robin among the lanes whose FIFO head targets it. The
+round-robin pointer of a bank moves to the lane after the one granted.
+
+``hold`` round trip
+~~~~~~~~~~~~~~~~~~~
+
+``hold`` is a register in the top, and the tile registers it again on input.
+When the top's decision register sets ``hold`` at edge ``e``, the issue
+register stops on the same edge. The tile still moves its pipeline at edge
+``e+1``, because its registered copy of ``hold`` changes only then, so a lane
+can present splats in the cycles ending at ``e`` and ``e+1`` that the
+decision did not count. The round trip is therefore **R = 2** pushes, and the
+top raises ``hold`` when any lane FIFO has fewer than R + 1 = 3 free entries.
+``hold`` freezes only the transform and splat-output stages of the tiles; the
+tile's sample input register and all gather stages run on. An overflow of a
+lane FIFO is an assertion failure in the testbench.
+
+Depth test
+~~~~~~~~~~
+
+Each bank reads its splat buffer (registered by the macro), and in the next
+cycle compares the entry read, or the result of the previous request when it
+went to the same address, with the new request, and writes the new one if the
+entry is invalid or the new key is smaller. The forwarded value is the result
+of the previous request whether or not it was written. A read on the same edge
+as a write to the same address is never used. Back-to-back requests to one
+pixel are accepted every cycle.
+
+Gather
+~~~~~~
+
+The gather of tile p-1 runs on the other set of splat buffers. It walks rows
+0 to 15 and in each row groups ``k = 0..3`` of 8 pixels. For group ``(y, k)``
+the top reads all 8 banks at address ``{y, k}``, writes each entry back as
+invalid, and sends lane ``j`` its entry and its left candidate. The left
+candidate is found by a priority pick over the group's lower lanes and an
+entry carried from earlier groups of the row. Each lane keeps the output
+entries of its four pixels of the row above.
+
+The lane returns a footprint request: the segment ``(v, b)`` that covers its
+2x2 texels (``v = min(v0, 22)``, ``b = min(u0 >> 3, 3)``), or none. The top's
+segment scheduler issues, per group in order, the distinct segments that the
+group's lanes ask for, one a cycle, tagged with the group and a last flag. A
+group with no request gets one empty cycle with the last flag. A segment is
+rows ``v, v+1`` and blocks ``b, b+1``, one word from each color bank, 16x2
+texels or 1,024 bits; it is registered in the top and broadcast to all eight
+tiles. Each lane takes its four texels from the matching segment and filters
+them. The eight pixels of a group are one 256-bit write beat.
+
+A feeder color write takes a gather cycle when a beat pair is ready. Per tile
+the gather has about 110 segment cycles; 36 go to color writes.
+
+The ``SEGMENT_TEXELS`` parameter (range 8 to 16) sets the broadcast width.
+Only 16 is built; other values are an open item.
+
+Dependencies between periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Splat p+1 waits for gather p-1 to finish clearing its set. Gather p waits for
+the last splat of tile p to leave the bank pipelines. Color window p+1 waits
+for gather p-1 to release its slot. Depth window p+1 is written only into the
+SRAM that splat p does not read.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A tile takes 120 depth words, so 120 cycles of splat without bank conflicts.
+The read channel carries 120 beats a window, which is full use at 120 cycles.
+On the sustained workload about 30 cycles per tile are lost to conflicts, for
+150. The testbench measures both (``FIGURE cycles_per_tile``).
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (941.176 ps) clocks everything but the ring node and the
+configuration shadow, which run on ``ring_clk`` (10 ns). The clocks are
+asynchronous.
+
+Each reset is asserted asynchronously at its pin and released through a
+two-stage synchronizer in its own domain. Every other register has a
+synchronous reset. ``core_rst_n`` must be held low for at least 64 core
+cycles and 4 ring cycles (40 ns), and ``ring_rst_n`` for at least 4 ring
+cycles (40 ns), so that the far domain's synchronizer sees each reset.
+
+A core reset alone aborts the frame, drops every AXI valid and ready, clears
+the configured bit and is seen by the ring side, which abandons any open
+commit handshake and sets a sticky status bit. ``core_rst_n`` is also the
+reset of the NoC side of both AXI ports. Frame starts are ignored, and flagged
+in status, until a commit sets the configured bit again. After reset the top
+clears all splat buffers (64 cycles) before it accepts a frame start.
+
+A ring reset alone returns the shadow registers to their defaults and leaves
+the running frame alone. The commit handshake crosses as a request level and
+an acknowledge level, each through a two-stage synchronizer. The core copies
+the shadow in one cycle and holds the copy as tentative for 4 cycles; if the
+synchronized ring-alive flag falls in that time the copy is discarded, because
+the shadow may have been changing as the ring side entered reset.
+
+Clock gating
+------------
+
+Each tile has a root clock gate at its clock entry, enabled while the tile has
+work in flight (pose load, samples in the transform, gather entries or
+segments). Each top unit has its own gate. Under these, each pipeline stage
+and queue register gates on its valid or write enable, and the multiplier
+inputs hold while their stage is idle. All clock gates are ``ICGx1`` cells
+behind a wrapper, with ``scan_en`` on the test enable.
+
+Scan
+----
+
+Full scan, with chains of at most 250 flops and one clock per chain. The flow
+swaps flops for scan flops and stitches them by placement. The tile has its
+own chains and ports; the top connects them to its ports on the south edge.
+In ``shift`` mode both clocks run at 10 ns and case analysis holds
+``scan_en`` and ``test_mode`` at 1.
+
+Floorplan
+---------
+
+The top core is about 530 x 175 um with the tiles in two rows of four, the
+north row R0 and the south row MX, and a centre band of about 75 um between
+them. The tile master is about 96 x 48 um with all pins on its south edge, so
+both rows face the band. The east end holds the AXI logic, the feeders, the
+color SRAMs (2 by 2) and the depth SRAMs; the west end holds the ring node,
+the reset synchronizers and the strobe registers. Column ``c`` of the band
+holds banks ``2c`` and ``2c+1`` with their four splat buffers in one row along
+one band edge. Every SRAM is placed R0 with its pins facing a logic channel.
+Signals route on M1 to M7 at the top and M1 to M6 in the tile; M8 and M9
+carry the top's power.
+
+Utilization is standard cells (and, at the top, SRAM macros and tile
+outlines) over the core area: 62% for the tile and 56% for the top at the
+start. The static IR-drop limit of 3% is shared, 1% inside the tile and 2%
+at the top, with the SRAMs counted at 3, 2 and 1 mW (256x128, 64x256, 64x64).

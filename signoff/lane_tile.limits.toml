@@ -1,0 +1,25 @@
+# lane_tile: one lane of the frame extrapolator, hardened once and placed eight times
+
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+# core clock
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.94118
+uncertainty_ns = [0.008, 0.028]
+
+# scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
