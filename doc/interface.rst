@@ -418,18 +418,26 @@ from the top's synchronizer. All its pins are on its south edge.
      - in
      - 1, 14, 14, 8, 8
      - the next window's origin (signed) and its target tile
-   * - ``sample_valid``, ``sample_first``, ``sample_depth``
+   * - ``sample_valid``, ``sample_first``, ``sample_last``, ``sample_set``,
+       ``sample_depth``
      - in
-     - 1, 1, 16
-     - one depth sample; ``sample_first`` marks the first word of a window
+     - 1, 1, 1, 1, 16
+     - one depth sample; first and last word of a window; the window's splat
+       buffer set
    * - ``hold``
      - in
      - 1
      - freeze the transform and splat output
-   * - ``splat_valid``, ``splat_pixel``, ``splat_entry``
+   * - ``splat_valid``, ``splat_pixel``, ``splat_entry``, ``splat_set``
      - out
-     - 1, 9, 48
-     - one splat: pixel ``{y[3:0], x[4:0]}`` in the tile, entry bits 47:0
+     - 1, 9, 48, 1
+     - one splat: pixel ``{y[3:0], x[4:0]}`` in the tile, entry bits 47:0,
+       the set of its window
+   * - ``splat_end``
+     - out
+     - 1
+     - the last sample of a window has left the splat-output stage, in the
+       cycle of its splat or, when it made none, in the cycle it would have
    * - ``gather_valid``, ``gather_group``, ``gather_k``, ``gather_top``
      - in
      - 1, 2, 2, 1
@@ -465,7 +473,8 @@ Tile timing rules
   at ``sample_first``. The words of a window come in order, row 0 word 0 first.
 - The top stops samples on the edge where it raises ``hold`` and sends none
   while ``hold`` is high. The lane presents each splat in exactly one cycle
-  in which its registered ``hold`` is low, in sample order.
+  in which its registered ``hold`` is low, in sample order. All lanes have the
+  same pipeline, so their ``splat_end`` pulses come in the same cycle.
 - Every lane answers each gather group with ``fp_valid`` a fixed number of
   cycles later, the same for all lanes.
 - Segments come per group in gather order. A lane with a request takes its

@@ -480,3 +480,57 @@ Utilization is standard cells (and, at the top, SRAM macros and tile
 outlines) over the core area: 62% for the tile and 56% for the top at the
 start. The static IR-drop limit of 3% is shared, 1% inside the tile and 2%
 at the top, with the SRAMs counted at 3, 2 and 1 mW (256x128, 64x256, 64x64).
+
+Top units
+---------
+
+The top's units run on their own tile counters and wait on each other's
+counts, so a stage starts as soon as the resources it needs are free rather
+than at a common period edge. This keeps pipeline drain time out of the
+120-cycle period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - starts window or tile ``w`` when
+     - reports
+   * - depth fetch
+     - the splat of window ``w-2`` has read all its depth words
+     - ``depth_done`` count (window fully written)
+   * - color fetch
+     - the gather of tile ``w-2`` is done (slot ``w mod 2`` free)
+     - ``color_done`` count
+   * - splat issue
+     - depth window ``w`` is written and the gather of tile ``w-2`` is done
+       (set ``w mod 2`` clear)
+     - ``issue_done`` count (all words read), ``splat_done`` count (all
+       splats of the window have left the crossbar and bank pipelines)
+   * - gather
+     - splat ``w`` is done, color window ``w`` is written and the write path
+       has room
+     - ``gather_done`` count (all entries cleared and all pixel beats handed
+       to the write path)
+   * - write path
+     - pixel beats arrive
+     - ``write_done`` count (all write responses of a tile received)
+
+Every unit that needs a tile's window origin or target position steps its
+own copy of the tile walker (``fx_tile_walker``), which gives ``(tx, ty, ox,
+oy)`` for tile 0 at frame start and for the next tile on each step. Counts
+are 2 bits wider than needed for two tiles in flight and compare with
+wrap-around. A frame ends when the write path has counted every tile.
+
+Internal signals between units:
+
+- The feeder presents a color write (``color_write_valid``, four bank
+  addresses and words with per-bank enables) and the gather sequencer, which
+  owns the color SRAM ports, always takes it in that cycle; a segment read
+  waits.
+- Each depth SRAM is written only by the feeder and read only by the splat
+  issue, never both at once, by the start rules above.
+- The gather sequencer hands each group's eight pixels to the write path as
+  one beat and keeps a credit of the write path's free beat slots, so a beat
+  is never refused.
+- Splat requests carry their set bit through the lane, and the crossbar and
+  banks keep it with each request.
