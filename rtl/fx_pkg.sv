@@ -1,0 +1,9 @@
+// Sizes shared by both levels
+package fx_pkg;
+
+  // Scan chains of one lane tile and of the top's own logic
+  parameter int TILE_SCAN_CHAINS = 16;
+  parameter int TOP_SCAN_CHAINS  = 64;
+  parameter int LANES            = 8;
+
+endpackage
