@@ -42,7 +42,10 @@ multiplies. The window origin is
    oy = clamp(16ty - 4 + ((Dy + 8) >> 4),      Y_MIN, Y_MAX)
 
 where ``>>`` is an arithmetic shift, so the displacement is rounded to the
-nearest 8 pixels in x and the nearest row in y. ``X_MIN`` and ``X_MAX`` have
+nearest 8 pixels in x and the nearest row in y. The sums ``Dx + 64`` and
+``Dy + 8`` are formed at 17 bits and do not wrap. The lower bound is applied
+first, so ``X_MAX`` and ``Y_MAX`` win if software crosses the bounds.
+``X_MIN`` and ``X_MAX`` have
 their low three bits fixed at ``100`` (binary), so ``ox`` is always 4 modulo 8.
 Source buffers carry a guard band so that every window lies inside them; the
 base addresses and pitches put pixel ``x = 8k + 4`` of every row at a 16-byte
@@ -84,7 +87,13 @@ The pose is a 3x4 matrix of signed 24-bit coefficients ``m_rc``, with row
    * - ``m23``
      - ``m * 2^-22``
 
-The identity pose is ``m00 = m11 = m23 = 2^22`` with all others zero.
+Target pixel ``px`` covers the projected positions from ``px`` to ``px + 1``,
+while a source sample stands for the centre of its pixel, ``u + 1/2``.
+Software folds that half pixel into the constant column, so the identity pose
+is ``m00 = m11 = m23 = 2^22`` and ``m03 = m13 = 2^9``, with all others zero.
+It lands every sample at ``fx = fy = 8``, and the filter then reads each
+texel at its centre. Without the half pixel, every output pixel would be the
+mean of four texels.
 
 Screen terms
 ~~~~~~~~~~~~
@@ -170,8 +179,11 @@ Depth products and sums
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 For a coefficient ``m`` the signed product is ``PX = TP(|m02|, d; 18, 18, C)``
-negated when ``m02`` is negative, and likewise for Y and W. Then, in 32-bit
-two's complement with wrap-around:
+negated when ``m02`` is negative, and likewise for Y and W. The magnitude of
+``-2^23`` does not fit 23 bits and is taken as ``2^23 - 1``. Note that a zero
+coefficient still gives a product of ``C`` (4), because the correction is
+added whatever the operands. Then, in 32-bit two's complement with
+wrap-around:
 
 .. code-block:: text
 
@@ -385,7 +397,8 @@ entry carried from earlier groups of the row. Each lane keeps the output
 entries of its four pixels of the row above.
 
 The lane returns a footprint request: the segment ``(v, b)`` that covers its
-2x2 texels (``v = min(v0, 22)``, ``b = min(u0 >> 3, 3)``), or none. The top's
+2x2 texels (``v = min(v0, 22)``, ``b = min(u0 >> 3, 3)``, from the clamped
+``u0`` and ``v0``), or none. The top's
 segment scheduler issues, per group in order, the distinct segments that the
 group's lanes ask for, one a cycle, tagged with the group and a last flag. A
 group with no request gets one empty cycle with the last flag. A segment is
@@ -534,3 +547,33 @@ Internal signals between units:
   is never refused.
 - Splat requests carry their set bit through the lane, and the crossbar and
   banks keep it with each request.
+
+Reference model
+---------------
+
+The reference model is ``model/fx_model.py``, written in Python with the
+standard library only. From the ring register values and a memory image it
+computes the target frame bit for bit as this document states: the window
+origins, the transform of every sample with its truncated products, the
+depth test, the gather with its hole fill, and the filter. It derives each
+correction constant from the rule above and stops if one differs from the
+table. Its command line prints the constants (``constants``), runs its own
+checks (``selftest``), and lists for a test case the transform of every
+sample (``vectors``), the gather entries of every pixel (``pixels``) and the
+window origin of every tile with its bank conflict estimate (``windows``).
+
+The test cases in ``tests/cases`` are written by ``tests/cases/gen_cases.py``
+from fixed seeds, so a regeneration gives the same files. The generator
+builds each pose from a rotation, a scale, a shift and a depth parallax, fits
+the displacement field to the motion, renders a scene of near objects over a
+background, and runs the model for the expected target beats. It fails if the
+cases together miss a rare path: samples dropped by the range checks, clamped
+footprints, any of the 16 fraction values, all-hole groups and tiles, or
+equal-depth collisions.
+
+The conflict estimate counts, for each depth word, the most splats that land
+on one bank, less one. On the ``workload`` case it gives 9 to 70 extra cycles
+per tile, 31 on average, in line with the 30 of the cycle budget. A simple
+simulation of the lane FIFOs and the round-robin, without pipeline latency,
+gives only 120 to 140 issue cycles per tile on the same case, because the
+FIFOs absorb most single conflicts. The testbench measures the real figure.

@@ -1,0 +1,533 @@
+#!/usr/bin/env python3
+"""Writes the frame test cases of tests/cases from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+from fractions import Fraction
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(HERE)), 'model'))
+import fx_model as model  # noqa: E402
+
+# meta.hex word order: DST_BASE_LO, DST_BASE_HI, DST_PITCH, TILES_X, TILES_Y,
+# target beats per frame, flags
+FLAG_WORKLOAD = 1 << 0
+FLAG_CONFLICT_FREE = 1 << 1
+FLAG_ZERO_PIXELS = 1 << 2
+FLAG_ONE_BANK_WORDS = 1 << 3
+FLAG_SMALL = 1 << 4
+
+DEPTH_START = 0x01000
+MEMORY_LIMIT = model.MEMORY_LINES * model.LINE_BYTES
+FAR = 0xFFFF
+
+
+def round_half_up(value):
+    return (Fraction(value) + Fraction(1, 2)).__floor__()
+
+
+def align(value, step):
+    return (value + step - 1) // step * step
+
+
+# Pose in pixel units, converted to the register formats
+
+class Pose:
+
+    def __init__(self, x_row, y_row, w_row):
+        # Each row is (per u, per v, per depth code, constant)
+        self.rows = [[Fraction(value) for value in row] for row in (x_row, y_row, w_row)]
+
+    def registers(self):
+        scales = [[22, 22, 30, 10], [22, 22, 30, 10], [32, 32, 40, 22]]
+        values = {}
+        for row in range(3):
+            for column in range(4):
+                code = round_half_up(self.rows[row][column] * 2 ** scales[row][column])
+                assert -(1 << 23) <= code < (1 << 23), 'M%d%d out of range' % (row, column)
+                values['M%d%d' % (row, column)] = code & 0xFFFFFF
+        return values
+
+    def source_of(self, x, y, depth):
+        # Solve X/W = x, Y/W = y for the sample position (u, v)
+        (xu, xv, xd, xc), (yu, yv, yd, yc), (wu, wv, wd, wc) = self.rows
+        a11 = xu - x * wu
+        a12 = xv - x * wv
+        a21 = yu - y * wu
+        a22 = yv - y * wv
+        b1 = x * (wd * depth + wc) - (xd * depth + xc)
+        b2 = y * (wd * depth + wc) - (yd * depth + yc)
+        determinant = a11 * a22 - a12 * a21
+        return ((b1 * a22 - b2 * a12) / determinant, (a11 * b2 - a21 * b1) / determinant)
+
+
+def moving_pose(tan_half, scale, shift_x, shift_y, centre, parallax_x=0, parallax_y=0,
+                perspective_u=0, perspective_v=0):
+    # Rotation by a rational tangent of half the angle, then scale, about the
+    # frame centre; the sample at integer u stands for the pixel centre u + 1/2.
+    t = Fraction(tan_half)
+    cosine = (1 - t * t) / (1 + t * t)
+    sine = 2 * t / (1 + t * t)
+    scale = Fraction(scale)
+    cx, cy = (Fraction(value) for value in centre)
+    xu, xv = scale * cosine, -scale * sine
+    yu, yv = scale * sine, scale * cosine
+    half = Fraction(1, 2)
+    xc = cx + Fraction(shift_x) + Fraction(parallax_x) + xu * (half - cx) + xv * (half - cy)
+    yc = cy + Fraction(shift_y) + Fraction(parallax_y) + yu * (half - cx) + yv * (half - cy)
+    xd = -Fraction(parallax_x) / 65536
+    yd = -Fraction(parallax_y) / 65536
+    wu = Fraction(perspective_u)
+    wv = Fraction(perspective_v)
+    wc = 1 - wu * cx - wv * cy
+    return Pose((xu, xv, xd, xc), (yu, yv, yd, yc), (wu, wv, 0, wc))
+
+
+def following_field(pose, tiles_x, tiles_y, depth):
+    # Window displacement in 1/16 pixel that centres each window on the
+    # source of its tile centre at the given depth, fitted as an affine field
+    def displacement(tx, ty):
+        x = Fraction(32 * tx + 16)
+        y = Fraction(16 * ty + 8)
+        u, v = pose.source_of(x, y, depth)
+        return (round_half_up(16 * (u - x + Fraction(1, 2))),
+                round_half_up(16 * (v - y + Fraction(1, 2))))
+
+    origin = displacement(0, 0)
+    right = displacement(tiles_x - 1, 0)
+    down = displacement(0, tiles_y - 1)
+    steps_x = max(tiles_x - 1, 1)
+    steps_y = max(tiles_y - 1, 1)
+    return {
+        'DX0': origin[0], 'DXC': round_half_up(Fraction(right[0] - origin[0], steps_x)),
+        'DXR': round_half_up(Fraction(down[0] - origin[0], steps_y)),
+        'DY0': origin[1], 'DYC': round_half_up(Fraction(right[1] - origin[1], steps_x)),
+        'DYR': round_half_up(Fraction(down[1] - origin[1], steps_y)),
+    }
+
+
+# Scene
+
+class Scene:
+
+    def __init__(self, seed, background_depth, gradient=(0, 0), noise=0):
+        self.generator = random.Random(seed)
+        self.background_depth = background_depth
+        self.gradient = gradient
+        self.noise = noise
+        self.objects = []
+
+    def add(self, shape, bounds, depth, color, gradient=(0, 0)):
+        self.objects.append((shape, bounds, depth, color, gradient))
+
+    def depth_at(self, u, v):
+        for shape, (x0, y0, x1, y1), depth, _, gradient in reversed(self.objects):
+            if self.inside(shape, (x0, y0, x1, y1), u, v):
+                if callable(depth):
+                    return depth(u, v)
+                return depth + gradient[0] * (u - x0) + gradient[1] * (v - y0)
+        return self.background_depth + self.gradient[0] * u + self.gradient[1] * v
+
+    def color_at(self, u, v):
+        base = (96 + (u * 5) % 64, 112 + (v * 7) % 64, 160, 255)
+        for shape, bounds, _, color, _ in reversed(self.objects):
+            if color is not None and self.inside(shape, bounds, u, v):
+                base = color
+                break
+        return base
+
+    @staticmethod
+    def inside(shape, bounds, u, v):
+        x0, y0, x1, y1 = bounds
+        if shape == 'rect':
+            return x0 <= u < x1 and y0 <= v < y1
+        cx = Fraction(x0 + x1, 2)
+        cy = Fraction(y0 + y1, 2)
+        rx = Fraction(x1 - x0, 2)
+        ry = Fraction(y1 - y0, 2)
+        return ((u + Fraction(1, 2) - cx) / rx) ** 2 + ((v + Fraction(1, 2) - cy) / ry) ** 2 < 1
+
+    def render(self, x0, y0, x1, y1):
+        depth = {}
+        color = {}
+        for v in range(y0, y1):
+            for u in range(x0, x1):
+                value = self.depth_at(u, v)
+                if self.noise and value < FAR:
+                    value += self.generator.randrange(-self.noise, self.noise + 1)
+                depth[(u, v)] = min(max(value, 0), FAR)
+                channels = [min(max(channel + self.generator.randrange(-40, 41), 0), 255)
+                            for channel in self.color_at(u, v)]
+                color[(u, v)] = (channels[0] | channels[1] << 8 | channels[2] << 16
+                                 | channels[3] << 24)
+        return depth, color
+
+
+# Case assembly
+
+class Case:
+
+    def __init__(self, name, tiles_x, tiles_y, flags=0):
+        self.name = name
+        self.tiles_x = tiles_x
+        self.tiles_y = tiles_y
+        self.flags = flags
+        self.registers = {name: 0 for name in model.CONFIG_NAMES}
+        self.registers['TILES'] = tiles_x | tiles_y << 16
+
+    def set_pose(self, pose, field):
+        self.registers.update(pose.registers())
+        for name, value in field.items():
+            self.registers[name] = value & 0xFFFF
+
+    def natural_clamps(self, guard_x=8, guard_y=2):
+        config = self.config()
+        config.x_min, config.x_max = -(1 << 13) + 4, (1 << 13) - 4
+        config.y_min, config.y_max = -(1 << 13), (1 << 13) - 1
+        tiles = config.tiles()
+        x_min = min(tile.ox for tile in tiles) - guard_x
+        x_max = max(tile.ox for tile in tiles) + guard_x
+        y_min = min(tile.oy for tile in tiles) - guard_y
+        y_max = max(tile.oy for tile in tiles) + guard_y
+        return x_min, x_max, y_min, y_max
+
+    def set_clamps(self, x_min, x_max, y_min, y_max):
+        assert x_min % 8 == 4 and x_max % 8 == 4
+        self.clamps = (x_min, x_max, y_min, y_max)
+        self.registers['X_CLAMP'] = (x_min & 0x3FFF) | (x_max & 0x3FFF) << 16
+        self.registers['Y_CLAMP'] = (y_min & 0x3FFF) | (y_max & 0x3FFF) << 16
+
+    def config(self):
+        return model.FrameConfig({model.REGISTERS[name]: value
+                                  for name, value in self.registers.items()})
+
+    def build_memory(self, scene):
+        x_min, x_max, y_min, y_max = self.clamps
+        x0, x1 = x_min, x_max + model.WINDOW_WIDTH
+        y0, y1 = y_min, y_max + model.WINDOW_HEIGHT
+        depth, color = scene.render(x0, y0, x1, y1)
+
+        # Buffers start on a line at pixel (X_MIN, Y_MIN)
+        depth_pitch = align(2 * (x1 - x0), 64)
+        color_pitch = align(4 * (x1 - x0), 64)
+        color_start = align(DEPTH_START + (y1 - y0) * depth_pitch, 4096)
+        dst_start = align(color_start + (y1 - y0) * color_pitch, 4096)
+        dst_pitch = align(128 * self.tiles_x, 128) + 128
+        assert dst_start + 16 * self.tiles_y * dst_pitch <= MEMORY_LIMIT, 'buffers above 1 MB'
+
+        depth_base = DEPTH_START - 2 * x0 - y0 * depth_pitch
+        color_base = color_start - 4 * x0 - y0 * color_pitch
+        self.registers.update({
+            'SRC_DEPTH_BASE_LO': depth_base, 'SRC_DEPTH_BASE_HI': 0,
+            'SRC_COLOR_BASE_LO': color_base, 'SRC_COLOR_BASE_HI': 0,
+            'DST_BASE_LO': dst_start, 'DST_BASE_HI': 0,
+            'SRC_DEPTH_PITCH': depth_pitch, 'SRC_COLOR_PITCH': color_pitch,
+            'DST_PITCH': dst_pitch,
+        })
+
+        memory = model.Memory()
+        for v in range(y0, y1):
+            depth_row = b''.join(depth[(u, v)].to_bytes(2, 'little') for u in range(x0, x1))
+            color_row = b''.join(color[(u, v)].to_bytes(4, 'little') for u in range(x0, x1))
+            memory.write(DEPTH_START + (v - y0) * depth_pitch,
+                         depth_row.ljust(depth_pitch, b'\0'))
+            memory.write(color_start + (v - y0) * color_pitch,
+                         color_row.ljust(color_pitch, b'\0'))
+        self.memory = memory
+
+    def run(self):
+        config = self.config()
+        check_software_rules(config)
+        self.results = model.run_frame(config, self.memory)
+        self.beats = model.target_beats(config, self.results)
+        self.statistics = measure(self.results)
+        if all(count == 0 for count in self.statistics['conflicts']):
+            self.flags |= FLAG_CONFLICT_FREE
+        if self.statistics['zero_pixels']:
+            self.flags |= FLAG_ZERO_PIXELS
+        if self.statistics['one_bank_words']:
+            self.flags |= FLAG_ONE_BANK_WORDS
+        assert len(self.beats) == config.beats_per_frame()
+
+    def files(self):
+        config = self.config()
+        writes = []
+        for name in model.CONFIG_NAMES:
+            writes += [model.REGISTERS[name], self.registers[name] & 0xFFFFFFFF]
+        meta = [config.dst_base & 0xFFFFFFFF, config.dst_base >> 32, config.dst_pitch,
+                config.tiles_x, config.tiles_y, config.beats_per_frame(), self.flags]
+        return {
+            'regs.hex': ''.join('%08x\n' % word for word in writes + [0xFFFFFFFF]),
+            'mem.hex': self.memory.to_hex(),
+            'expect.hex': model.beats_to_hex(self.beats),
+            'meta.hex': ''.join('%08x\n' % word for word in meta),
+        }
+
+
+def check_software_rules(config):
+    assert config.depth_pitch % 64 == 0 and config.color_pitch % 64 == 0
+    assert (config.depth_base + 8) % 16 == 0, 'depth pixel 8k+4 not on 16 bytes'
+    assert (config.color_base + 16) % 32 == 0, 'color pixel 8k+4 not on 32 bytes'
+    assert config.dst_base % 128 == 0 and config.dst_pitch % 128 == 0
+    assert config.x_min <= config.x_max and config.y_min <= config.y_max
+
+
+def measure(results):
+    statistics = {
+        'conflicts': [], 'issue_cycles': [], 'dropped_w': 0, 'dropped_x': 0,
+        'dropped_y': 0, 'outside': 0, 'splats': 0, 'sh': set(), 'fx': set(), 'fy': set(),
+        'fu': set(), 'fv': set(), 'clamped': 0, 'filled': 0, 'zero_pixels': 0,
+        'hole_groups': 0, 'hole_tiles': 0, 'equal_depth_pixels': 0, 'one_bank_words': 0,
+        'far_left': 0,
+    }
+    for result in results:
+        statistics['conflicts'].append(model.conflict_estimate(result.samples))
+        statistics['issue_cycles'].append(model.crossbar_issue_cycles(result.samples))
+        for banks in model.word_banks(result.samples):
+            if any(banks.count(bank) == model.LANES for bank in range(model.BANKS)):
+                statistics['one_bank_words'] += 1
+
+        nearest = {}
+        for sample in result.samples:
+            if not sample.w_ok:
+                statistics['dropped_w'] += 1
+            elif not sample.x_ok:
+                statistics['dropped_x'] += 1
+            elif not sample.y_ok:
+                statistics['dropped_y'] += 1
+            else:
+                statistics['sh'].add(sample.sh)
+                statistics['fx'].add(sample.fx)
+                statistics['fy'].add(sample.fy)
+                if not sample.splat:
+                    statistics['outside'] += 1
+                    continue
+                statistics['splats'] += 1
+                depths = nearest.setdefault((sample.x, sample.y), [])
+                depths.append(sample.depth)
+        statistics['equal_depth_pixels'] += sum(
+            1 for depths in nearest.values() if depths.count(min(depths)) > 1)
+
+        tile_holes = 0
+        for pixel in result.pixels:
+            if pixel.need:
+                statistics['fu'].add(pixel.fu)
+                statistics['fv'].add(pixel.fv)
+                sx = model.signed(pixel.output >> 10, 11)
+                sy = model.signed(pixel.output, 10)
+                if (sx >> 4) + 1 != pixel.u1 or sx >> 4 != pixel.u0 \
+                        or (sy >> 4) + 1 != pixel.v1 or sy >> 4 != pixel.v0:
+                    statistics['clamped'] += 1
+            if not model.entry_valid(pixel.entry):
+                tile_holes += 1
+                if pixel.need:
+                    statistics['filled'] += 1
+                else:
+                    statistics['zero_pixels'] += 1
+                if (model.entry_valid(pixel.left) and pixel.x > 0
+                        and pixel.left != result.pixels[pixel.y * 32 + pixel.x - 1].entry
+                        and pixel.output == pixel.left):
+                    statistics['far_left'] += 1
+        for group in range(len(result.pixels) // 8):
+            if not any(model.entry_valid(pixel.entry)
+                       for pixel in result.pixels[8 * group:8 * group + 8]):
+                statistics['hole_groups'] += 1
+        if tile_holes == len(result.pixels):
+            statistics['hole_tiles'] += 1
+    return statistics
+
+
+# The cases
+
+def workload():
+    case = Case('workload', 4, 4, FLAG_WORKLOAD)
+    pose = moving_pose(tan_half=Fraction(1, 36), scale=Fraction(97, 100),
+                       shift_x=Fraction(187, 16), shift_y=Fraction(-109, 16),
+                       centre=(64, 32), parallax_x=Fraction(7, 2), parallax_y=Fraction(-3, 2),
+                       perspective_u=Fraction(1, 4096), perspective_v=Fraction(-1, 8192))
+    case.set_pose(pose, following_field(pose, 4, 4, 0xC000))
+    case.set_clamps(*case.natural_clamps())
+
+    scene = Scene(seed=11, background_depth=0xB800, gradient=(48, 64), noise=24)
+    scene.add('rect', (10, 8, 34, 30), 0x4000, (220, 40, 40, 255), gradient=(16, 0))
+    scene.add('ellipse', (50, 20, 90, 52), 0x3000, (40, 200, 60, 200))
+    scene.add('rect', (96, -2, 118, 60), 0x6800, (60, 80, 230, 255), gradient=(0, 40))
+    scene.add('ellipse', (14, 40, 44, 66), 0x2200, (230, 210, 50, 128))
+    scene.add('rect', (70, 48, 140, 58), 0x5000, (200, 60, 200, 255))
+    scene.add('rect', (60, 0, 64, 30), 0x1800, (250, 250, 250, 255))
+    case.build_memory(scene)
+    return case
+
+
+def conflict_free():
+    case = Case('conflict_free', 4, 2)
+    pose = moving_pose(tan_half=0, scale=1, shift_x=0, shift_y=0, centre=(0, 0))
+    case.set_pose(pose, following_field(pose, 4, 2, 0x8000))
+    case.set_clamps(*case.natural_clamps())
+    scene = Scene(seed=12, background_depth=0x9000, gradient=(40, -30), noise=2000)
+    scene.add('ellipse', (20, 4, 60, 28), 0x3000, (30, 190, 220, 255))
+    case.build_memory(scene)
+    return case
+
+
+def holes():
+    # The background moves about 2 pixels, which the field follows; a near
+    # block moves 36 and leaves tile (1, 0) with no splat at all, and a
+    # middle-depth block moves 12 more than the background and opens a band
+    case = Case('holes', 4, 2)
+    pose = moving_pose(tan_half=0, scale=1, shift_x=0, shift_y=Fraction(-3, 4),
+                       centre=(0, 0), parallax_x=36, parallax_y=0)
+    case.set_pose(pose, following_field(pose, 4, 2, 0xF000))
+    x_min, x_max, y_min, y_max = case.natural_clamps()
+    case.set_clamps(x_min, x_max - 16, y_min, y_max)
+
+    scene = Scene(seed=13, background_depth=0xF000, gradient=(0, 0), noise=300)
+    scene.add('rect', (22, -8, 74, 22), 0x0000, (250, 120, 20, 255))
+    scene.add('rect', (56, 20, 84, 34), 0xAA00, (20, 140, 250, 255))
+    scene.add('rect', (4, 26, 12, 30), 0xD000, (200, 200, 200, 255))
+    case.build_memory(scene)
+    return case
+
+
+def conflicts():
+    # x does not depend on u: the depth alone places a sample in x, so a word
+    # of one depth puts all eight lanes on one pixel, and a far (0xFFFF)
+    # block collides with equal depths; near depths give W < 1/2
+    case = Case('conflicts', 2, 1)
+    depth_slope = Fraction(1, 256)
+    w_slope = Fraction(2 ** 23 - 1, 2 ** 40)
+    w_constant = Fraction(49, 100)
+    x_constant = Fraction(-193)
+    pose = Pose((0, 0, depth_slope, x_constant), (0, 1, 0, Fraction(1, 2)),
+                (0, 0, w_slope, w_constant))
+    case.set_pose(pose, {name: 0 for name in model.FIELD_NAMES})
+    case.set_clamps(*case.natural_clamps())
+
+    def place(target_x):
+        # Depth code whose sample lands at target_x
+        low, high = 0, FAR
+        while low < high:
+            middle = (low + high) // 2
+            if (x_constant + depth_slope * middle) / (w_constant + w_slope * middle) < target_x:
+                low = middle + 1
+            else:
+                high = middle
+        return low
+
+    def ramp(u, v):
+        return place(Fraction(3, 4) * u + Fraction(125, 16) + Fraction(v % 5, 7))
+
+    def word(u, v):
+        return place(Fraction(3, 4) * (u - (u - 4) % 8 + 4) + 8)
+
+    scene = Scene(seed=14, background_depth=FAR)
+    scene.add('rect', (-12, -8, 44, 32), ramp, None)
+    scene.add('rect', (-12, 0, 44, 2), word, None)
+    scene.add('rect', (-12, 8, 44, 10), word, None)
+    scene.add('rect', (-12, 16, 44, 18), word, None)
+    scene.add('rect', (2, 4, 10, 7), 0x0300, (250, 250, 0, 255))
+    scene.add('rect', (60, -8, 80, 32), FAR, (255, 255, 255, 255))
+    case.build_memory(scene)
+    return case
+
+
+def small():
+    case = Case('small', 2, 1, FLAG_SMALL)
+    pose = moving_pose(tan_half=Fraction(1, 60), scale=1, shift_x=Fraction(85, 16),
+                       shift_y=Fraction(35, 16), centre=(32, 8), parallax_x=2,
+                       perspective_u=Fraction(1, 8192))
+    case.set_pose(pose, following_field(pose, 2, 1, 0xA000))
+    case.set_clamps(*case.natural_clamps())
+    scene = Scene(seed=15, background_depth=0xA000, gradient=(64, 0), noise=100)
+    scene.add('ellipse', (20, 0, 40, 14), 0x5000, (240, 90, 30, 255))
+    case.build_memory(scene)
+    return case
+
+
+CASES = [workload, conflict_free, holes, conflicts, small]
+
+
+def require(condition, message):
+    if not condition:
+        raise SystemExit('coverage: ' + message)
+
+
+def check_coverage(cases):
+    by_name = {case.name: case.statistics for case in cases}
+    every = range(16)
+    require(set(every) <= set().union(*(s['fx'] for s in by_name.values())), 'fx values')
+    require(set(every) <= set().union(*(s['fy'] for s in by_name.values())), 'fy values')
+    require(set(every) <= set().union(*(s['fu'] for s in by_name.values())), 'fu values')
+    require(set(every) <= set().union(*(s['fv'] for s in by_name.values())), 'fv values')
+    require(any(s['dropped_w'] for s in by_name.values()), 'W out of range')
+    require(any(s['dropped_x'] for s in by_name.values()), 'X out of range')
+    require(any(s['clamped'] for s in by_name.values()), 'footprint clamping')
+    require({0, 1} <= set().union(*(s['sh'] for s in by_name.values())), 'both sh')
+    require(by_name['conflict_free']['conflicts'] == [0] * 8, 'conflict_free has conflicts')
+    require(by_name['holes']['hole_tiles'] >= 1, 'no all-hole tile')
+    require(by_name['holes']['hole_groups'] > 16, 'few all-hole groups')
+    require(by_name['holes']['far_left'] > 0, 'no fill from a distant left entry')
+    require(by_name['conflicts']['one_bank_words'] > 20, 'few one-bank words')
+    require(by_name['conflicts']['equal_depth_pixels'] > 0, 'no equal-depth collision')
+    average = sum(by_name['workload']['conflicts']) / 16
+    require(20 <= average <= 45, 'workload conflicts %.1f per tile' % average)
+
+
+def report(case):
+    statistics = case.statistics
+    print('%s: %dx%d tiles, %d beats, flags %x' % (
+        case.name, case.tiles_x, case.tiles_y, len(case.beats), case.flags))
+    print('  conflict estimate per tile: %s' % ' '.join(map(str, statistics['conflicts'])))
+    print('  issue cycles per tile:      %s' % ' '.join(map(str, statistics['issue_cycles'])))
+    print('  splats %d, outside %d, dropped W %d X %d Y %d, sh %s' % (
+        statistics['splats'], statistics['outside'], statistics['dropped_w'],
+        statistics['dropped_x'], statistics['dropped_y'], sorted(statistics['sh'])))
+    print('  filled %d (far left %d), zero %d, hole groups %d, hole tiles %d, '
+          'clamped footprints %d' % (
+              statistics['filled'], statistics['far_left'], statistics['zero_pixels'],
+              statistics['hole_groups'], statistics['hole_tiles'], statistics['clamped']))
+    print('  equal-depth pixels %d, one-bank words %d, fx %d fy %d fu %d fv %d values' % (
+        statistics['equal_depth_pixels'], statistics['one_bank_words'],
+        len(statistics['fx']), len(statistics['fy']), len(statistics['fu']),
+        len(statistics['fv'])))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--check', action='store_true',
+                        help='compare with the files on disk instead of writing them')
+    parser.add_argument('--quiet', action='store_true')
+    arguments = parser.parse_args()
+
+    cases = []
+    for build in CASES:
+        case = build()
+        case.run()
+        cases.append(case)
+        if not arguments.quiet:
+            report(case)
+    check_coverage(cases)
+
+    stale = []
+    for case in cases:
+        directory = os.path.join(HERE, case.name)
+        if not arguments.check:
+            os.makedirs(directory, exist_ok=True)
+        for file_name, text in case.files().items():
+            path = os.path.join(directory, file_name)
+            if arguments.check:
+                if not os.path.exists(path) or open(path).read() != text:
+                    stale.append(path)
+            else:
+                with open(path, 'w') as handle:
+                    handle.write(text)
+    for path in stale:
+        print('stale:', os.path.relpath(path, HERE))
+    return 1 if stale else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
