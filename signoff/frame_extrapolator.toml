@@ -1,0 +1,43 @@
+include = "signoff/frame_extrapolator.limits.toml"
+design = "designs/frame_extrapolator.json"
+
+[files]
+synth = "build/flow/frame_extrapolator/synth.v"
+odb = "build/flow/frame_extrapolator/final.odb"
+gds = "build/flow/frame_extrapolator/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frame_extrapolator.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frame_extrapolator.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# The hardened lane tile, from its own run
+[[macro]]
+name = "lane_tile"
+lef = "build/flow/lane_tile/lane_tile.lef"
+gds = "build/flow/lane_tile/final.gds"
+lib = { slow = "build/flow/lane_tile/lane_tile_slow.lib", fast = "build/flow/lane_tile/lane_tile_fast.lib", typical = "build/flow/lane_tile/lane_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after global placement"
+
+[power]
+workload = "test=workload"
