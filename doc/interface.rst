@@ -112,8 +112,10 @@ All ports but the ring are on ``core_clk``. Widths are in bits.
      - scan shift enable; test mode (held at 1 in ``shift``)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``TOP_SCAN_CHAINS``
-     - scan chains; tied off in the RTL and stitched by the flow
+     - ``8*TILE_SCAN_CHAINS + TOP_SCAN_CHAINS``
+     - scan chains; bits ``16i+15 : 16i`` are the chains of lane ``i``,
+       passed straight through, and the upper ``TOP_SCAN_CHAINS`` are the
+       top's own, tied low in the RTL and stitched by the flow
 
 Both AXI masters use one ID (the ID signals are left out), INCR bursts and
 in-order responses. ``core_rst_n`` is also the reset of the NoC side of both
@@ -199,7 +201,9 @@ register's value for a read and the written value for a write. All other words
 pass unchanged. An error is an unknown address (a read returns zero), a write
 to a read-only register, or a write to a configuration register or to
 ``CONTROL`` while a commit is pending (the busy case), in which case nothing is
-written.
+written. The data word of a write response is the request's data word
+unchanged, also when the error bit is set. A write to ``STATUS`` is not an
+error; it clears bit 4 when bit 4 of the data is 1 and changes nothing else.
 
 Registers
 ~~~~~~~~~
@@ -359,7 +363,10 @@ Resets
 No port accepts a transfer while the logic behind it is in reset: AXI
 ``arvalid``, ``rready``, ``awvalid``, ``wvalid`` and ``bready`` are low, and
 strobes are ignored, while the core domain is in reset; ring words are dropped
-while the ring domain is in reset.
+while the ring domain is in reset. A domain is in reset until the second
+rising edge of its clock after its reset pin rises (the two synchronizer
+stages), so the first transfer, strobe or ring word that it takes is the one
+sampled on the third edge.
 
 Splat and gather ordering
 -------------------------
@@ -471,6 +478,9 @@ Tile timing rules
 - ``win_valid`` for a window comes at least 40 cycles before its first sample
   and after the first sample of the window before it. The lane switches to it
   at ``sample_first``. The words of a window come in order, row 0 word 0 first.
+  The first window of a frame gets its ``win_valid`` only after the frame's
+  last ``pose_valid``, because the lane forms the window's screen terms from
+  the pose.
 - The top stops samples on the edge where it raises ``hold`` and sends none
   while ``hold`` is high. The lane presents each splat in exactly one cycle
   in which its registered ``hold`` is low, in sample order. All lanes have the
@@ -483,4 +493,10 @@ Tile timing rules
   of cycles after the group's last segment, the same for all lanes, with RGBA
   0 where it had no footprint.
 - The top keeps at most 4 groups between their ``gather_valid`` and their
-  last segment.
+  last segment, counting a group in both of those cycles. So the
+  ``gather_valid`` of a group comes at the earliest in the cycle after the
+  last segment of the group four before it.
+- A group without a footprint request gets one segment cycle with
+  ``seg_valid``, ``seg_last`` and its ``seg_group``. Its ``seg_v``, ``seg_b``
+  and ``seg_texels`` carry no meaning, and ``seg_texels`` keeps the previous
+  segment's value.

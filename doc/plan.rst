@@ -372,7 +372,15 @@ decision did not count. The round trip is therefore **R = 2** pushes, and the
 top raises ``hold`` when any lane FIFO has fewer than R + 1 = 3 free entries.
 ``hold`` freezes only the transform and splat-output stages of the tiles; the
 tile's sample input register and all gather stages run on. An overflow of a
-lane FIFO is an assertion failure in the testbench.
+lane FIFO is an assertion failure in the testbench. A push into a FIFO that
+holds 8 entries fails the assertion even when a pop comes in the same cycle,
+so the check also catches a round trip longer than stated.
+
+The free counts that the decision uses are the registered FIFO occupancies,
+which include every push and pop up to the previous edge. The depth word that
+was read on the edge where ``hold`` rises waits in the depth macro's output
+register and is issued when ``hold`` falls. This relies on the macro keeping
+its output while it is not enabled, as its model does.
 
 Depth test
 ~~~~~~~~~~
@@ -420,6 +428,19 @@ Splat p+1 waits for gather p-1 to finish clearing its set. Gather p waits for
 the last splat of tile p to leave the bank pipelines. Color window p+1 waits
 for gather p-1 to release its slot. Depth window p+1 is written only into the
 SRAM that splat p does not read.
+
+The crossbar counts a window as splatted after the lanes' ``splat_end`` for
+it, once no lane FIFO holds an entry of its set. The busy flag of each set is
+registered, and a window is counted only after a cycle without ``splat_end``.
+An entry that leaves its FIFO on edge ``e`` is in the bank request register
+until ``e+1`` and is written on ``e+2``, which is the earliest edge on which
+the count can move, so the gather never reads a buffer before its last write.
+
+The gather clears an entry one cycle after reading it, so a read and a write
+of one address never share an edge. Entries that are read before the group
+register is free wait in the splat buffer's output register, and at most two
+groups are between the read and the lanes, so no read overwrites them. A
+group takes a write path credit when it goes to the lanes.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -577,3 +598,103 @@ per tile, 31 on average, in line with the 30 of the cycle budget. A simple
 simulation of the lane FIFOs and the round-robin, without pipeline latency,
 gives only 120 to 140 issue cycles per tile on the same case, because the
 FIFOs absorb most single conflicts. The testbench measures the real figure.
+
+Verification
+------------
+
+The top-level testbench (``tb/fx_tb.sv``) runs ``frame_extrapolator`` on the
+cases of ``tests/cases`` and compares every write beat with the model's
+``expect.hex``. An AXI4 memory model (``tb/fx_axi_memory.sv``) serves both
+masters from ``mem.hex``. It returns each read after a fixed latency (20
+cycles), in order and at most one beat a cycle, and checks the burst fields,
+the alignment, the 4 KB rule, that every read falls in the source buffers and
+that no more than 32 reads are outstanding. On the write side it pairs W beats
+with their addresses in either order. It fails on a beat that differs from the
+model, lies outside the target frame, leaves tile and row order or is written
+twice in one frame. Like the NoC, it is reset by ``core_rst_n`` and then drops
+every outstanding transfer. The ring driver (``tb/fx_ring_driver.sv``) sends
+packets with optional gaps and checks that every word leaves the node two ring
+cycles later, unchanged unless it is a request to node ``0x2A``.
+
+Each run writes ``regs.hex`` over the ring, commits and polls ``STATUS``,
+pulses the strobes and waits for every beat and write response of the frame.
+Each wait has its own watchdog, and the run has one more. A run prints
+``BENCH PASS`` as its last line only if no check failed.
+
+Cycles per tile are measured in steady state, from the first write beat of
+tile 2 to the first write beat of the last tile, divided by the number of
+tiles less 3. This leaves out the pipeline fill of the first two tiles and the
+drain after the last. In the same window the testbench counts the cycles in
+which ``axi_rd_rready`` is low while a read is outstanding. The workload and
+conflict-free runs fail on any, and the quarter-load run reports them.
+
+To show which configuration the core holds after a ring reset, ``reset_ring``
+uses a second set made from the case by adding 1 to ``DST_BASE_HI`` and
+doubling ``DST_PITCH``. A frame must land wholly in one of the two layouts and
+match the model there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - checks
+     - review finding
+   * - ``workload``
+     - The sustained workload against the model. Prints ``FIGURE
+       cycles_per_tile`` and fails above 150 or on an ``rready`` stall.
+     - 1, 6, 8, 9
+   * - ``conflict_free``
+     - Identity pose against the model, at most 120 cycles per tile, no
+       ``rready`` stall.
+     - 1
+   * - ``idle``
+     - Configured and latched, 4,000 cycles with no read or write. Prints the
+       idle window for the power run.
+     - none
+   * - ``quarter``
+     - The workload with ``arready`` and R beats limited to one cycle in four.
+       The output still matches.
+     - none
+   * - ``holes``
+     - All-hole groups, an all-hole tile and a 12-pixel band, with random
+       stalls on AR, AW and W and late write responses.
+     - 4, 7
+   * - ``conflicts``
+     - All 8 lanes on one bank and equal depths, against the model. The lane
+       FIFO overflow assertion stops the run.
+     - 2, 9
+   * - ``strobes``
+     - Strobes before any commit and before any latch, both in one cycle, a
+       start during a frame, a commit and a latch during a frame, a frame on
+       the zero pose (all pixels RGBA 0), a frame of no tiles, and SLVERR on
+       one read and one write setting the sticky bits that a commit clears.
+     - none
+   * - ``ring``
+     - ``ID``, unknown addresses, a read-only write, read-back of every
+       configuration register with its reserved bits, busy errors during an
+       open commit with nothing written, other nodes' packets passing, then
+       a frame.
+     - none
+   * - ``reset_core``
+     - A core reset with reads outstanding and one inside a write burst,
+       strobes in the first cycle after each, ``core_reset_seen``, a core
+       reset in each ring cycle of a commit, and frames against the model.
+     - 3, 5
+   * - ``reset_ring``
+     - A ring reset in mid-frame (the frame completes, the shadow reads its
+       defaults, a ring access in the first cycle after the reset), then a
+       ring reset stepped by one core cycle over the commit handshake, each
+       followed by a frame in the old or the new layout.
+     - 5
+   * - ``reset_both``
+     - From a random start (``+verilator+rand+reset+2``), both resets from
+       time 0 at their minimum lengths, then each alone and both together in
+       mid-frame, each followed by a frame.
+     - 3, 5
+
+Findings 10 and 11 concern the floorplan and are checked in the flow, not by
+the testbench. The memory model and driver take plusargs for other
+conditions: ``+rd_latency``, ``+rd_interval``, ``+ar_stall`` and
+``+wr_stall`` (percent), ``+rd_error`` and ``+wr_error`` (the number of the
+read or burst that gets SLVERR), ``+ring_gap``, ``+case`` and ``+seed``.

@@ -1,0 +1,1046 @@
+// Self-checking top-level testbench of the frame extrapolator
+`timescale 1ns/1ps
+
+module fx_tb;
+
+  // Register map
+  localparam bit [11:0] ID          = 12'h000;
+  localparam bit [11:0] CONTROL     = 12'h004;
+  localparam bit [11:0] STATUS      = 12'h008;
+  localparam bit [11:0] DST_BASE_HI = 12'h024;
+  localparam bit [11:0] DST_PITCH   = 12'h030;
+  localparam bit [11:0] TILES       = 12'h034;
+  localparam bit [11:0] X_CLAMP     = 12'h038;
+  localparam bit [11:0] FIRST_POSE  = 12'h040;
+  localparam bit [11:0] LAST_POSE   = 12'h06C;
+  localparam bit [11:0] LAST_CONFIG = 12'h084;
+  localparam bit [31:0] ID_VALUE    = 32'h4658_0001;
+
+  // STATUS bits
+  localparam int CONFIGURED    = 0;
+  localparam int BUSY          = 1;
+  localparam int PENDING       = 2;
+  localparam int LATCHED       = 3;
+  localparam int RESET_SEEN    = 4;
+  localparam int START_IGNORED = 5;
+  localparam int READ_ERROR    = 6;
+  localparam int WRITE_ERROR   = 7;
+
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam real RING_RESET_NS = 40.0;
+  localparam real RING_PERIOD_NS = 10.0;
+
+  // Clocks and resets
+
+  real  core_period;
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  int   core_cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.94118;
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The ring clock starts at an odd phase so that it drifts against the core clock
+  initial begin
+    ring_clk = 1'b0;
+    #3.3;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  initial
+    core_cycle = 0;
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // Design
+
+  logic         axi_rd_arvalid;
+  logic         axi_rd_arready;
+  logic [39:0]  axi_rd_araddr;
+  logic [7:0]   axi_rd_arlen;
+  logic [2:0]   axi_rd_arsize;
+  logic [1:0]   axi_rd_arburst;
+  logic         axi_rd_rvalid;
+  logic         axi_rd_rready;
+  logic [511:0] axi_rd_rdata;
+  logic [1:0]   axi_rd_rresp;
+  logic         axi_rd_rlast;
+  logic         axi_wr_awvalid;
+  logic         axi_wr_awready;
+  logic [39:0]  axi_wr_awaddr;
+  logic [7:0]   axi_wr_awlen;
+  logic [2:0]   axi_wr_awsize;
+  logic [1:0]   axi_wr_awburst;
+  logic         axi_wr_wvalid;
+  logic         axi_wr_wready;
+  logic [255:0] axi_wr_wdata;
+  logic [31:0]  axi_wr_wstrb;
+  logic         axi_wr_wlast;
+  logic         axi_wr_bvalid;
+  logic         axi_wr_bready;
+  logic [1:0]   axi_wr_bresp;
+  logic         dc_frame_start;
+  logic         dc_pose_latch;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+
+  frame_extrapolator dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .axi_rd_arvalid (axi_rd_arvalid),
+    .axi_rd_arready (axi_rd_arready),
+    .axi_rd_araddr  (axi_rd_araddr),
+    .axi_rd_arlen   (axi_rd_arlen),
+    .axi_rd_arsize  (axi_rd_arsize),
+    .axi_rd_arburst (axi_rd_arburst),
+    .axi_rd_rvalid  (axi_rd_rvalid),
+    .axi_rd_rready  (axi_rd_rready),
+    .axi_rd_rdata   (axi_rd_rdata),
+    .axi_rd_rresp   (axi_rd_rresp),
+    .axi_rd_rlast   (axi_rd_rlast),
+    .axi_wr_awvalid (axi_wr_awvalid),
+    .axi_wr_awready (axi_wr_awready),
+    .axi_wr_awaddr  (axi_wr_awaddr),
+    .axi_wr_awlen   (axi_wr_awlen),
+    .axi_wr_awsize  (axi_wr_awsize),
+    .axi_wr_awburst (axi_wr_awburst),
+    .axi_wr_wvalid  (axi_wr_wvalid),
+    .axi_wr_wready  (axi_wr_wready),
+    .axi_wr_wdata   (axi_wr_wdata),
+    .axi_wr_wstrb   (axi_wr_wstrb),
+    .axi_wr_wlast   (axi_wr_wlast),
+    .axi_wr_bvalid  (axi_wr_bvalid),
+    .axi_wr_bready  (axi_wr_bready),
+    .axi_wr_bresp   (axi_wr_bresp),
+    .dc_frame_start (dc_frame_start),
+    .dc_pose_latch  (dc_pose_latch),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       ()
+  );
+
+  fx_axi_memory u_memory (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .arvalid (axi_rd_arvalid),
+    .arready (axi_rd_arready),
+    .araddr  (axi_rd_araddr),
+    .arlen   (axi_rd_arlen),
+    .arsize  (axi_rd_arsize),
+    .arburst (axi_rd_arburst),
+    .rvalid  (axi_rd_rvalid),
+    .rready  (axi_rd_rready),
+    .rdata   (axi_rd_rdata),
+    .rresp   (axi_rd_rresp),
+    .rlast   (axi_rd_rlast),
+    .awvalid (axi_wr_awvalid),
+    .awready (axi_wr_awready),
+    .awaddr  (axi_wr_awaddr),
+    .awlen   (axi_wr_awlen),
+    .awsize  (axi_wr_awsize),
+    .awburst (axi_wr_awburst),
+    .wvalid  (axi_wr_wvalid),
+    .wready  (axi_wr_wready),
+    .wdata   (axi_wr_wdata),
+    .wstrb   (axi_wr_wstrb),
+    .wlast   (axi_wr_wlast),
+    .bvalid  (axi_wr_bvalid),
+    .bready  (axi_wr_bready),
+    .bresp   (axi_wr_bresp)
+  );
+
+  fx_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Bookkeeping
+
+  string test_name;
+  string case_name;
+  int    errors;
+  bit    finished;
+
+  logic [31:0] case_registers [0:255];
+  logic [31:0] case_meta [0:15];
+  logic [39:0] dst_base;
+  int          dst_pitch;
+  int          case_tiles_x;
+  int          case_tiles_y;
+  int          frame_tiles_x;
+  int          frame_tiles_y;
+  int          reset_reads;
+  int          reset_beat;
+
+  initial begin
+    errors = 0;
+    finished = 1'b0;
+    dc_frame_start = 1'b0;
+    dc_pose_latch = 1'b0;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_memory.errors + u_ring.errors;
+  endfunction
+
+  task automatic finish_run();
+    finished = 1'b1;
+    $display("%s: %0d bench, %0d AXI and %0d ring errors, %0d core cycles",
+             test_name, errors, u_memory.errors, u_ring.errors, core_cycle);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog over the whole run
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 400.0;
+    #(limit_us * 1000.0);
+    if (!finished) begin
+      fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit_us));
+      finish_run();
+    end
+  end
+
+  // Case files
+
+  task automatic load_case(input string name);
+    string directory;
+    directory = {"tests/cases/", name};
+    for (int i = 0; i < 256; i++)
+      case_registers[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < 16; i++)
+      case_meta[i] = 32'hFFFF_FFFF;
+    $readmemh({directory, "/regs.hex"}, case_registers);
+    $readmemh({directory, "/meta.hex"}, case_meta);
+    u_memory.load(directory);
+    if (case_registers[0] == 32'hFFFF_FFFF || case_meta[5] == 32'hFFFF_FFFF) begin
+      fail({"case files missing in ", directory});
+      finish_run();
+    end
+    dst_base = {case_meta[1][7:0], case_meta[0]};
+    dst_pitch = int'(case_meta[2]);
+    case_tiles_x = int'(case_meta[3]);
+    case_tiles_y = int'(case_meta[4]);
+    if (int'(case_meta[5]) != 64 * case_tiles_x * case_tiles_y)
+      fail($sformatf("case %s: %0d beats for %0dx%0d tiles", name, case_meta[5],
+                     case_tiles_x, case_tiles_y));
+    $display("case %s: %0dx%0d tiles, target at %010h, pitch %0d, %0d source lines",
+             name, case_tiles_x, case_tiles_y, dst_base, dst_pitch, u_memory.loaded_lines);
+  endtask
+
+  // Ring accesses
+
+  task automatic ring_write(input bit [11:0] address, input bit [31:0] value,
+                            input bit expect_error);
+    bit        error;
+    bit [31:0] data;
+    bit        dropped;
+    u_ring.access(1'b1, address, value, error, data, dropped);
+    if (dropped)
+      fail($sformatf("ring write to %03h dropped", address));
+    else if (error != expect_error)
+      fail($sformatf("ring write to %03h: error bit %0d, expected %0d", address, error,
+                     expect_error));
+  endtask
+
+  task automatic ring_read(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    bit dropped;
+    u_ring.access(1'b0, address, 32'h0, error, value, dropped);
+    if (dropped)
+      fail($sformatf("ring read of %03h dropped", address));
+    else if (error)
+      fail($sformatf("ring read of %03h has the error bit", address));
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] expected);
+    bit [31:0] value;
+    ring_read(address, value);
+    if (value != expected)
+      fail($sformatf("register %03h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  // Status bits of the core lag by up to three ring cycles
+  task automatic settle();
+    u_ring.wait_cycles(4);
+  endtask
+
+  task automatic read_status(output bit [7:0] status);
+    bit [31:0] value;
+    ring_read(STATUS, value);
+    if (value[31:8] != 24'h0)
+      fail($sformatf("STATUS reads %08h, bits 31:8 set", value));
+    status = value[7:0];
+  endtask
+
+  task automatic expect_status(input bit [7:0] expected, input bit [7:0] mask,
+                               input string when);
+    bit [7:0] status;
+    read_status(status);
+    if ((status & mask) != (expected & mask))
+      fail($sformatf("STATUS %02h %s, expected %02h under mask %02h", status, when,
+                     expected, mask));
+  endtask
+
+  function automatic bit [31:0] register_mask(input bit [11:0] address);
+    if (address >= FIRST_POSE && address <= LAST_POSE)
+      return 32'h00FF_FFFF;
+    if (address > LAST_POSE && address <= LAST_CONFIG)
+      return 32'h0000_FFFF;
+    case (address)
+      12'h010, 12'h018: return 32'hFFFF_FFFF;
+      12'h014, 12'h01C, 12'h024: return 32'h0000_00FF;
+      12'h020: return 32'hFFFF_FF80;
+      12'h028, 12'h02C: return 32'h00FF_FFC0;
+      12'h030: return 32'h00FF_FF80;
+      12'h034: return 32'h00FF_00FF;
+      12'h038: return 32'h3FF8_3FF8;
+      12'h03C: return 32'h3FFF_3FFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] readback(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] fixed;
+    fixed = address == X_CLAMP ? 32'h0004_0004 : 32'h0;
+    return (value & register_mask(address)) | fixed;
+  endfunction
+
+  // Configuration sets. The alternate set moves the target up by 4 GB and
+  // doubles its pitch, so a frame shows which set the core holds.
+
+  function automatic bit [31:0] set_value(input bit [11:0] address, input bit [31:0] value,
+                                          input bit alternate, input bit single_tile,
+                                          input bit zero_pose);
+    if (alternate && address == DST_BASE_HI)
+      return {24'h0, value[7:0] + 8'd1};
+    if (alternate && address == DST_PITCH)
+      return value << 1;
+    if (single_tile && address == TILES)
+      return 32'h0001_0001;
+    if (zero_pose && address >= FIRST_POSE && address <= LAST_POSE)
+      return 32'h0;
+    return value;
+  endfunction
+
+  task automatic write_configuration(input bit alternate, input bit single_tile,
+                                     input bit zero_pose, input bit pose_only);
+    int        count;
+    bit        error;
+    bit [31:0] data;
+    bit        dropped;
+    count = 0;
+    for (int i = 0; i < 127 && case_registers[2 * i] != 32'hFFFF_FFFF; i++) begin
+      bit [11:0] address;
+      address = case_registers[2 * i][11:0];
+      if (address == CONTROL)
+        continue;
+      if (pose_only && !(address >= FIRST_POSE && address <= LAST_POSE))
+        continue;
+      u_ring.request(1'b1, address,
+                     set_value(address, case_registers[2 * i + 1], alternate, single_tile,
+                               zero_pose));
+      count++;
+    end
+    repeat (count) begin
+      u_ring.collect(error, data, dropped);
+      if (error || dropped)
+        fail($sformatf("configuration write: error %0d, dropped %0d", error, dropped));
+    end
+  endtask
+
+  task automatic commit();
+    ring_write(CONTROL, 32'h1, 1'b0);
+    commit_wait();
+  endtask
+
+  task automatic commit_wait();
+    bit [7:0] status;
+    bit       done;
+    done = 1'b0;
+    for (int poll = 0; poll < 60 && !done; poll++) begin
+      read_status(status);
+      done = !status[PENDING] && status[CONFIGURED];
+    end
+    if (!done)
+      fail($sformatf("commit not complete, STATUS %02h", status));
+    settle();
+  endtask
+
+  task automatic configure();
+    write_configuration(1'b0, 1'b0, 1'b0, 1'b0);
+    commit();
+  endtask
+
+  // Strobes, one core cycle long, driven on the falling edge
+
+  task automatic strobe(input bit latch, input bit start);
+    @(negedge core_clk);
+    dc_pose_latch = latch;
+    dc_frame_start = start;
+    @(negedge core_clk);
+    dc_pose_latch = 1'b0;
+    dc_frame_start = 1'b0;
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  // Frames
+
+  task automatic begin_frame(input bit zero, input bit alternate, input bit single_tile);
+    frame_tiles_x = single_tile ? 1 : case_tiles_x;
+    frame_tiles_y = single_tile ? 1 : case_tiles_y;
+    u_memory.begin_frame(dst_base, dst_pitch, frame_tiles_x, frame_tiles_y, zero, alternate);
+  endtask
+
+  task automatic wait_beats(input int count);
+    int waited;
+    waited = 0;
+    while (u_memory.frame_beats < count && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_memory.frame_beats < count)
+      fail($sformatf("watchdog: %0d of %0d beats written", u_memory.frame_beats, count));
+  endtask
+
+  task automatic finish_frame(input string name);
+    int tiles;
+    int limit;
+    int waited;
+    tiles = frame_tiles_x * frame_tiles_y;
+    limit = 5000 + tiles * 2000 * u_memory.read_interval;
+    waited = 0;
+    while (!(u_memory.frame_beats >= 64 * tiles && u_memory.frame_responses >= 16 * tiles)
+           && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("watchdog: frame %s has %0d of %0d beats and %0d of %0d responses",
+                     name, u_memory.frame_beats, 64 * tiles, u_memory.frame_responses,
+                     16 * tiles));
+      finish_run();
+    end
+    settle();
+    expect_status(8'h00, 8'h01 << BUSY, {"after frame ", name});
+    if (u_memory.frame_beats != 64 * tiles || u_memory.frame_bursts != 16 * tiles)
+      fail($sformatf("frame %s: %0d beats in %0d bursts", name, u_memory.frame_beats,
+                     u_memory.frame_bursts));
+    u_memory.allow_traffic = 1'b0;
+    $display("frame %s: %0d tiles, %0d reads, %0d mismatching beats, done at cycle %0d",
+             name, tiles, u_memory.frame_reads, u_memory.mismatches, core_cycle);
+  endtask
+
+  task automatic run_frame(input string name, input bit latch);
+    begin_frame(1'b0, 1'b0, 1'b0);
+    strobe(latch, 1'b1);
+    finish_frame(name);
+  endtask
+
+  // Steady state runs from the first beat of tile 2 to the first beat of the
+  // last tile, which skips the pipeline fill and the drain
+  task automatic measure(input string figure, input real limit, input bit check_limit,
+                         input bit check_stalls);
+    int  tiles;
+    int  first;
+    int  last;
+    int  stalls;
+    real per_tile;
+    tiles = frame_tiles_x * frame_tiles_y;
+    if (tiles < 4 || !u_memory.tile_start.exists(2) || !u_memory.tile_start.exists(tiles - 1)) begin
+      fail("too few tiles for a steady-state window");
+      return;
+    end
+    first = u_memory.tile_start[2];
+    last = u_memory.tile_start[tiles - 1];
+    per_tile = real'(last - first) / real'(tiles - 3);
+    stalls = 0;
+    foreach (u_memory.stall_cycles[i])
+      if (u_memory.stall_cycles[i] >= first && u_memory.stall_cycles[i] < last)
+        stalls++;
+    $display("FIGURE %s %0.1f", figure, per_tile);
+    $display("FIGURE steady_start_ns %0.1f", u_memory.tile_start_ns[2]);
+    $display("FIGURE steady_end_ns %0.1f", u_memory.tile_start_ns[tiles - 1]);
+    if (check_limit && per_tile > limit)
+      fail($sformatf("%0.1f cycles per tile, limit %0.0f", per_tile, limit));
+    if (stalls > 0 && check_stalls)
+      fail($sformatf("axi_rd_rready low in %0d steady-state cycles with reads outstanding",
+                     stalls));
+    else if (stalls > 0)
+      $display("axi_rd_rready low in %0d steady-state cycles with reads outstanding", stalls);
+  endtask
+
+  // Resets
+
+  function automatic int core_reset_cycles();
+    int cycles;
+    cycles = CORE_RESET_CYCLES;
+    while (real'(cycles) * core_period < RING_RESET_NS)
+      cycles++;
+    return cycles;
+  endfunction
+
+  task automatic pulse_core_reset();
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    u_memory.allow_traffic = 1'b0;
+    reset_reads = u_memory.outstanding_reads();
+    reset_beat = u_memory.beat_index;
+    repeat (core_reset_cycles())
+      @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets();
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    u_memory.allow_traffic = 1'b0;
+    fork
+      begin
+        #(RING_RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (core_reset_cycles())
+          @(posedge core_clk);
+        #0.2;
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic pulse_ring_reset();
+    ring_rst_n = 1'b0;
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // The domain leaves reset on the second edge after the pin rises, so the
+  // first cycle after the reset is the one sampled on the third edge
+  task automatic to_first_ring_cycle();
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+  endtask
+
+  task automatic to_first_core_cycle();
+    repeat (2)
+      @(posedge core_clk);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #50.0;
+    ring_rst_n = 1'b1;
+    core_wait(100);
+    #0.2;
+    core_rst_n = 1'b1;
+    core_wait(100);
+    after_reset_checks();
+  endtask
+
+  task automatic after_reset_checks();
+    expect_register(ID, ID_VALUE);
+    ring_write(STATUS, 32'h1 << RESET_SEEN, 1'b0);
+    settle();
+    expect_status(8'h00, 8'hFF, "after power-on");
+  endtask
+
+  task automatic expect_defaults();
+    for (bit [11:0] address = 12'h010; address <= LAST_CONFIG; address += 12'h004)
+      expect_register(address, readback(address, 32'h0));
+    expect_register(CONTROL, 32'h0);
+  endtask
+
+  // Runs
+
+  task automatic run_workload(input string figure, input real limit);
+    configure();
+    run_frame(test_name, 1'b1);
+    measure(figure, limit, 1'b1, 1'b1);
+  endtask
+
+  task automatic run_idle();
+    configure();
+    strobe(1'b1, 1'b0);
+    settle();
+    expect_status(8'h09, 8'hFF, "when idle");
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    core_wait(4000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    expect_status(8'h09, 8'hFF, "after the idle time");
+  endtask
+
+  task automatic run_quarter();
+    configure();
+    run_frame(test_name, 1'b1);
+    measure("quarter_cycles_per_tile", 0.0, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_strobes();
+    // not configured: both strobes are ignored, the start is flagged
+    strobe(1'b1, 1'b0);
+    core_wait(20);
+    strobe(1'b0, 1'b1);
+    core_wait(200);
+    settle();
+    expect_status(8'h01 << START_IGNORED, 8'hFF, "after strobes while not configured");
+
+    // configured, nothing latched: the start is flagged, the commit clears the flag
+    configure();
+    expect_status(8'h01, 8'hFF, "after the first commit");
+    strobe(1'b0, 1'b1);
+    core_wait(200);
+    settle();
+    expect_status(8'h21, 8'hFF, "after a start with nothing latched");
+
+    // zero pose latched, case pose committed
+    write_configuration(1'b0, 1'b0, 1'b1, 1'b1);
+    commit();
+    strobe(1'b1, 1'b0);
+    write_configuration(1'b0, 1'b0, 1'b0, 1'b1);
+    commit();
+    expect_status(8'h09, 8'hFF, "with the zero pose latched");
+
+    // both strobes together: the latch goes first, so the frame runs on the case pose
+    write_configuration(1'b0, 1'b0, 1'b1, 1'b1);
+    begin_frame(1'b0, 1'b0, 1'b0);
+    strobe(1'b1, 1'b1);
+
+    // a start during the frame is flagged, and a commit and a latch change only the next frame
+    core_wait(10);
+    strobe(1'b0, 1'b1);
+    settle();
+    expect_status(8'h29, 8'hFD, "after a start during a frame");
+    commit();
+    strobe(1'b1, 1'b0);
+    if (u_memory.frame_beats >= 64 * frame_tiles_x * frame_tiles_y)
+      fail("the frame ended before the latch, so the latch during a frame went untested");
+    finish_frame("both strobes");
+    expect_status(8'h09, 8'hFF, "after the frame");
+
+    // the next start takes the zero pose, so every pixel is RGBA 0
+    begin_frame(1'b1, 1'b0, 1'b0);
+    strobe(1'b0, 1'b1);
+    finish_frame("zero pose");
+
+    // a frame of no tiles ends at once
+    write_configuration(1'b0, 1'b0, 1'b0, 1'b1);
+    u_ring.request(1'b1, TILES, 32'h0);
+    begin
+      bit        error;
+      bit [31:0] data;
+      bit        dropped;
+      u_ring.collect(error, data, dropped);
+    end
+    commit();
+    strobe(1'b1, 1'b1);
+    core_wait(300);
+    settle();
+    expect_status(8'h09, 8'hFF, "after a frame of no tiles");
+
+    // error responses set sticky bits, and the data of a failed read is used
+    configure();
+    u_memory.read_error_at = u_memory.reads_accepted + 7;
+    u_memory.write_error_at = u_memory.bursts_accepted + 3;
+    run_frame("error responses", 1'b1);
+    expect_status(8'hC9, 8'hFF, "after error responses");
+    commit();
+    expect_status(8'h09, 8'hFF, "after the commit that clears the error bits");
+  endtask
+
+  task automatic run_ring();
+    bit [31:0] patterns [bit [11:0]];
+    bit [31:0] pattern;
+    bit        error;
+    bit        dropped;
+    bit [31:0] data;
+
+    // identity and errors
+    expect_register(ID, ID_VALUE);
+    ring_write(ID, 32'h1234_5678, 1'b1);
+    expect_register(ID, ID_VALUE);
+    for (int i = 0; i < 4; i++) begin
+      bit [11:0] address;
+      address = i == 0 ? 12'h00C : i == 1 ? 12'h088 : i == 2 ? 12'h200 : 12'hFFC;
+      u_ring.access(1'b0, address, 32'h0, error, data, dropped);
+      if (!error || data != 32'h0 || dropped)
+        fail($sformatf("read of unknown %03h: error %0d data %08h", address, error, data));
+      ring_write(address, 32'hFFFF_FFFF, 1'b1);
+    end
+    ring_write(STATUS, 32'h1 << RESET_SEEN, 1'b0);
+
+    // every bit of every configuration register takes both values, and other
+    // nodes' packets pass between the accesses
+    for (int round = 0; round < 2; round++) begin
+      for (bit [11:0] address = 12'h010; address <= LAST_CONFIG; address += 12'h004) begin
+        pattern = round == 0 ? $urandom() : ~patterns[address];
+        patterns[address] = pattern;
+        ring_write(address, pattern, 1'b0);
+        u_ring.foreign(1'b0, 1'b1, 6'(address[7:2] ^ 6'h15), address, ~pattern);
+        expect_register(address, readback(address, pattern));
+        u_ring.foreign(1'b1, 1'b0, 6'h2A, address, pattern);
+      end
+    end
+    expect_register(CONTROL, 32'h0);
+    u_ring.foreign(1'b0, 1'b0, 6'h2B, 12'h008, 32'h0);
+    u_ring.foreign(1'b0, 1'b1, 6'h29, 12'h004, 32'h1);
+    u_ring.foreign(1'b1, 1'b1, 6'h2A, 12'h004, 32'h1);
+    u_ring.foreign(1'b0, 1'b0, 6'h00, 12'h000, 32'hFFFF_FFFF);
+    u_ring.foreign(1'b0, 1'b1, 6'h3F, 12'hFFC, 32'h8000_1000);
+    u_ring.drain();
+
+    // writes while a commit is open get the busy error and are not applied
+    u_ring.max_gap = 0;
+    write_configuration(1'b0, 1'b0, 1'b0, 1'b0);
+    u_ring.request(1'b1, CONTROL, 32'h1);
+    u_ring.request(1'b1, DST_PITCH, 32'h0000_4000);
+    u_ring.collect(error, data, dropped);
+    if (error || dropped)
+      fail("commit write refused");
+    u_ring.collect(error, data, dropped);
+    if (!error)
+      fail("write during an open commit has no error bit");
+    commit_wait();
+    u_ring.request(1'b1, CONTROL, 32'h1);
+    u_ring.request(1'b1, CONTROL, 32'h1);
+    u_ring.collect(error, data, dropped);
+    if (error || dropped)
+      fail("commit write refused");
+    u_ring.collect(error, data, dropped);
+    if (!error)
+      fail("second commit during an open commit has no error bit");
+    commit_wait();
+    for (int i = 0; i < 127 && case_registers[2 * i] != 32'hFFFF_FFFF; i++)
+      expect_register(case_registers[2 * i][11:0],
+                      readback(case_registers[2 * i][11:0], case_registers[2 * i + 1]));
+
+    // a frame with foreign packets passing
+    u_ring.max_gap = 3;
+    begin_frame(1'b0, 1'b0, 1'b0);
+    strobe(1'b1, 1'b1);
+    for (int i = 0; i < 8; i++)
+      u_ring.foreign(i[0], i[1], 6'(i * 9), 12'(i * 4), $urandom());
+    finish_frame("ring");
+  endtask
+
+  task automatic core_reset_in_traffic(input bit writing);
+    int waited;
+    begin_frame(1'b0, 1'b0, 1'b0);
+    strobe(1'b1, 1'b1);
+    waited = 0;
+    while (!(writing ? u_memory.beat_index == 1 || u_memory.beat_index == 2
+                     : u_memory.outstanding_reads() >= 4)
+           && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    pulse_core_reset();
+    $display("core reset with %0d reads outstanding and a burst at beat %0d",
+             reset_reads, reset_beat);
+    if (writing ? reset_beat == 0 : reset_reads == 0)
+      fail(writing ? "no burst open at the core reset" : "no read outstanding at the core reset");
+
+    // strobes in the first cycle after the reset are ignored and flagged
+    to_first_core_cycle();
+    strobe(1'b1, 1'b1);
+    core_wait(200);
+    settle();
+    expect_status((8'h01 << RESET_SEEN) | (8'h01 << START_IGNORED), 8'hFF,
+                  "after a core reset in mid-frame");
+    ring_write(STATUS, 32'h1 << RESET_SEEN, 1'b0);
+    expect_status(8'h01 << START_IGNORED, 8'hFF, "after clearing core_reset_seen");
+
+    // the shadow survives, so a commit alone configures the core again
+    commit();
+    expect_status(8'h01, 8'hFF, "after the commit");
+    run_frame(writing ? "after a core reset in a burst" : "after a core reset with reads out", 1'b1);
+  endtask
+
+  task automatic run_reset_core();
+    bit        error;
+    bit [31:0] data;
+    bit        dropped;
+
+    // reset in mid-traffic, once with reads outstanding and once inside a burst
+    configure();
+    core_reset_in_traffic(1'b0);
+    core_reset_in_traffic(1'b1);
+
+    // a core reset in each ring cycle of a commit abandons it
+    for (int offset = 0; offset < 8; offset++) begin
+      int commits_seen;
+      commits_seen = u_ring.commit_words;
+      u_ring.request(1'b1, CONTROL, 32'h1);
+      wait (u_ring.commit_words != commits_seen);
+      #(0.7 + RING_PERIOD_NS * offset);
+      pulse_core_reset();
+      u_ring.collect(error, data, dropped);
+      if (error || dropped)
+        fail($sformatf("commit write before a core reset: error %0d dropped %0d", error, dropped));
+      core_wait(80);
+      settle();
+      expect_status(8'h01 << RESET_SEEN, 8'hFF,
+                    $sformatf("after a core reset %0d ring cycles into a commit", offset));
+      ring_write(STATUS, 32'h1 << RESET_SEEN, 1'b0);
+    end
+    commit();
+    run_frame("after abandoned commits", 1'b1);
+  endtask
+
+  task automatic run_reset_ring();
+    int old_outcomes;
+    int new_outcomes;
+    bit current;
+    int steps;
+    int fine_steps;
+
+    // reset in mid-frame: the frame completes and the shadow returns to defaults
+    configure();
+    begin_frame(1'b0, 1'b0, 1'b0);
+    strobe(1'b1, 1'b1);
+    wait_beats(40);
+    @(negedge ring_clk);
+    #2.1;
+    pulse_ring_reset();
+    to_first_ring_cycle();
+    expect_register(DST_PITCH, 32'h0);
+    expect_defaults();
+    finish_frame("ring reset in mid-frame");
+    expect_status(8'h09, 8'hFF, "after a ring reset in mid-frame");
+
+    // a ring reset in each core cycle of a commit: the core keeps the old set or
+    // takes the new one whole, so each frame lands in one layout and matches
+    if (!$value$plusargs("fine_steps=%d", fine_steps))
+      fine_steps = 24;
+    steps = fine_steps + 6;
+    write_configuration(1'b0, 1'b1, 1'b0, 1'b0);
+    commit();
+    begin_frame(1'b0, 1'b1, 1'b1);
+    strobe(1'b1, 1'b1);
+    finish_frame("single tile");
+    current = 1'b0;
+    old_outcomes = 0;
+    new_outcomes = 0;
+    for (int step = 0; step < steps; step++) begin
+      int        commits_seen;
+      real       delay;
+      bit        error;
+      bit [31:0] data;
+      bit        dropped;
+      delay = step < fine_steps ? 0.37 + core_period * step
+                                : 2.5 + RING_PERIOD_NS * (step - fine_steps + 2);
+      write_configuration(!current, 1'b1, 1'b0, 1'b0);
+      commits_seen = u_ring.commit_words;
+      u_ring.request(1'b1, CONTROL, 32'h1);
+      wait (u_ring.commit_words != commits_seen);
+      #(delay);
+      pulse_ring_reset();
+      to_first_ring_cycle();
+      u_ring.request(1'b0, CONTROL, 32'h0);
+      u_ring.collect(error, data, dropped);
+      if (!dropped && error)
+        fail("commit write refused");
+      u_ring.collect(error, data, dropped);
+      if (error || dropped || data != 32'h0)
+        fail($sformatf("CONTROL read in the first cycle after a ring reset: error %0d dropped %0d data %08h",
+                       error, dropped, data));
+      u_ring.wait_cycles(6);
+      expect_status(8'h09, 8'hFF, $sformatf("after a ring reset %0.2f ns into a commit", delay));
+      begin_frame(1'b0, 1'b1, 1'b1);
+      strobe(1'b1, 1'b1);
+      finish_frame($sformatf("ring reset %0.2f ns into a commit", delay));
+      if (u_memory.frame_layout == int'(!current))
+        new_outcomes++;
+      else
+        old_outcomes++;
+      if (u_memory.frame_layout >= 0)
+        current = u_memory.frame_layout[0];
+    end
+    $display("ring reset during a commit: %0d kept the old set, %0d took the new one",
+             old_outcomes, new_outcomes);
+    if (old_outcomes == 0 || new_outcomes == 0)
+      fail("the reset steps do not span the commit handshake");
+
+    // an undisturbed commit takes the new set
+    write_configuration(!current, 1'b1, 1'b0, 1'b0);
+    commit();
+    begin_frame(1'b0, 1'b1, 1'b1);
+    strobe(1'b1, 1'b1);
+    finish_frame("after the reset steps");
+    if (u_memory.frame_layout != int'(!current))
+      fail("a complete commit did not change the configuration");
+  endtask
+
+  // Both resets from time 0 at their minimum lengths, so nothing but the
+  // resets acts on the random start state
+  task automatic first_resets();
+    fork
+      begin
+        #(RING_RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (core_reset_cycles())
+          @(posedge core_clk);
+        #0.2;
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic run_reset_both();
+    core_wait(80);
+    after_reset_checks();
+    configure();
+    run_frame("after both resets", 1'b1);
+
+    // core alone
+    pulse_core_reset();
+    core_wait(80);
+    settle();
+    expect_status(8'h01 << RESET_SEEN, 8'hFF, "after a core reset alone");
+    ring_write(STATUS, 32'h1 << RESET_SEEN, 1'b0);
+    commit();
+    run_frame("after a core reset alone", 1'b1);
+
+    // ring alone
+    #3.1;
+    pulse_ring_reset();
+    to_first_ring_cycle();
+    expect_defaults();
+    expect_status(8'h09, 8'hFF, "after a ring reset alone");
+    configure();
+    run_frame("after a ring reset alone", 1'b1);
+
+    // together in mid-frame
+    begin_frame(1'b0, 1'b0, 1'b0);
+    strobe(1'b1, 1'b1);
+    wait_beats(40);
+    pulse_both_resets();
+    core_wait(80);
+    after_reset_checks();
+    expect_defaults();
+    configure();
+    run_frame("after both resets in mid-frame", 1'b1);
+  endtask
+
+  // Main sequence
+
+  initial begin
+    int  seed;
+    int  value;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+
+    // step past time 0, after the memory model and ring driver have set their defaults
+    #0.01;
+    if (!$value$plusargs("case=%s", case_name))
+      case (test_name)
+        "workload", "idle", "quarter": case_name = "workload";
+        "conflict_free":               case_name = "conflict_free";
+        "holes":                       case_name = "holes";
+        "conflicts":                   case_name = "conflicts";
+        default:                       case_name = "small";
+      endcase
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    // test settings, then plusarg overrides
+    case (test_name)
+      "quarter": u_memory.read_interval = 4;
+      "holes": begin
+        u_memory.address_stall_percent = 20;
+        u_memory.write_stall_percent = 25;
+        u_memory.response_jitter = 6;
+      end
+      "ring":    u_ring.max_gap = 3;
+      "strobes": u_ring.max_gap = 1;
+      default: ;
+    endcase
+    if ($value$plusargs("rd_latency=%d", value))
+      u_memory.read_latency = value;
+    if ($value$plusargs("rd_interval=%d", value))
+      u_memory.read_interval = value;
+    if ($value$plusargs("rd_error=%d", value))
+      u_memory.read_error_at = value;
+    if ($value$plusargs("wr_error=%d", value))
+      u_memory.write_error_at = value;
+    if ($value$plusargs("ar_stall=%d", value))
+      u_memory.address_stall_percent = value;
+    if ($value$plusargs("wr_stall=%d", value))
+      u_memory.write_stall_percent = value;
+    if ($value$plusargs("ring_gap=%d", value))
+      u_ring.max_gap = value;
+
+    load_case(case_name);
+    $display("test %s on case %s, core clock %0.5f ns", test_name, case_name, core_period);
+
+    if (test_name == "reset_both")
+      first_resets();
+    else
+      power_on();
+
+    case (test_name)
+      "workload":      run_workload("cycles_per_tile", 150.0);
+      "conflict_free": run_workload("cycles_per_tile", 120.0);
+      "idle":          run_idle();
+      "quarter":       run_quarter();
+      "holes":         begin configure(); run_frame("holes", 1'b1); end
+      "conflicts":     begin configure(); run_frame("conflicts", 1'b1); end
+      "strobes":       run_strobes();
+      "ring":          run_ring();
+      "reset_core":    run_reset_core();
+      "reset_ring":    run_reset_ring();
+      "reset_both":    run_reset_both();
+      default:         fail({"unknown test ", test_name});
+    endcase
+
+    core_wait(50);
+    finish_run();
+  end
+
+endmodule
