@@ -487,6 +487,12 @@ Tile timing rules
   same pipeline, so their ``splat_end`` pulses come in the same cycle.
 - Every lane answers each gather group with ``fp_valid`` a fixed number of
   cycles later, the same for all lanes.
+- The tile's latencies are fixed. A splat leaves 11 cycles after its
+  ``sample_valid`` cycle, one cycle later for each cycle in between in which
+  the registered ``hold`` is high. ``fp_valid`` comes 2 cycles after
+  ``gather_valid``, and ``pix_valid`` 3 cycles after the segment with
+  ``seg_last``. A group without a footprint answers with ``fp_v`` and ``fp_b``
+  at zero.
 - Segments come per group in gather order. A lane with a request takes its
   texels from the segment whose group, ``v`` and ``b`` match. A segment with
   ``seg_last`` ends its group. Every lane raises ``pix_valid`` a fixed number

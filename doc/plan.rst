@@ -487,6 +487,16 @@ and queue register gates on its valid or write enable, and the multiplier
 inputs hold while their stage is idle. All clock gates are ``ICGx1`` cells
 behind a wrapper, with ``scan_en`` on the test enable.
 
+In the tile, the valids, counters, queue pointers and the registered ``hold``
+run on the ungated clock and carry the synchronous reset. The datapath
+registers run on the gated clock and have no reset. The root enable is the OR
+of the five input valids (``pose_valid``, ``win_valid``, ``sample_valid``,
+``gather_valid`` and ``seg_valid``), the transform's stage valids, the window
+base count and the valids of the fill and filter stages. It therefore comes
+from ungated state and inputs only, and the tile wakes on any input valid. A
+group that waits in the queue for its segments needs no clock, because no
+datapath register changes before a segment arrives.
+
 Scan
 ----
 

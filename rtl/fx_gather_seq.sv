@@ -1,0 +1,505 @@
+// Gather sequencer: walks a splatted tile in groups of 8 pixels, reads and
+// clears the 8 banks at {y, k} and sends each lane its entry and its left
+// candidate, with at most 4 groups open. The footprint requests that come back
+// are served per group by the distinct segments they name, one a cycle from
+// the 4 color banks, and a feeder write takes any cycle it needs. The 8 pixels
+// of a group leave as one beat to the write path, against its credits.
+module fx_gather_seq (
+  input  logic          core_clk,
+  input  logic          core_rst_n,
+  input  logic          scan_en,
+
+  input  logic          frame_start,
+  input  logic          frame_active,
+  input  logic [15:0]   splat_count,
+  input  logic [15:0]   color_count,
+  output logic [15:0]   gather_count,
+
+  output logic          bank_read,
+  output logic [5:0]    bank_read_address,
+  output logic          bank_read_set,
+  input  logic [391:0]  bank_entry,
+
+  output logic          gather_valid,
+  output logic [1:0]    gather_group,
+  output logic [1:0]    gather_k,
+  output logic          gather_top,
+  output logic [391:0]  gather_entry,
+  output logic [391:0]  gather_left,
+
+  input  logic [7:0]    fp_valid,
+  input  logic [7:0]    fp_need,
+  input  logic [39:0]   fp_v,
+  input  logic [15:0]   fp_b,
+
+  output logic          seg_valid,
+  output logic          seg_last,
+  output logic [1:0]    seg_group,
+  output logic [4:0]    seg_v,
+  output logic [1:0]    seg_b,
+  output logic [1023:0] seg_texels,
+
+  input  logic [7:0]    pix_valid,
+  input  logic [255:0]  pix_rgba,
+  output logic          beat_valid,
+  output logic [255:0]  beat_data,
+  input  logic          beat_credit_return,
+
+  input  logic          color_write_valid,
+  input  logic [3:0]    color_write_enable,
+  input  logic [23:0]   color_write_address,
+  input  logic [1023:0] color_write_data,
+  output logic [3:0]    color_ram_enable,
+  output logic [3:0]    color_ram_write,
+  output logic [23:0]   color_ram_address,
+  output logic [1023:0] color_ram_write_data,
+  input  logic [1023:0] color_ram_read_data
+);
+
+  localparam int MAX_OPEN_GROUPS = 4;
+  localparam logic [3:0] BEAT_SLOTS = 4'd8;
+
+  logic        gated_clk;
+
+  logic [15:0] next_tile;
+  logic        tile_ready;
+  logic        walking;
+  logic        walk_set;
+  logic [5:0]  group_index;
+  logic        begin_tile;
+  logic        issue;
+  logic [1:0]  pipe_count;
+  logic [1:0]  pipe_after;
+  logic [3:0]  credits;
+
+  logic        data_valid;
+  logic [5:0]  data_address;
+  logic        data_set;
+  logic        capture;
+  logic        group_valid;
+  logic [48:0] group_entry [8];
+  logic [5:0]  group_address;
+  logic        group_set;
+  logic        load_out;
+  logic [2:0]  open_groups;
+  logic        segment_done;
+  logic [1:0]  out_tag;
+  logic [3:0]  slot_by_tag;
+  logic [48:0] carry;
+  logic [48:0] left [8];
+  logic [48:0] carry_next;
+
+  logic        fp_arrive;
+  logic [1:0]  fp_tag;
+  logic [2:0]  queue_count;
+  logic [7:0]  queue_need [MAX_OPEN_GROUPS];
+  logic [39:0] queue_v [MAX_OPEN_GROUPS];
+  logic [15:0] queue_b [MAX_OPEN_GROUPS];
+  logic [1:0]  queue_group [MAX_OPEN_GROUPS];
+  logic        queue_slot [MAX_OPEN_GROUPS];
+  logic [2:0]  push_position;
+  logic        queue_pop;
+
+  logic [7:0]  served;
+  logic [7:0]  remaining;
+  logic [7:0]  first_lane;
+  logic [7:0]  matching;
+  logic [4:0]  pick_v;
+  logic [1:0]  pick_b;
+  logic        pick_last;
+  logic        pick_empty;
+  logic        emit;
+
+  logic        command_valid;
+  logic        command_empty;
+  logic        command_last;
+  logic [1:0]  command_group;
+  logic [4:0]  command_v;
+  logic [1:0]  command_b;
+  logic        command_slot;
+  logic        command_advance;
+  logic        command_read;
+  logic [23:0] read_address;
+  logic [7:0]  quarter_bank;
+
+  logic        fetch_valid;
+  logic        fetch_empty;
+  logic        fetch_last;
+  logic [1:0]  fetch_group;
+  logic [4:0]  fetch_v;
+  logic [1:0]  fetch_b;
+  logic [7:0]  fetch_bank;
+
+  logic [5:0]  beat_index;
+
+  // Root clock gate
+  fx_clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || frame_start || frame_active || beat_credit_return),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Tile start
+  // Tile t may start once splat_count and color_count exceed t. Both lie in
+  // t .. t+2 while t waits, so each test reduces to an inequality. The ready
+  // flag lags next_tile by one cycle after a start, and the next start is at
+  // least 64 group reads away.
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      tile_ready <= 1'b0;
+    end else begin
+      tile_ready <= splat_count != next_tile && color_count != next_tile;
+    end
+  end
+
+  assign pipe_after = pipe_count - {1'b0, load_out};
+  assign issue = walking && pipe_after < 2'd2;
+  assign begin_tile = tile_ready && (!walking || (issue && group_index == 6'd63));
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      next_tile <= '0;
+      walking <= 1'b0;
+      walk_set <= 1'b0;
+      group_index <= '0;
+    end else begin
+      if (frame_start) begin
+        next_tile <= '0;
+      end else if (begin_tile) begin
+        next_tile <= next_tile + 16'd1;
+      end
+
+      if (begin_tile) begin
+        walking <= 1'b1;
+        walk_set <= next_tile[0];
+        group_index <= '0;
+      end else if (issue) begin
+        walking <= group_index != 6'd63;
+        group_index <= group_index + 6'd1;
+      end
+    end
+  end
+
+  // Beat credits and read pipe occupancy
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      credits <= BEAT_SLOTS;
+      pipe_count <= '0;
+    end else begin
+      credits <= credits - {3'd0, load_out} + {3'd0, beat_credit_return};
+      pipe_count <= pipe_after + {1'b0, issue};
+    end
+  end
+
+  // Bank read
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      bank_read <= 1'b0;
+    end else begin
+      bank_read <= issue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      bank_read_address <= group_index;
+      bank_read_set <= walk_set;
+    end
+  end
+
+  // The entries of a read wait in the splat buffer outputs until the group
+  // register is free. At most 2 groups sit between the read and the lanes,
+  // so a new read never overwrites entries that are still waiting.
+  assign capture = data_valid && (!group_valid || load_out);
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      data_valid <= 1'b0;
+      group_valid <= 1'b0;
+    end else begin
+      data_valid <= bank_read || (data_valid && !capture);
+      group_valid <= capture || (group_valid && !load_out);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (bank_read) begin
+      data_address <= bank_read_address;
+      data_set <= bank_read_set;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (capture) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        group_entry[lane] <= bank_entry[49*lane +: 49];
+      end
+      group_address <= data_address;
+      group_set <= data_set;
+    end
+  end
+
+  // Open groups
+  assign segment_done = seg_valid && seg_last;
+  assign load_out = group_valid
+                 && credits != 4'd0
+                 && (open_groups - {2'd0, segment_done}) < 3'(MAX_OPEN_GROUPS);
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      open_groups <= '0;
+    end else begin
+      open_groups <= open_groups + {2'd0, load_out} - {2'd0, segment_done};
+    end
+  end
+
+  // Left candidate
+  always_comb begin
+    carry_next = group_address[1:0] == 2'd0 ? 49'd0 : carry;
+    for (int lane = 0; lane < 8; lane++) begin
+      left[lane] = carry_next;
+      if (group_entry[lane][48]) begin
+        carry_next = group_entry[lane];
+      end
+    end
+  end
+
+  // Group to the lanes
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      gather_valid <= 1'b0;
+      out_tag <= '0;
+    end else begin
+      gather_valid <= load_out;
+      if (load_out) begin
+        out_tag <= out_tag + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load_out) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        gather_entry[49*lane +: 49] <= group_entry[lane];
+        gather_left[49*lane +: 49] <= left[lane];
+      end
+      gather_group <= out_tag;
+      gather_k <= group_address[1:0];
+      gather_top <= group_address[5:2] == 4'd0;
+      carry <= carry_next;
+      slot_by_tag[out_tag] <= group_set;
+    end
+  end
+
+  // Footprint queue
+  assign fp_arrive = fp_valid[0];
+  assign push_position = queue_count - {2'd0, queue_pop};
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      fp_tag <= '0;
+      queue_count <= '0;
+    end else begin
+      if (fp_arrive) begin
+        fp_tag <= fp_tag + 2'd1;
+      end
+      queue_count <= push_position + {2'd0, fp_arrive};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int slot = 0; slot < MAX_OPEN_GROUPS; slot++) begin
+      if (fp_arrive && push_position == 3'(slot)) begin
+        queue_need[slot] <= fp_need;
+        queue_v[slot] <= fp_v;
+        queue_b[slot] <= fp_b;
+        queue_group[slot] <= fp_tag;
+        queue_slot[slot] <= slot_by_tag[fp_tag];
+      end else if (queue_pop && slot < MAX_OPEN_GROUPS - 1) begin
+        queue_need[slot] <= queue_need[slot+1];
+        queue_v[slot] <= queue_v[slot+1];
+        queue_b[slot] <= queue_b[slot+1];
+        queue_group[slot] <= queue_group[slot+1];
+        queue_slot[slot] <= queue_slot[slot+1];
+      end
+    end
+  end
+
+  // Segment pick for the head group
+  function automatic logic [7:0] lanes_below(input logic [7:0] lanes);
+    lanes_below = '0;
+    for (int shift = 1; shift < 8; shift++) begin
+      lanes_below = lanes_below | (lanes << shift);
+    end
+  endfunction
+
+  assign remaining = queue_need[0] & ~served;
+  assign first_lane = remaining & ~lanes_below(remaining);
+
+  always_comb begin
+    pick_v = '0;
+    pick_b = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      pick_v = pick_v | (first_lane[lane] ? queue_v[0][5*lane +: 5] : 5'd0);
+      pick_b = pick_b | (first_lane[lane] ? queue_b[0][2*lane +: 2] : 2'd0);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      matching[lane] = remaining[lane]
+                    && queue_v[0][5*lane +: 5] == pick_v
+                    && queue_b[0][2*lane +: 2] == pick_b;
+    end
+  end
+
+  assign pick_empty = remaining == 8'd0;
+  assign pick_last = (remaining & ~matching) == 8'd0;
+  assign command_advance = command_valid && !color_write_valid;
+  assign emit = queue_count != 3'd0 && (!command_valid || command_advance);
+  assign queue_pop = emit && pick_last;
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      served <= '0;
+    end else if (queue_pop) begin
+      served <= '0;
+    end else if (emit) begin
+      served <= served | matching;
+    end
+  end
+
+  // Segment command
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= emit || (command_valid && !command_advance);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (emit) begin
+      command_empty <= pick_empty;
+      command_last <= pick_last;
+      command_group <= queue_group[0];
+      command_v <= pick_v;
+      command_b <= pick_b;
+      command_slot <= queue_slot[0];
+    end
+  end
+
+  // Color bank addresses of the segment
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [4:1] row;
+      logic       next_block;
+      logic [1:0] word;
+      logic [2:0] offset;
+      row = bank[1] == command_v[0] ? command_v[4:1] : 4'((command_v + 5'd1) >> 1);
+      next_block = command_b[0] != (bank[0] ^ row[1]);
+      word = 2'(({1'b0, command_b} + {2'd0, next_block}) >> 1);
+      offset = row[1] ? (bank[0] ? 3'd2 : 3'd3) : 3'd0;
+      read_address[6*bank +: 6] = {command_slot, {row[4:2], 2'b00} + {2'b00, row[4:2]} + {2'b00, offset} + {3'b000, word}};
+    end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      logic [1:0] row;
+      row = command_v[1:0] + {1'b0, quarter[1]};
+      quarter_bank[2*quarter +: 2] = {row[0], command_b[0] ^ quarter[0] ^ row[1]};
+    end
+  end
+
+  // Color SRAM ports, the feeder first
+  assign command_read = command_advance && !command_empty;
+  assign color_ram_write_data = color_write_data;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      color_ram_write[bank] = color_write_valid && color_write_enable[bank];
+      color_ram_enable[bank] = color_write_valid ? color_write_enable[bank] : command_read;
+      color_ram_address[6*bank +: 6] = color_write_valid ? color_write_address[6*bank +: 6] : read_address[6*bank +: 6];
+    end
+  end
+
+  // Color read stage
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= command_advance;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (command_advance) begin
+      fetch_empty <= command_empty;
+      fetch_last <= command_last;
+      fetch_group <= command_group;
+      fetch_v <= command_v;
+      fetch_b <= command_b;
+      fetch_bank <= quarter_bank;
+    end
+  end
+
+  // Broadcast register
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      seg_valid <= 1'b0;
+      seg_last <= 1'b0;
+    end else begin
+      seg_valid <= fetch_valid;
+      seg_last <= fetch_valid && fetch_last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (fetch_valid) begin
+      seg_group <= fetch_group;
+      seg_v <= fetch_v;
+      seg_b <= fetch_b;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (fetch_valid && !fetch_empty) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        seg_texels[256*quarter +: 256] <= color_ram_read_data[256*fetch_bank[2*quarter +: 2] +: 256];
+      end
+    end
+  end
+
+  // Pixel beats
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      beat_valid <= 1'b0;
+      beat_index <= '0;
+      gather_count <= '0;
+    end else begin
+      beat_valid <= pix_valid[0];
+      if (beat_valid) begin
+        beat_index <= beat_index + 6'd1;
+      end
+      if (frame_start) begin
+        gather_count <= '0;
+      end else if (beat_valid && beat_index == 6'd63) begin
+        gather_count <= gather_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pix_valid[0]) begin
+      beat_data <= pix_rgba;
+    end
+  end
+
+  // Lanes answer together, and no waiting entries are overwritten
+  always_ff @(posedge gated_clk) begin
+    if (core_rst_n) begin
+      assert (fp_valid == 8'h00 || fp_valid == 8'hFF);
+      assert (pix_valid == 8'h00 || pix_valid == 8'hFF);
+      assert (!(bank_read && data_valid && !capture));
+      assert (!(fp_arrive && queue_count == 3'(MAX_OPEN_GROUPS) && !queue_pop));
+      assert (!(beat_credit_return && credits == BEAT_SLOTS));
+    end
+  end
+
+endmodule
