@@ -165,8 +165,13 @@ Display controller strobes
      - the latched set changes; the running frame does not
    * - ``dc_frame_start`` before the splat buffers are cleared after reset
      - ignored and flagged as above
+   * - either strobe in the cycle in which a commit is applied
+     - it takes the set from before the commit
 
-A frame with a zero tile count ends at once, with no reads and no writes.
+A frame with a zero tile count ends at once, with no reads and no writes. It
+is not flagged, and the lanes get no pose load. A frame starts two cycles
+after its strobe is sampled, and the pose is sent to the lanes in the 12
+cycles from the frame start on, one coefficient a cycle in row order.
 
 Register ring
 -------------
@@ -204,6 +209,8 @@ to a read-only register, or a write to a configuration register or to
 written. The data word of a write response is the request's data word
 unchanged, also when the error bit is set. A write to ``STATUS`` is not an
 error; it clears bit 4 when bit 4 of the data is 1 and changes nothing else.
+
+The header bits shown as zero are not checked.
 
 Registers
 ~~~~~~~~~
@@ -313,7 +320,10 @@ Every configuration register resets to zero, except the bits fixed by a rule.
 
 Bits 0, 1, 3, 5, 6 and 7 are kept in the core domain and each reaches the ring
 side through its own synchronizer, so they lag by up to three ring cycles. A
-commit clears bits 5 to 7.
+commit clears bits 5 to 7, but an event in the cycle in which the commit is
+applied still sets its bit. ``core_reset_seen`` is set in every ring cycle in
+which the ring side sees the core domain in reset. After a power-on reset it
+therefore reads 1 when the core domain leaves reset after the ring domain.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
@@ -323,7 +333,10 @@ synchronizes it, copies every configuration register in one cycle, holds the
 copy as tentative for 4 cycles, then applies it, sets ``configured`` and raises
 its acknowledge. The ring side drops the request when it sees the acknowledge,
 the core drops the acknowledge when it sees the request low, and the commit is
-complete when the ring side sees the acknowledge low.
+complete when the ring side sees the acknowledge low. ``CONTROL`` bit 0 reads
+1 from the write until then, about 7 ring cycles. A commit written while the
+core domain is in reset is accepted and abandoned at once, as in the core
+reset case below.
 
 .. list-table::
    :header-rows: 1
@@ -447,20 +460,20 @@ from the top's synchronizer. All its pins are on its south edge.
        cycle of its splat or, when it made none, in the cycle it would have
    * - ``gather_valid``, ``gather_group``, ``gather_k``, ``gather_top``
      - in
-     - 1, 2, 2, 1
+     - 1, 3, 2, 1
      - one gather group: its tag, its group in the row, first row of the tile
    * - ``gather_entry``, ``gather_left``
      - in
      - 49, 49
      - the pixel's entry and its left candidate, bit 48 valid
-   * - ``fp_valid``, ``fp_need``, ``fp_v``, ``fp_b``
+   * - ``fp_valid``, ``fp_need``, ``fp_v``, ``fp_u``
      - out
-     - 1, 1, 5, 2
-     - footprint request of the group: segment rows ``v, v+1``, blocks
-       ``b, b+1``, or none
+     - 1, 1, 5, 6
+     - footprint request of the group: first texel row ``v`` (at most 22)
+       and first texel column ``u0``, or none
    * - ``seg_valid``, ``seg_last``, ``seg_group``, ``seg_v``, ``seg_b``
      - in
-     - 1, 1, 2, 5, 2
+     - 1, 1, 3, 5, 2
      - broadcast segment tag
    * - ``seg_texels``
      - in
@@ -491,17 +504,18 @@ Tile timing rules
   ``sample_valid`` cycle, one cycle later for each cycle in between in which
   the registered ``hold`` is high. ``fp_valid`` comes 2 cycles after
   ``gather_valid``, and ``pix_valid`` 3 cycles after the segment with
-  ``seg_last``. A group without a footprint answers with ``fp_v`` and ``fp_b``
+  ``seg_last``. A group without a footprint answers with ``fp_v`` and ``fp_u``
   at zero.
 - Segments come per group in gather order. A lane with a request takes its
-  texels from the segment whose group, ``v`` and ``b`` match. A segment with
+  texels from the first segment of its group that serves it (same ``v``,
+  and ``8b <= u0 <= 8b+14``, or ``b = 3`` and ``u0 = 39``). A segment with
   ``seg_last`` ends its group. Every lane raises ``pix_valid`` a fixed number
   of cycles after the group's last segment, the same for all lanes, with RGBA
   0 where it had no footprint.
-- The top keeps at most 4 groups between their ``gather_valid`` and their
+- The top keeps at most 8 groups between their ``gather_valid`` and their
   last segment, counting a group in both of those cycles. So the
   ``gather_valid`` of a group comes at the earliest in the cycle after the
-  last segment of the group four before it.
+  last segment of the group eight before it.
 - A group without a footprint request gets one segment cycle with
   ``seg_valid``, ``seg_last`` and its ``seg_group``. Its ``seg_v``, ``seg_b``
   and ``seg_texels`` carry no meaning, and ``seg_texels`` keeps the previous

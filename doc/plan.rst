@@ -326,6 +326,27 @@ Reads carry one ID and return in order; a tag FIFO names the destination of
 each outstanding beat. The feeder keeps up to 32 reads outstanding, which
 covers a read latency of up to 32 cycles at full rate.
 
+The order is ten slots, ``D D C C D D C C C C``. The depth slots carry beats
+0 and 1 of the even row, then beats 0 and 1 of the odd row. The color slots
+carry beat 0 of the even and of the odd row, then beat 1 of both, then beat 2
+of both. Because the two depth beats of a row are adjacent, the 5 words of a
+row arrive within two cycles, and the slots that follow give the time to
+write them at one word a cycle. A depth window starts only at slot 0 or 4 and
+a color window only at slot 2, 6 or 8, so the order holds across windows. A
+stream that has no window to fetch leaves its slots empty, so each stream
+reads at the same rate, 48 or 72 beats in 120 cycles, whether the other runs
+or not.
+
+The depth stage is one beat and one word: four word slots, one per 16-byte
+chunk position of a beat, and the SRAM write register. Beat 0 of a row fills
+chunks ``o`` to 3 and beat 1 chunks 0 to ``o``, where ``16o`` is the row's
+offset in its first beat. When a chunk meets a held word, that word is
+written in the same cycle; else the lowest held word is written, else the
+lowest chunk of the new beat. With this order, and returns spaced as the
+reads were issued, no beat ever meets more than one held word. Returned beats enter an input register with one
+skid entry, which holds a depth beat only when the returns come closer
+together than the slots that issued them; ``axi_rd_rready`` then drops.
+
 Depth SRAM
 ~~~~~~~~~~
 
@@ -404,19 +425,32 @@ candidate is found by a priority pick over the group's lower lanes and an
 entry carried from earlier groups of the row. Each lane keeps the output
 entries of its four pixels of the row above.
 
-The lane returns a footprint request: the segment ``(v, b)`` that covers its
-2x2 texels (``v = min(v0, 22)``, ``b = min(u0 >> 3, 3)``, from the clamped
-``u0`` and ``v0``), or none. The top's
-segment scheduler issues, per group in order, the distinct segments that the
-group's lanes ask for, one a cycle, tagged with the group and a last flag. A
-group with no request gets one empty cycle with the last flag. A segment is
-rows ``v, v+1`` and blocks ``b, b+1``, one word from each color bank, 16x2
-texels or 1,024 bits; it is registered in the top and broadcast to all eight
-tiles. Each lane takes its four texels from the matching segment and filters
-them. The eight pixels of a group are one 256-bit write beat.
+The lane returns a footprint request: the first texel row ``v = min(v0, 22)``
+and column ``u0``, both from the clamped values, or none. A segment is rows
+``v, v+1`` and blocks ``b, b+1``, one word from each color bank, 16x2 texels
+or 1,024 bits. Segment ``(v, b)`` serves a request ``(v, u0)`` when
+``8b <= u0 <= 8b+14``, or ``b = 3`` and ``u0 = 39`` (where both texel columns
+clamp to 39), so one segment usually serves a whole group.
 
-A feeder color write takes a gather cycle when a beat pair is ready. Per tile
-the gather has about 110 segment cycles; 36 go to color writes.
+The top's segment scheduler covers each group's requests with as few segments
+as it can, one a cycle and in group order. It takes the lowest unserved lane,
+then the smallest ``u0`` among the unserved requests with that lane's ``v``,
+and issues the segment with that ``v`` and ``b = min(u0 >> 3, 3)``. Every
+unserved request that the segment serves is marked served. Each segment is
+tagged with its group and a last flag, and a group with no request gets one
+empty cycle with the last flag. A lane takes its texels from the first segment
+of its group that serves it. The segment is registered in the top and
+broadcast to all eight tiles, and each lane filters its four texels. The
+eight pixels of a group are one 256-bit write beat.
+
+Up to 8 groups are open between their entry read and their last segment,
+which covers the round trip through the lane's fill stage, the scheduler, the
+color read and the broadcast register (about 7 cycles), so the scheduler can
+issue a segment every cycle. Group tags are 3 bits.
+
+A feeder color write takes a gather cycle when a beat pair is ready. On the
+conflict-free case a tile needs 64 segment cycles and 36 color writes, 100 in
+all; rotated poses need more segments per group.
 
 The ``SEGMENT_TEXELS`` parameter (range 8 to 16) sets the broadcast width.
 Only 16 is built; other values are an open item.

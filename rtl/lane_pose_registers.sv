@@ -1,0 +1,30 @@
+// Pose coefficients of the lane, loaded one at a time from the pose bus
+module lane_pose_registers (
+  input  logic              gated_clk,
+  input  logic              pose_valid,
+  input  logic [3:0]        pose_index,
+  input  logic [23:0]       pose_value,
+  output logic [11:0][23:0] coefficient
+);
+
+  // The depth coefficients (m02, m12, m22) are stored as sign and 23-bit
+  // magnitude, because the depth products work on magnitudes and we keep
+  // the negation out of the product stage. The magnitude of -2^23 is
+  // limited to 2^23 - 1.
+  logic [23:0] magnitude;
+  logic [22:0] limited;
+
+  assign magnitude = pose_value[23] ? -pose_value : pose_value;
+  assign limited   = magnitude[23] ? 23'h7f_ffff : magnitude[22:0];
+
+  for (genvar index = 0; index < 12; index++) begin : g_coefficient
+    localparam bit DEPTH_COLUMN = (index % 4) == 2;
+
+    always_ff @(posedge gated_clk) begin
+      if (pose_valid && pose_index == 4'(index)) begin
+        coefficient[index] <= DEPTH_COLUMN ? {pose_value[23], limited} : pose_value;
+      end
+    end
+  end
+
+endmodule
