@@ -445,7 +445,7 @@ eight pixels of a group are one 256-bit write beat.
 
 Up to 8 groups are open between their entry read and their last segment,
 which covers the round trip through the lane's fill stage, the scheduler, the
-color read and the broadcast register (about 7 cycles), so the scheduler can
+color read and the broadcast register (8 cycles), so the scheduler can
 issue a segment every cycle. Group tags are 3 bits.
 
 A feeder color write takes a gather cycle when a beat pair is ready. On the
@@ -474,7 +474,9 @@ The gather clears an entry one cycle after reading it, so a read and a write
 of one address never share an edge. Entries that are read before the group
 register is free wait in the splat buffer's output register, and at most two
 groups are between the read and the lanes, so no read overwrites them. A
-group takes a write path credit when it goes to the lanes.
+group takes a write path credit when its last segment is issued. A group
+with no request reads no color memory, so its empty cycle may go out in the
+same cycle as a feeder color write.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -580,15 +582,16 @@ than at a common period edge. This keeps pipeline drain time out of the
      - the gather of tile ``w-2`` is done (slot ``w mod 2`` free)
      - ``color_done`` count
    * - splat issue
-     - depth window ``w`` is written and the gather of tile ``w-2`` is done
-       (set ``w mod 2`` clear)
+     - depth window ``w`` is written and the gather of tile ``w-2`` has
+       taken its last group out of the splat buffer outputs (``clear``
+       count), so set ``w mod 2`` is clear
      - ``issue_done`` count (all words read), ``splat_done`` count (all
        splats of the window have left the crossbar and bank pipelines)
    * - gather
-     - splat ``w`` is done, color window ``w`` is written and the write path
-       has room
-     - ``gather_done`` count (all entries cleared and all pixel beats handed
-       to the write path)
+     - the entry walk starts when splat ``w`` is done; segments wait for
+       color window ``w`` and the write path's credits
+     - ``gather_done`` count (the tile's last segment has been read, so the
+       color slot is free) and ``clear`` count
    * - write path
      - pixel beats arrive
      - ``write_done`` count (all write responses of a tile received)

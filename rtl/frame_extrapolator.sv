@@ -245,6 +245,7 @@ module frame_extrapolator #(
   logic [15:0]  color_count;
   logic [15:0]  splat_issue_count;
   logic [15:0]  splat_count;
+  logic [15:0]  clear_count;
   logic [15:0]  gather_count;
   logic [15:0]  write_count;
 
@@ -413,7 +414,7 @@ module frame_extrapolator #(
     .dyc                 (dyc),
     .dyr                 (dyr),
     .depth_count         (depth_count),
-    .gather_count        (gather_count),
+    .gather_count        (clear_count),
     .splat_issue_count   (splat_issue_count),
     .depth_write_valid   (depth_write_valid),
     .depth_write_ram     (depth_write_ram),
@@ -517,7 +518,7 @@ module frame_extrapolator #(
 
   // Gather sequencer and color window SRAMs
   logic          gather_valid;
-  logic [1:0]    gather_group;
+  logic [2:0]    gather_group;
   logic [1:0]    gather_k;
   logic          gather_top;
   logic [391:0]  gather_entry;
@@ -525,10 +526,10 @@ module frame_extrapolator #(
   logic [7:0]    fp_valid;
   logic [7:0]    fp_need;
   logic [39:0]   fp_v;
-  logic [15:0]   fp_b;
+  logic [47:0]   fp_u;
   logic          seg_valid;
   logic          seg_last;
-  logic [1:0]    seg_group;
+  logic [2:0]    seg_group;
   logic [4:0]    seg_v;
   logic [1:0]    seg_b;
   logic [1023:0] seg_texels;
@@ -551,6 +552,7 @@ module frame_extrapolator #(
     .frame_active         (frame_active),
     .splat_count          (splat_count),
     .color_count          (color_count),
+    .clear_count          (clear_count),
     .gather_count         (gather_count),
     .bank_read            (bank_read),
     .bank_read_address    (bank_read_address),
@@ -565,7 +567,7 @@ module frame_extrapolator #(
     .fp_valid             (fp_valid),
     .fp_need              (fp_need),
     .fp_v                 (fp_v),
-    .fp_b                 (fp_b),
+    .fp_u                 (fp_u),
     .seg_valid            (seg_valid),
     .seg_last             (seg_last),
     .seg_group            (seg_group),
@@ -666,7 +668,7 @@ module frame_extrapolator #(
       .fp_valid     (fp_valid[lane]),
       .fp_need      (fp_need[lane]),
       .fp_v         (fp_v[5*lane +: 5]),
-      .fp_b         (fp_b[2*lane +: 2]),
+      .fp_u         (fp_u[6*lane +: 6]),
       .seg_valid    (seg_valid),
       .seg_last     (seg_last),
       .seg_group    (seg_group),

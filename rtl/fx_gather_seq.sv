@@ -1,9 +1,10 @@
 // Gather sequencer: walks a splatted tile in groups of 8 pixels, reads and
 // clears the 8 banks at {y, k} and sends each lane its entry and its left
-// candidate, with at most 4 groups open. The footprint requests that come back
-// are served per group by the distinct segments they name, one a cycle from
-// the 4 color banks, and a feeder write takes any cycle it needs. The 8 pixels
-// of a group leave as one beat to the write path, against its credits.
+// candidate, with at most 8 groups open. The footprint requests that come back
+// are covered per group by the fewest segments that the pick rule gives, one a
+// cycle from the 4 color banks once the tile's color window is written, and a
+// feeder write takes any cycle it needs. The 8 pixels of a group leave as one
+// beat to the write path, against its credits.
 module fx_gather_seq (
   input  logic          core_clk,
   input  logic          core_rst_n,
@@ -13,6 +14,7 @@ module fx_gather_seq (
   input  logic          frame_active,
   input  logic [15:0]   splat_count,
   input  logic [15:0]   color_count,
+  output logic [15:0]   clear_count,
   output logic [15:0]   gather_count,
 
   output logic          bank_read,
@@ -21,7 +23,7 @@ module fx_gather_seq (
   input  logic [391:0]  bank_entry,
 
   output logic          gather_valid,
-  output logic [1:0]    gather_group,
+  output logic [2:0]    gather_group,
   output logic [1:0]    gather_k,
   output logic          gather_top,
   output logic [391:0]  gather_entry,
@@ -30,11 +32,11 @@ module fx_gather_seq (
   input  logic [7:0]    fp_valid,
   input  logic [7:0]    fp_need,
   input  logic [39:0]   fp_v,
-  input  logic [15:0]   fp_b,
+  input  logic [47:0]   fp_u,
 
   output logic          seg_valid,
   output logic          seg_last,
-  output logic [1:0]    seg_group,
+  output logic [2:0]    seg_group,
   output logic [4:0]    seg_v,
   output logic [1:0]    seg_b,
   output logic [1023:0] seg_texels,
@@ -56,7 +58,8 @@ module fx_gather_seq (
   input  logic [1023:0] color_ram_read_data
 );
 
-  localparam int MAX_OPEN_GROUPS = 4;
+  localparam int MAX_OPEN_GROUPS = 8;
+  localparam int QUEUE_SLOTS = 7;
   localparam logic [3:0] BEAT_SLOTS = 4'd8;
 
   logic        gated_clk;
@@ -81,29 +84,47 @@ module fx_gather_seq (
   logic [5:0]  group_address;
   logic        group_set;
   logic        load_out;
-  logic [2:0]  open_groups;
+  logic [3:0]  open_groups;
   logic        segment_done;
-  logic [1:0]  out_tag;
-  logic [3:0]  slot_by_tag;
+  logic [2:0]  out_tag;
+  logic [7:0]  slot_by_tag;
   logic [48:0] carry;
   logic [48:0] left [8];
   logic [48:0] carry_next;
 
   logic        fp_arrive;
-  logic [1:0]  fp_tag;
+  logic        queue_valid;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
   logic [2:0]  queue_count;
-  logic [7:0]  queue_need [MAX_OPEN_GROUPS];
-  logic [39:0] queue_v [MAX_OPEN_GROUPS];
-  logic [15:0] queue_b [MAX_OPEN_GROUPS];
-  logic [1:0]  queue_group [MAX_OPEN_GROUPS];
-  logic        queue_slot [MAX_OPEN_GROUPS];
-  logic [2:0]  push_position;
-  logic        queue_pop;
+  logic [7:0]  queue_need [QUEUE_SLOTS];
+  logic [39:0] queue_v [QUEUE_SLOTS];
+  logic [47:0] queue_u [QUEUE_SLOTS];
+  logic [7:0]  next_need;
+  logic [39:0] next_v;
+  logic [47:0] next_u;
+  logic [1:0]  next_lane_block [8];
+
+  logic        head_load;
+  logic        head_valid;
+  logic        head_done;
+  logic [2:0]  head_tag;
+  logic [5:0]  head_index;
+  logic [1:0]  head_tile;
+  logic        color_ready;
+  logic [7:0]  head_need;
+  logic [39:0] head_v;
+  logic [1:0]  head_block [8];
+  logic [7:0]  head_same_row [8];
+  logic [7:0]  head_reaches [8];
 
   logic [7:0]  served;
   logic [7:0]  remaining;
   logic [7:0]  first_lane;
-  logic [7:0]  matching;
+  logic [7:0]  row_lanes;
+  logic [7:0]  candidate;
+  logic [7:0]  serve;
+  logic [2:0]  block_present;
   logic [4:0]  pick_v;
   logic [1:0]  pick_b;
   logic        pick_last;
@@ -113,10 +134,11 @@ module fx_gather_seq (
   logic        command_valid;
   logic        command_empty;
   logic        command_last;
-  logic [1:0]  command_group;
+  logic [2:0]  command_group;
   logic [4:0]  command_v;
   logic [1:0]  command_b;
   logic        command_slot;
+  logic        command_tile_end;
   logic        command_advance;
   logic        command_read;
   logic [23:0] read_address;
@@ -125,12 +147,10 @@ module fx_gather_seq (
   logic        fetch_valid;
   logic        fetch_empty;
   logic        fetch_last;
-  logic [1:0]  fetch_group;
+  logic [2:0]  fetch_group;
   logic [4:0]  fetch_v;
   logic [1:0]  fetch_b;
   logic [7:0]  fetch_bank;
-
-  logic [5:0]  beat_index;
 
   // Root clock gate
   fx_clock_gate u_gate (
@@ -141,15 +161,16 @@ module fx_gather_seq (
   );
 
   // Tile start
-  // Tile t may start once splat_count and color_count exceed t. Both lie in
-  // t .. t+2 while t waits, so each test reduces to an inequality. The ready
-  // flag lags next_tile by one cycle after a start, and the next start is at
-  // least 64 group reads away.
+  // The walk of tile t needs only its splats, so it may start once
+  // splat_count exceeds t, and its first 8 groups wait in the lanes for the
+  // color window. splat_count lies in t .. t+1 while t waits, so the test
+  // reduces to an inequality. The ready flag lags next_tile by one cycle
+  // after a start, and the next start is at least 64 group reads away.
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
       tile_ready <= 1'b0;
     end else begin
-      tile_ready <= splat_count != next_tile && color_count != next_tile;
+      tile_ready <= splat_count != next_tile;
     end
   end
 
@@ -182,12 +203,14 @@ module fx_gather_seq (
   end
 
   // Beat credits and read pipe occupancy
+  // A group takes its credit with its last segment, because its beat
+  // reaches the write path a fixed number of cycles after that segment.
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
       credits <= BEAT_SLOTS;
       pipe_count <= '0;
     end else begin
-      credits <= credits - {3'd0, load_out} + {3'd0, beat_credit_return};
+      credits <= credits - {3'd0, head_done} + {3'd0, beat_credit_return};
       pipe_count <= pipe_after + {1'b0, issue};
     end
   end
@@ -240,17 +263,30 @@ module fx_gather_seq (
     end
   end
 
+  // Set cleared
+  // The set is free for the next window once the last group of the tile has
+  // left the splat buffer outputs, where a splat read of that set would
+  // overwrite it. Its clear write has then been made as well.
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      clear_count <= '0;
+    end else if (frame_start) begin
+      clear_count <= '0;
+    end else if (capture && data_address == 6'd63) begin
+      clear_count <= clear_count + 16'd1;
+    end
+  end
+
   // Open groups
   assign segment_done = seg_valid && seg_last;
   assign load_out = group_valid
-                 && credits != 4'd0
-                 && (open_groups - {2'd0, segment_done}) < 3'(MAX_OPEN_GROUPS);
+                 && (open_groups - {3'd0, segment_done}) < 4'(MAX_OPEN_GROUPS);
 
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
       open_groups <= '0;
     end else begin
-      open_groups <= open_groups + {2'd0, load_out} - {2'd0, segment_done};
+      open_groups <= open_groups + {3'd0, load_out} - {3'd0, segment_done};
     end
   end
 
@@ -273,7 +309,7 @@ module fx_gather_seq (
     end else begin
       gather_valid <= load_out;
       if (load_out) begin
-        out_tag <= out_tag + 2'd1;
+        out_tag <= out_tag + 3'd1;
       end
     end
   end
@@ -293,77 +329,181 @@ module fx_gather_seq (
   end
 
   // Footprint queue
+  // The lanes answer in group order, and a group waits here until the head
+  // register takes it. The head is one of the 8 open groups, so 7 entries
+  // are enough.
   assign fp_arrive = fp_valid[0];
-  assign push_position = queue_count - {2'd0, queue_pop};
+  assign queue_valid = queue_count != 3'd0;
+  assign head_load = queue_valid && (!head_valid || head_done);
 
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
-      fp_tag <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
       queue_count <= '0;
     end else begin
       if (fp_arrive) begin
-        fp_tag <= fp_tag + 2'd1;
+        write_pointer <= write_pointer == 3'(QUEUE_SLOTS - 1) ? 3'd0 : write_pointer + 3'd1;
       end
-      queue_count <= push_position + {2'd0, fp_arrive};
+      if (head_load) begin
+        read_pointer <= read_pointer == 3'(QUEUE_SLOTS - 1) ? 3'd0 : read_pointer + 3'd1;
+      end
+      queue_count <= queue_count + {2'd0, fp_arrive} - {2'd0, head_load};
+    end
+  end
+
+  for (genvar slot = 0; slot < QUEUE_SLOTS; slot++) begin : g_queue
+    always_ff @(posedge gated_clk) begin
+      if (fp_arrive && write_pointer == 3'(slot)) begin
+        queue_need[slot] <= fp_need;
+        queue_v[slot] <= fp_v;
+        queue_u[slot] <= fp_u;
+      end
+    end
+  end
+
+  assign next_need = queue_need[read_pointer];
+  assign next_v = queue_v[read_pointer];
+  assign next_u = queue_u[read_pointer];
+
+  // Head group, first pick stage
+  // The comparisons between the lanes of a group are made as it enters the
+  // head register, so that the pick loop below sees only registers. A
+  // block is min(u0 >> 3, 3), and the segment of lane i reaches lane j
+  // when u0 of j is at most 8 block + 14, or block is 3.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [2:0] column_block;
+      column_block = next_u[6*lane+3 +: 3];
+      next_lane_block[lane] = column_block > 3'd3 ? 2'd3 : column_block[1:0];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int slot = 0; slot < MAX_OPEN_GROUPS; slot++) begin
-      if (fp_arrive && push_position == 3'(slot)) begin
-        queue_need[slot] <= fp_need;
-        queue_v[slot] <= fp_v;
-        queue_b[slot] <= fp_b;
-        queue_group[slot] <= fp_tag;
-        queue_slot[slot] <= slot_by_tag[fp_tag];
-      end else if (queue_pop && slot < MAX_OPEN_GROUPS - 1) begin
-        queue_need[slot] <= queue_need[slot+1];
-        queue_v[slot] <= queue_v[slot+1];
-        queue_b[slot] <= queue_b[slot+1];
-        queue_group[slot] <= queue_group[slot+1];
-        queue_slot[slot] <= queue_slot[slot+1];
+    if (!core_rst_n) begin
+      head_valid <= 1'b0;
+      head_tag <= '0;
+    end else begin
+      head_valid <= queue_valid || (head_valid && !head_done);
+      if (head_done) begin
+        head_tag <= head_tag + 3'd1;
       end
     end
   end
 
-  // Segment pick for the head group
-  function automatic logic [7:0] lanes_below(input logic [7:0] lanes);
-    lanes_below = '0;
-    for (int shift = 1; shift < 8; shift++) begin
-      lanes_below = lanes_below | (lanes << shift);
-    end
-  endfunction
-
-  assign remaining = queue_need[0] & ~served;
-  assign first_lane = remaining & ~lanes_below(remaining);
-
-  always_comb begin
-    pick_v = '0;
-    pick_b = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      pick_v = pick_v | (first_lane[lane] ? queue_v[0][5*lane +: 5] : 5'd0);
-      pick_b = pick_b | (first_lane[lane] ? queue_b[0][2*lane +: 2] : 2'd0);
-    end
-    for (int lane = 0; lane < 8; lane++) begin
-      matching[lane] = remaining[lane]
-                    && queue_v[0][5*lane +: 5] == pick_v
-                    && queue_b[0][2*lane +: 2] == pick_b;
+  always_ff @(posedge gated_clk) begin
+    if (head_load) begin
+      head_need <= next_need;
+      head_v <= next_v;
+      for (int lane = 0; lane < 8; lane++) begin
+        head_block[lane] <= next_lane_block[lane];
+        for (int other = 0; other < 8; other++) begin
+          logic [2:0] other_block;
+          other_block = next_u[6*other+3 +: 3];
+          if (other > lane) begin
+            head_same_row[lane][other] <= next_v[5*lane +: 5] == next_v[5*other +: 5];
+          end
+          if (other != lane) begin
+            head_reaches[lane][other] <= next_lane_block[lane] == 2'd3
+                                      || other_block <= {1'b0, next_lane_block[lane]}
+                                      || (other_block == {1'b0, next_lane_block[lane]} + 3'd1 && next_u[6*other +: 3] != 3'd7);
+          end
+        end
+      end
     end
   end
 
+  // Tile of the head group
+  // The segments of tile t wait until its color window is written.
+  // color_count lies in t .. t+2 while they wait, since window t+2 needs the
+  // slot that tile t reads, so its two low bits decide.
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      head_index <= '0;
+      head_tile <= '0;
+    end else begin
+      if (head_done) begin
+        head_index <= head_index + 6'd1;
+      end
+      if (frame_start) begin
+        head_tile <= '0;
+      end else if (head_done && head_index == 6'd63) begin
+        head_tile <= head_tile + 2'd1;
+      end
+    end
+  end
+
+  assign color_ready = color_count[1:0] != head_tile;
+
+  // Segment pick, second stage
+  // The segment takes the v of the lowest unserved lane and the block of the
+  // smallest u0 among the unserved lanes on that row. Block and reach only
+  // grow with u0, so the smallest u0 has the smallest block, and a lane is
+  // served when the segment of every candidate would reach it.
+  assign remaining = head_need & ~served;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      first_lane[lane] = remaining[lane] && (remaining & ~(8'hFF << lane)) == 8'd0;
+    end
+  end
+
+  always_comb begin
+    row_lanes = '0;
+    pick_v = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [7:0] same_row;
+      for (int other = 0; other < 8; other++) begin
+        if (other == lane) begin
+          same_row[other] = 1'b1;
+        end else if (other > lane) begin
+          same_row[other] = head_same_row[lane][other];
+        end else begin
+          same_row[other] = head_same_row[other][lane];
+        end
+      end
+      row_lanes = row_lanes | (first_lane[lane] ? same_row : 8'd0);
+      pick_v = pick_v | (first_lane[lane] ? head_v[5*lane +: 5] : 5'd0);
+    end
+  end
+
+  assign candidate = remaining & row_lanes;
+
+  always_comb begin
+    for (int other = 0; other < 8; other++) begin
+      serve[other] = candidate[other];
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane != other) begin
+          serve[other] = serve[other] && (!candidate[lane] || head_reaches[lane][other]);
+        end
+      end
+    end
+    for (int value = 0; value < 3; value++) begin
+      block_present[value] = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        block_present[value] = block_present[value] || (candidate[lane] && head_block[lane] == 2'(value));
+      end
+    end
+  end
+
+  assign pick_b = block_present[0] ? 2'd0 : block_present[1] ? 2'd1 : block_present[2] ? 2'd2 : 2'd3;
   assign pick_empty = remaining == 8'd0;
-  assign pick_last = (remaining & ~matching) == 8'd0;
-  assign command_advance = command_valid && !color_write_valid;
-  assign emit = queue_count != 3'd0 && (!command_valid || command_advance);
-  assign queue_pop = emit && pick_last;
+  assign pick_last = (remaining & ~serve) == 8'd0;
+  // An empty cycle reads no SRAM, so it may go out beside a feeder write
+  assign command_advance = command_valid && (command_empty || !color_write_valid);
+  assign emit = head_valid
+             && color_ready
+             && credits != 4'd0
+             && (!command_valid || command_advance);
+  assign head_done = emit && pick_last;
 
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
       served <= '0;
-    end else if (queue_pop) begin
+    end else if (head_done) begin
       served <= '0;
     end else if (emit) begin
-      served <= served | matching;
+      served <= served | serve;
     end
   end
 
@@ -380,10 +520,11 @@ module fx_gather_seq (
     if (emit) begin
       command_empty <= pick_empty;
       command_last <= pick_last;
-      command_group <= queue_group[0];
+      command_group <= head_tag;
+      command_tile_end <= head_index == 6'd63;
       command_v <= pick_v;
       command_b <= pick_b;
-      command_slot <= queue_slot[0];
+      command_slot <= slot_by_tag[head_tag];
     end
   end
 
@@ -416,6 +557,19 @@ module fx_gather_seq (
       color_ram_write[bank] = color_write_valid && color_write_enable[bank];
       color_ram_enable[bank] = color_write_valid ? color_write_enable[bank] : command_read;
       color_ram_address[6*bank +: 6] = color_write_valid ? color_write_address[6*bank +: 6] : read_address[6*bank +: 6];
+    end
+  end
+
+  // Color slot released
+  // The slot of a tile is free for the next window once the tile's last
+  // segment has been read, whether or not its pixels have left.
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      gather_count <= '0;
+    end else if (frame_start) begin
+      gather_count <= '0;
+    end else if (command_advance && command_last && command_tile_end) begin
+      gather_count <= gather_count + 16'd1;
     end
   end
 
@@ -470,18 +624,8 @@ module fx_gather_seq (
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
       beat_valid <= 1'b0;
-      beat_index <= '0;
-      gather_count <= '0;
     end else begin
       beat_valid <= pix_valid[0];
-      if (beat_valid) begin
-        beat_index <= beat_index + 6'd1;
-      end
-      if (frame_start) begin
-        gather_count <= '0;
-      end else if (beat_valid && beat_index == 6'd63) begin
-        gather_count <= gather_count + 16'd1;
-      end
     end
   end
 
@@ -497,7 +641,7 @@ module fx_gather_seq (
       assert (fp_valid == 8'h00 || fp_valid == 8'hFF);
       assert (pix_valid == 8'h00 || pix_valid == 8'hFF);
       assert (!(bank_read && data_valid && !capture));
-      assert (!(fp_arrive && queue_count == 3'(MAX_OPEN_GROUPS) && !queue_pop));
+      assert (!(fp_arrive && queue_count == 3'(QUEUE_SLOTS)));
       assert (!(beat_credit_return && credits == BEAT_SLOTS));
     end
   end
