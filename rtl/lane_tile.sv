@@ -68,9 +68,10 @@ module lane_tile #(
   logic transform_busy;
   logic fill_busy;
   logic filter_busy;
+  logic pose_loading;
 
   assign tile_enable = pose_valid || win_valid || sample_valid || gather_valid || seg_valid
-                    || transform_busy || fill_busy || filter_busy;
+                    || pose_loading || transform_busy || fill_busy || filter_busy;
 
   fx_clock_gate u_root_gate (
     .clk         (core_clk),
@@ -83,10 +84,13 @@ module lane_tile #(
   logic [11:0][23:0] coefficient;
 
   lane_pose_registers u_pose (
+    .clk         (core_clk),
     .gated_clk   (gated_clk),
+    .rst_n       (core_rst_n),
     .pose_valid  (pose_valid),
     .pose_index  (pose_index),
     .pose_value  (pose_value),
+    .loading     (pose_loading),
     .coefficient (coefficient)
   );
 
