@@ -112,7 +112,7 @@ All ports but the ring are on ``core_clk``. Widths are in bits.
      - scan shift enable; test mode (held at 1 in ``shift``)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``8*TILE_SCAN_CHAINS + TOP_SCAN_CHAINS``
+     - 208 (``8*TILE_SCAN_CHAINS + TOP_SCAN_CHAINS``, 16 and 80)
      - scan chains; bits ``16i+15 : 16i`` are the chains of lane ``i``,
        passed straight through, and the upper ``TOP_SCAN_CHAINS`` are the
        top's own, tied low in the RTL and stitched by the flow
