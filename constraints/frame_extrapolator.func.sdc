@@ -1,0 +1,8 @@
+# frame_extrapolator, functional mode
+set core_period 941.176
+
+# Scan enable and test mode are low in functional operation. Every clock
+# gate then follows its own enable.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] frame_extrapolator.sdc]

@@ -1,0 +1,8 @@
+# frame_extrapolator, scan shift
+set core_period 10000
+
+# Shift holds scan enable and test mode high, which selects the scan inputs
+# and opens every clock gate.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] frame_extrapolator.sdc]

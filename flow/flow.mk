@@ -1,0 +1,120 @@
+# Physical flow: ORFS synthesis, then the project's own stages to global placement
+FX_BUILD ?= build/flow
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+flow_root := $(abspath $(FX_BUILD))
+flow_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(NUM_CORES)
+orfs_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: tile-synth tile-place tile-views tile-report top-synth top-place top-report ci-flow flow-force
+flow-force:
+
+# Input hashes
+# A stage reruns only when the hash of its inputs changes. The hash file is
+# rewritten on every run but replaced only when it differs, so make sees an
+# unchanged hash as an old prerequisite.
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out flow-force,$^) | sed 's| .*/| |' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One OpenROAD run: level, log name, script, extra environment
+define run_stage
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); FX_LEVEL=$(1) $(4) $(flow_openroad) $(3) > $(flow_root)/$(1)/$(2).log 2>&1 \
+	  || { tail -30 $(flow_root)/$(1)/$(2).log; exit 1; }; \
+	  echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt
+endef
+
+# Synthesis in ORFS, which is cleaned first so that only the hash decides: level, extra make arguments
+orfs_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(flow_root)/$(1)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(orfs_dont_use)' $(2)
+
+define run_synthesis
+	@echo "$(1) synthesis"
+	@start=$$(date +%s); \
+	$(call orfs_make,$(1),$(2)) clean_synth > $(flow_root)/$(1)/synth.log 2>&1; \
+	$(call orfs_make,$(1),$(2)) $(flow_root)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v >> $(flow_root)/$(1)/synth.log 2>&1 \
+	  || { tail -30 $(flow_root)/$(1)/synth.log; exit 1; }; \
+	cp $(flow_root)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $@; \
+	echo "$(1) synthesis: $$(( $$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt
+endef
+
+# Stages after synthesis: level, inputs every stage shares, extra inputs of the floorplan
+define level_stages
+$(flow_root)/$(1)/floorplan.hash: $(flow_root)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/scan_swap.tcl $(2) $(3) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/floorplan.odb: $(flow_root)/$(1)/floorplan.hash
+	$$(call run_stage,$(1),floorplan,flow/$(1)/floorplan.tcl)
+
+$(flow_root)/$(1)/tapcell.hash: $(flow_root)/$(1)/floorplan.odb flow/tapcell.tcl $(2) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/tapcell.odb: $(flow_root)/$(1)/tapcell.hash
+	$$(call run_stage,$(1),tapcell,flow/tapcell.tcl)
+
+$(flow_root)/$(1)/grid.hash: $(flow_root)/$(1)/tapcell.odb flow/$(1)/grid.tcl $(2) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/grid.odb: $(flow_root)/$(1)/grid.hash
+	$$(call run_stage,$(1),grid,flow/$(1)/grid.tcl)
+
+$(flow_root)/$(1)/place.hash: $(flow_root)/$(1)/grid.odb flow/place.tcl constraints/$(1).sdc $(2) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/place.odb: $(flow_root)/$(1)/place.hash
+	$$(call run_stage,$(1),place,flow/place.tcl)
+
+$(flow_root)/$(1)/scan.hash: $(flow_root)/$(1)/place.odb flow/scan.tcl constraints/$(1).sdc $(2) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/scan.odb: $(flow_root)/$(1)/scan.hash
+	$$(call run_stage,$(1),scan,flow/scan.tcl)
+
+$(flow_root)/$(1)/report.hash: $(flow_root)/$(1)/scan.odb flow/report.tcl $(wildcard constraints/$(1)*.sdc) $(2) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/report.func.txt: $(flow_root)/$(1)/report.hash
+	$$(call run_stage,$(1),report_func,flow/report.tcl,FX_MODE=func)
+	$$(call run_stage,$(1),report_shift,flow/report.tcl,FX_MODE=shift)
+endef
+
+# lane_tile
+tile := $(flow_root)/lane_tile
+tile_rtl := rtl/fx_pkg.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/fx_clock_gate.sv
+tile_inputs := flow/lane_tile/settings.tcl flow/libraries.tcl
+
+tile-synth: $(tile)/synth.v
+tile-place: $(tile)/scan.odb
+tile-views: $(tile)/lane_tile.lef
+tile-report: $(tile)/report.func.txt
+
+$(tile)/synth.hash: $(tile_rtl) flow/lane_tile/config.mk flow/synth.tcl flow-force
+	$(hash_inputs)
+$(tile)/synth.v: $(tile)/synth.hash
+	$(call run_synthesis,lane_tile,)
+
+$(eval $(call level_stages,lane_tile,$(tile_inputs),))
+
+$(tile)/views.hash: $(tile)/scan.odb flow/lane_tile/views.tcl constraints/lane_tile.sdc $(tile_inputs) flow-force
+	$(hash_inputs)
+$(tile)/lane_tile.lef $(tile)/lane_tile.lib &: $(tile)/views.hash
+	$(call run_stage,lane_tile,views,flow/lane_tile/views.tcl)
+
+# frame_extrapolator, with the placed tile's abstract and model
+top := $(flow_root)/frame_extrapolator
+top_rtl := $(filter-out $(tile_rtl),$(sort $(wildcard rtl/*.sv))) rtl/fx_pkg.sv rtl/fx_clock_gate.sv
+top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl $(tile)/lane_tile.lib
+
+top-synth: $(top)/synth.v
+top-place: $(top)/scan.odb
+top-report: $(top)/report.func.txt
+
+$(top)/synth.hash: $(top_rtl) flow/frame_extrapolator/config.mk flow/synth.tcl $(tile)/lane_tile.lef flow-force
+	$(hash_inputs)
+$(top)/synth.v: $(top)/synth.hash
+	$(call run_synthesis,frame_extrapolator,TILE_VIEWS=$(tile))
+
+$(eval $(call level_stages,frame_extrapolator,$(top_inputs),$(tile)/lane_tile.lef))
+
+# Continuous integration: the tile through global placement, then its checks
+ci-flow: $(tile)/scan.odb $(tile)/report.func.txt
+	$(call run_stage,lane_tile,checks_func,flow/checks.tcl,FX_MODE=func)
+	$(call run_stage,lane_tile,checks_shift,flow/checks.tcl,FX_MODE=shift)
+	openroad -python -exit -no_init scripts/check_floorplan.py lane_tile $(flow_root)

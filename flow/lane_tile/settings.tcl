@@ -1,0 +1,33 @@
+# lane_tile flow settings by stage
+
+# Libraries
+set sram_macros {}
+set hardened_blocks {}
+
+# Constraints
+# The stages read the constraints common to both modes, with the scan enable
+# left free, so that repair buffers its tree and fixes hold on the shift
+# paths. The reports read each mode's own file.
+set core_period 941.176
+
+# Floorplan
+set utilization 0.62
+set aspect_ratio 2.0
+set core_margin 1.08
+set pin_layers {M3 M5}
+
+# Taps and power grid
+set tap_distance 25
+set supply_top_layer M6
+
+# Placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.70
+
+# Scan
+set scan_chain_limit 250
+
+# Threshold recovery
+set slvt_target 0.25
+set vt_margins {300 200 150 100 60}

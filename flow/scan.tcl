@@ -1,0 +1,305 @@
+# Scan chains stitched by placement, then repair and legal placement
+set level $::env(FX_LEVEL)
+set build $::env(FX_BUILD)/$level
+source flow/$level/settings.tcl
+source flow/libraries.tcl
+read_db $build/place.odb
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Weak kit drives stay out of repair, and DFFHQx4, which has no scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set block [ord::get_db_block]
+
+# Net tracing through buffers and inverters (and clock gates on clock nets)
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc trace_back {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return [list cell $inst]
+    }
+  }
+  return {}
+}
+
+# Scan flops by clock domain
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set domains {}
+foreach flop $flops {
+  lassign [trace_back [[$flop findITerm CLK] getNet]] kind clock
+  if {$kind ne "port"} {
+    error "scan: [$flop getName] has no clock port"
+  }
+  set domain($flop) $clock
+  dict lappend domains $clock $flop
+}
+
+# Synchronizer pairs
+# A flop fed straight from a flop of the other clock is a synchronizer's
+# first stage. Its second stage follows it in the chain, so that the first
+# stage drives nothing else and never ends a chain.
+set follower {}
+foreach flop $flops {
+  lassign [trace_back [[$flop findITerm D] getNet]] kind source
+  if {$kind eq "cell" && [info exists domain($source)] && $domain($source) eq $domain($flop)} {
+    dict lappend follower $source $flop
+  }
+}
+set second_stage {}
+foreach flop $flops {
+  lassign [trace_back [[$flop findITerm D] getNet]] kind source
+  if {$kind eq "cell" && [info exists domain($source)] && $domain($source) ne $domain($flop)} {
+    if {[dict exists $follower $flop] && [llength [dict get $follower $flop]] == 1} {
+      dict set second_stage $flop [dict get $follower $flop]
+      set is_second([dict get $follower $flop]) 1
+    }
+  }
+}
+
+# Chain ports
+# The RTL ties off the scan_out bits that the flow stitches, directly or
+# through a port buffer. At the top the other bits already carry the tiles'
+# chains. The pin that the tie drives is the one the chain's end takes over.
+proc tied_pin {bterm} {
+  set driver [driver_of [$bterm getNet]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set master [[$driver getInst] getMaster]
+  if {[string match TIE* [$master getName]]} {
+    return $bterm
+  }
+  set inputs {}
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  set source [driver_of [[lindex $inputs 0] getNet]]
+  if {$source ne "" && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+set chain_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] && [tied_pin $bterm] ne ""} {
+    lappend chain_ports $index
+  }
+}
+set chain_ports [lsort -integer $chain_ports]
+
+# Chains per domain
+# Every domain gets the chains its length limit needs, and the rest go one at
+# a time to the domain with the longest chains.
+set chain_count [llength $chain_ports]
+set chains_of {}
+set assigned 0
+dict for {clock members} $domains {
+  set count [expr {max(1, int(ceil(double([llength $members]) / $scan_chain_limit)))}]
+  dict set chains_of $clock $count
+  incr assigned $count
+}
+if {$assigned > $chain_count} {
+  puts "scan: the limit of $scan_chain_limit flops a chain needs $assigned chains, the level has $chain_count"
+  dict for {clock members} $domains {
+    dict set chains_of $clock 1
+  }
+  set assigned [dict size $domains]
+}
+while {$assigned < $chain_count} {
+  set longest ""
+  dict for {clock members} $domains {
+    set length [expr {double([llength $members]) / [dict get $chains_of $clock]}]
+    if {$longest eq "" || $length > $longest_length} {
+      set longest $clock
+      set longest_length $length
+    }
+  }
+  dict incr chains_of $longest
+  incr assigned
+}
+
+# Chain order by placement
+# A domain is cut into columns of equal flop count, west to east. Each chain
+# climbs the west half of its column and comes back down the east half, so
+# it starts and ends near the south edge.
+set chains {}
+foreach clock [lsort [dict keys $domains]] {
+  set units {}
+  foreach flop [dict get $domains $clock] {
+    if {[info exists is_second($flop)]} {
+      continue
+    }
+    set members [list $flop]
+    if {[dict exists $second_stage $flop]} {
+      lappend members [dict get $second_stage $flop]
+    }
+    set x [[$flop getBBox] xMin]
+    set y [[$flop getBBox] yMin]
+    lappend units [list $x $y $members]
+  }
+  set units [lsort -integer -index 0 $units]
+  set columns [dict get $chains_of $clock]
+  set total [llength [dict get $domains $clock]]
+  set column 0
+  set filled 0
+  set current {}
+  foreach unit $units {
+    lappend current $unit
+    incr filled [llength [lindex $unit 2]]
+    if {$filled >= ($column + 1) * double($total) / $columns && $column < $columns - 1} {
+      lappend chains [list $clock $current]
+      set current {}
+      incr column
+    }
+  }
+  lappend chains [list $clock $current]
+}
+
+set report [open $build/scan_chains.txt w]
+foreach chain $chains port $chain_ports {
+  lassign $chain clock units
+  set half [expr {[llength $units] / 2}]
+  set west [lsort -integer -index 1 [lrange $units 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 1 [lrange $units $half end]]
+  set order {}
+  foreach unit [concat $west $east] {
+    lappend order {*}[lindex $unit 2]
+  }
+
+  # Stitch from scan_in through every flop's QN to scan_out
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$port\]"]
+    $scan_in connect $net
+  }
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_[$flop getName]"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+
+  # The chain's last flop takes over the pin that the tie drove
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  set pin [tied_pin $scan_out]
+  $pin disconnect
+  $pin connect $net
+  puts $report "chain scan_in\[$port\] to scan_out\[$port\] clock $clock flops [llength $order]"
+  foreach flop $order {
+    puts $report "  [$flop getName]"
+  }
+}
+close $report
+puts "scan: [llength $flops] flops in [llength $chains] chains"
+
+# Ties left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+
+# Electrical and setup repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Threshold recovery
+# The speed script maps much of the logic to SLVT, above its 28% share. Every
+# SLVT cell whose output keeps more than the margin of slack goes back to its
+# LVT twin, which has the same footprint and pins, from the widest margin
+# down until the share is met.
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $name] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  return [expr {double($slvt) / $cells}]
+}
+foreach margin $vt_margins {
+  if {[slvt_share] <= $slvt_target} {
+    break
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [sta::get_port_pin_error pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+    }
+    if {$slack > $margin} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "threshold recovery: margin %d ps, SLVT %.1f%%" $margin [expr {100 * [slvt_share]}]]
+}
+
+# Legal placement
+detailed_placement
+check_placement
+global_connect
+
+write_db $build/scan.odb
