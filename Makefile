@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 
-.PHONY: all ci model-check cases cases-check bench-tile bench-top bench place
+.PHONY: all ci model-check cases cases-check bench-tile bench-top bench place fourstate
 
 all: place
 
@@ -32,3 +32,14 @@ place: tile-place top-place
 # Landing checks
 ci:
 	bash scripts/ci.sh
+
+# Four-state check in Icarus
+fourstate_build := build/fourstate
+fourstate:
+	mkdir -p $(fourstate_build)
+	iverilog -g2012 -o $(fourstate_build)/fourstate.vvp -s fx_fourstate_tb \
+	  rtl/fx_pkg.sv $(filter-out rtl/fx_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	  macros/*.v tb/cells/ICGx1_ASAP7_75t_L.v tests/fourstate/fx_fourstate_tb.v 2>&1 \
+	  | grep -v "sorry: constant selects" || true
+	vvp -n $(fourstate_build)/fourstate.vvp | tee $(fourstate_build)/fourstate.log
+	grep -q "^FOURSTATE PASS" $(fourstate_build)/fourstate.log
