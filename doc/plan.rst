@@ -323,37 +323,93 @@ color beats of window p in one fixed order, with the same color beat of the
 even and the odd row adjacent, and keeps ``axi_rd_rready`` high in steady
 state. No read crosses a 4 KB boundary, because each is one aligned beat.
 Reads carry one ID and return in order; a tag FIFO names the destination of
-each outstanding beat. The feeder keeps up to 32 reads outstanding, which
-covers a read latency of up to 32 cycles at full rate.
+each outstanding beat. The feeder keeps up to 32 reads outstanding. This
+holds one read a cycle up to a read latency of 29 cycles, and at 30 and
+above the issue waits for returns now and then.
 
 The order is ten slots, ``D D C C D D C C C C``. The depth slots carry beats
 0 and 1 of the even row, then beats 0 and 1 of the odd row. The color slots
 carry beat 0 of the even and of the odd row, then beat 1 of both, then beat 2
 of both. Because the two depth beats of a row are adjacent, the 5 words of a
 row arrive within two cycles, and the slots that follow give the time to
-write them at one word a cycle. A depth window starts only at slot 0 or 4 and
-a color window only at slot 2, 6 or 8, so the order holds across windows. A
-stream that has no window to fetch leaves its slots empty, so each stream
-reads at the same rate, 48 or 72 beats in 120 cycles, whether the other runs
-or not.
+write them at one word a cycle. A window starts with the issue of its first
+beat, in the first slot of its kind after its start rule allows it. A depth
+window starts only in slot 0 or 4 and a color window in any color slot, so
+the order holds across windows. The color beats of a pair then need not be
+in adjacent slots, but no other color beat comes between them. A stream that
+has no window to fetch leaves its slots empty, so each stream reads at the
+same rate, 48 or 72 beats in 120 cycles, whether the other runs or not.
+When neither stream has a window the order waits at slot 0, and a color
+window that becomes ready alone there moves it to slot 2.
 
 The depth stage is one beat and one word: four word slots, one per 16-byte
 chunk position of a beat, and the SRAM write register. Beat 0 of a row fills
 chunks ``o`` to 3 and beat 1 chunks 0 to ``o``, where ``16o`` is the row's
-offset in its first beat. When a chunk meets a held word, that word is
-written in the same cycle; else the lowest held word is written, else the
-lowest chunk of the new beat. With this order, and returns spaced as the
-reads were issued, no beat ever meets more than one held word. Returned beats enter an input register with one
-skid entry, which holds a depth beat only when the returns come closer
-together than the slots that issued them; ``axi_rd_rready`` then drops.
+offset in its first beat. When a chunk meets a held word, that word moves
+to the write register in the same cycle; else the lowest held word moves,
+else the lowest chunk of the new beat. With this order, and returns spaced as the
+reads were issued, no beat ever meets more than one held word. Returned
+beats enter an input register with one skid entry, which holds a depth beat
+only when the returns come closer together than the slots that issued them,
+or when the write register waits. ``axi_rd_rready`` drops once the skid
+entry is full.
+
+The write register keeps its word until the splat issue lets it into its
+macro (see Depth SRAM). While it waits, no word leaves the slots and a beat
+enters them only if it meets no held word. Words that come back before their
+macro is free thus fill the write register and the slots with one row, the
+two beats of the next row wait in the input register and the skid entry, and
+``axi_rd_rready`` drops after that, about five cycles after the first early
+word.
 
 Depth SRAM
 ~~~~~~~~~~
 
 Two ``fakeram_256x128`` macros hold the depth windows ping-pong, 8 samples a
 word. Window row ``r``, word ``k`` (samples ``8k .. 8k+7``) is at address
-``5r + k``. Sample ``j`` of a word is bits ``16j+15 : 16j``. The feeder writes
-one word a cycle into the macro that the splat does not read.
+``5r + k``. Sample ``j`` of a word is bits ``16j+15 : 16j``.
+
+Window ``w`` is held in macro ``w mod 2``, which the splat of window ``w-2``
+reads before it. At 120 cycles per tile each macro is read for 120 cycles
+and written for 120 cycles in every 240, so the write of window ``w`` must
+fill exactly the cycles between the last read of window ``w-2`` and the
+first read of window ``w``. The splat issue owns both macro ports, and four
+rules give this.
+
+- A macro takes the feeder's word in any cycle in which no window is being
+  read from it. The splat issue decides this from its own registers, and a
+  read and a write never share an edge.
+- The splat issue releases the macro of window ``w-2`` on the edge that
+  reads its word ``120 - N``, so ``N - 1`` reads remain. The depth fetch of
+  window ``w`` may issue its first beat in the next cycle. If window
+  ``w-2`` has been held (``hold``) since it began, the release comes with
+  its last read instead, because every held cycle after an early release
+  brings a word back before the macro is free.
+- The lead is ``N = Lmin + 3`` words, where ``Lmin`` is the shortest read
+  latency of the frame, in cycles from the edge that issues a read to the
+  edge that accepts its beat. The feeder times one read at a time. The
+  first read of window ``w`` is issued at the earliest one edge after the
+  release, and its first word reaches the macro two edges after it returns,
+  which is the edge after the last read of window ``w-2`` when the splat
+  is not held.
+- The splat of window ``w`` begins on the edge that writes its last word, so
+  its first read follows on the next edge.
+
+A word that comes back early waits in the feeder's depth stage. With the
+lead taken from the measured latency this happens only when the latency
+rises during a frame, or when a window that was not held before its release
+is held afterwards. Each held cycle then brings one word early.
+
+In the testbench's conflict-free and workload runs, ``axi_rd_rready`` stays
+high in steady state for every read latency from 2 to 32 cycles, and the
+conflict-free run holds 120 cycles per tile from 2 to 20 cycles. From 21 to
+26 cycles the splat still begins a window every 120 cycles, but the first
+write beat of a tile waits up to 5 cycles for its color window, because
+color window ``w`` starts only when the gather of tile ``w-2`` is done. The
+wait differs between the first and the last tile that the testbench
+measures, so the figure lies between 119.8 and 120.2. Above 26 cycles this
+color loop also lengthens the gather, and above 29 cycles the 32
+outstanding reads limit the read rate.
 
 Color SRAM
 ~~~~~~~~~~
@@ -576,17 +632,20 @@ than at a common period edge. This keeps pipeline drain time out of the
      - starts window or tile ``w`` when
      - reports
    * - depth fetch
-     - the splat of window ``w-2`` has read all its depth words
+     - the splat issue has released the macro of window ``w-2`` (see Depth
+       SRAM)
      - ``depth_done`` count (window fully written)
    * - color fetch
      - the gather of tile ``w-2`` is done (slot ``w mod 2`` free)
      - ``color_done`` count
    * - splat issue
-     - depth window ``w`` is written and the gather of tile ``w-2`` has
-       taken its last group out of the splat buffer outputs (``clear``
-       count), so set ``w mod 2`` is clear
-     - ``issue_done`` count (all words read), ``splat_done`` count (all
-       splats of the window have left the crossbar and bank pipelines)
+     - depth window ``w`` is written, or its last word is written on this
+       edge, and the gather of tile ``w-2`` has taken its last group out of
+       the splat buffer outputs (``clear`` count), so set ``w mod 2`` is
+       clear
+     - ``release`` count (macros released for refill), ``splat_done`` count
+       (all splats of the window have left the crossbar and bank
+       pipelines)
    * - gather
      - the entry walk starts when splat ``w`` is done; segments wait for
        color window ``w`` and the write path's credits
@@ -609,7 +668,11 @@ Internal signals between units:
   owns the color SRAM ports, always takes it in that cycle; a segment read
   waits.
 - Each depth SRAM is written only by the feeder and read only by the splat
-  issue, never both at once, by the start rules above.
+  issue, which owns the ports. The feeder presents one word at a time with
+  its macro, address and a last-word flag, and holds it until the splat
+  issue accepts it (``depth_write_accept``) in a cycle in which it reads
+  nothing from that macro. The feeder also gives the lead ``N``
+  (``depth_lead``).
 - The gather sequencer hands each group's eight pixels to the write path as
   one beat and keeps a credit of the write path's free beat slots, so a beat
   is never refused.
@@ -745,3 +808,176 @@ the testbench. The memory model and driver take plusargs for other
 conditions: ``+rd_latency``, ``+rd_interval``, ``+ar_stall`` and
 ``+wr_stall`` (percent), ``+rd_error`` and ``+wr_error`` (the number of the
 read or burst that gets SLVERR), ``+ring_gap``, ``+case`` and ``+seed``.
+
+Implementation flow
+-------------------
+
+Each level is synthesized in OpenROAD-flow-scripts with the project's own
+Yosys script and then built by the project's OpenROAD stages. Every stage
+reads the database of the stage before it and writes its own under
+``build/flow/<level>/``. A stage runs again only when the hash of its inputs
+changes (the database before it, its scripts, the level's settings and,
+from placement on, the constraints). Every tool runs on four threads, so a
+rebuild repeats exactly. The tile is built first, and the top reads the
+placed tile's abstract (``lane_tile.lef``) and timing model
+(``lane_tile.lib``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - work
+   * - synthesis
+     - ``synth.v``
+     - flattened synthesis, clock gates, flops, ABC mapping at SS
+   * - floorplan
+     - ``floorplan.odb``
+     - scan flops swapped in, outline, pins, and at the top the macros
+   * - tapcell
+     - ``tapcell.odb``
+     - well taps and end caps
+   * - grid
+     - ``grid.odb``
+     - power grid
+   * - place
+     - ``place.odb``
+     - timing-driven global placement
+   * - scan
+     - ``scan.odb``
+     - chains stitched by placement, electrical and setup repair, threshold
+       recovery, legal placement
+   * - report
+     - ``report.func.txt``, ``report.shift.txt``
+     - slack at SS in each mode, utilization, cell and flop counts
+
+The stages time with the constraints common to both modes
+(``constraints/<level>.sdc``), with ``scan_en`` and ``test_mode`` free, so
+that repair buffers the scan enable and fixes hold on the shift paths. The
+reports and the checks read each mode's own file. In shift mode OpenSTA
+passes no edge through a clock gate whose SE is held at 1, so the check of
+unconstrained endpoints holds SE at 1 on the scan flops instead.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile
+     - top
+   * - synthesis
+     - LVT, RVT and SLVT at SS, LVT first (flops, ties and buffers), ABC
+       speed script, no kit adder cells, no DFFHQx4, an ICGx1 for every
+       group of four or more flops on one enable
+     - as the tile, with the SRAMs and ``lane_tile`` as black boxes
+   * - floorplan
+     - 62% at 2:1, 1.08 um margin, pins on the south edge on M3 and M5
+     - 56% at 3:1, 2.16 um margin, 2 um macro halos, 12 um west end, 8 um
+       tile channels, 10 um SRAM channels
+   * - tapcell
+     - every 25 um
+     - every 25 um; rows under 6 um removed, so the tile channels carry
+       wires only
+   * - grid
+     - rails on M1 and M2, M5 every 5.4 um, M6 every 10.8 um as the supply
+       pins
+     - rails on M1 and M2, M5 every 5.4 um, M7 every 10.8 um, M8 and M9
+       every 21.6 um, no horizontal strap below M8
+   * - place
+     - signals on M2 to M6, clocks on M4 to M6, density 0.70
+     - signals on M2 to M7, clocks on M4 to M7, density 0.70
+   * - scan
+     - at most 250 flops a chain, SLVT at most 25% after recovery
+     - as the tile
+
+Synthesis flattens each level. Kept as modules, the constant columns of the
+truncated products stopped at the carry-save trees and left over 2,000 tie
+cells, and the adders behind them, in the tile. The ABC speed script puts a
+large share of the cells in SLVT, so the scan stage swaps every SLVT cell
+with more than 300 ps of slack back to LVT (then 200, 150, 100 and 60 ps),
+until at most 25% remain and the later stages have room within the 28%.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+The tile core is the cell area after the scan swap over 0.62, at 2:1. The
+die adds the 1.08 um margin and is rounded to 0.432 um in x (a multiple of
+the site and of the M3 and M5 pitches) and to two rows in y, so every copy
+at the top lands on tracks and on a row pair. The current RTL gives
+3,582 um2 of cells and a die of 109.728 x 56.160 um.
+
+The top core is the area of its cells, its SRAMs (12,778 um2) and the eight
+tile outlines over 0.56, at 3:1. Tile column ``c`` starts ``12 + c (w + 8)``
+um from the core's west edge for a tile ``w`` wide. The depth SRAMs stand on
+the east core edge and the color SRAMs in two columns west of them, with
+10 um channels, and the floorplan stops when less than 10 um is left
+between the tiles and the color SRAMs. The current RTL gives a die of
+630.288 x 212.760 um.
+
+The tile grid was sized for about 40 mA (25 mW) in the tile: the rails
+between M5 columns drop about 0.4 mV and the M5 columns between M6 straps
+about 2.7 mV, inside the tile's 6.3 mV (1%). The analysis with the
+workload's power replaces this estimate.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Delays count from the mean clock arrival at the registers, as at the top.
+Minimum input delays are 20 ps (a top register's clock-to-output at FF) and
+minimum output delays 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay (ps)
+     - source or load at the top
+   * - ``pose_*``, ``win_*``, ``sample_*``, ``hold``, ``core_rst_n``,
+       ``scan_in``
+     - 550 in
+     - frame control and splat issue at the east end, the reset
+       synchronizer at the west end, up to 450 um away
+   * - ``gather_*``
+     - 350 in
+     - the gather registers in the band column beside the tile
+   * - ``seg_*``
+     - 450 in
+     - the broadcast register, along the band to all eight tiles; the texel
+       select lies before the tile's first register
+   * - ``lane_index``
+     - 0 in
+     - tied at the top
+   * - ``splat_*``, ``fp_*``, ``pix_*``, ``scan_out``
+     - 550 out
+     - the crossbar, the segment scheduler and the write path
+
+Pins and scan
+~~~~~~~~~~~~~
+
+The tile's pins alternate between M3 and M5 along its south edge, from west
+to east: scan, reset and lane number, pose, window, samples and ``hold``,
+splat outputs, clock, gather inputs, footprint request, segment tag,
+segment texels and pixel. The texels go bit by bit: for each bit, row ``v``
+texels 0 to 15 and then row ``v+1`` texels 0 to 15, so each slice of the
+texel select sits over its own 32 pins. At the top the AXI ports are on the
+north edge over the east end, ``core_clk`` on the north edge over the
+channel between tile columns 1 and 2, the ring, strobes and resets on the
+west edge beside the band, and the scan ports along the south edge on M7.
+
+A chain holds one clock and at most 250 flops, and runs from a ``scan_in``
+bit to the ``scan_out`` bit of the same index that the RTL ties off. A
+clock's flops are cut into columns of equal count from west to east, and
+each chain climbs the west half of its column and comes back down the east
+half. A synchronizer's second stage follows its first stage. SDFH has only
+QN, so the data inverts at every flop; ``build/flow/<level>/scan_chains.txt``
+lists each chain in order for the shift simulation.
+
+``scripts/check_floorplan.py`` holds the placed level to these targets:
+utilization at the floorplan within 1 point of 62% or 56%, cells inside the
+core and outside the macro halos, tile channels of at most 10 um, every
+signal pin on its edge (in the tile on M3 or M5), SRAMs R0 with 5 um of
+channel at their pin edge, north tiles R0 and south tiles MX, every chain
+with one clock, at most 250 flops and no synchronizer first stage at its
+end, and the signal, clock, pin and grid layers within the level's limits.

@@ -243,7 +243,7 @@ module frame_extrapolator #(
   logic         buffers_cleared;
   logic [15:0]  depth_count;
   logic [15:0]  color_count;
-  logic [15:0]  splat_issue_count;
+  logic [15:0]  release_count;
   logic [15:0]  splat_count;
   logic [15:0]  clear_count;
   logic [15:0]  gather_count;
@@ -306,10 +306,13 @@ module frame_extrapolator #(
   );
 
   // Read feeder
+  logic [6:0]    depth_lead;
   logic          depth_write_valid;
   logic          depth_write_ram;
   logic [7:0]    depth_write_address;
+  logic          depth_write_last;
   logic [127:0]  depth_write_data;
+  logic          depth_write_accept;
   logic          color_write_valid;
   logic [3:0]    color_write_enable;
   logic [23:0]   color_write_address;
@@ -337,14 +340,17 @@ module frame_extrapolator #(
     .dy0                 (dy0),
     .dyc                 (dyc),
     .dyr                 (dyr),
-    .splat_issue_count   (splat_issue_count),
+    .release_count       (release_count),
     .gather_count        (gather_count),
     .depth_count         (depth_count),
     .color_count         (color_count),
+    .depth_lead          (depth_lead),
     .depth_write_valid   (depth_write_valid),
     .depth_write_ram     (depth_write_ram),
     .depth_write_address (depth_write_address),
+    .depth_write_last    (depth_write_last),
     .depth_write_data    (depth_write_data),
+    .depth_write_accept  (depth_write_accept),
     .color_write_valid   (color_write_valid),
     .color_write_enable  (color_write_enable),
     .color_write_address (color_write_address),
@@ -415,10 +421,13 @@ module frame_extrapolator #(
     .dyr                 (dyr),
     .depth_count         (depth_count),
     .gather_count        (clear_count),
-    .splat_issue_count   (splat_issue_count),
+    .depth_lead          (depth_lead),
+    .release_count       (release_count),
     .depth_write_valid   (depth_write_valid),
     .depth_write_ram     (depth_write_ram),
     .depth_write_address (depth_write_address),
+    .depth_write_last    (depth_write_last),
+    .depth_write_accept  (depth_write_accept),
     .depth_ram_enable    (depth_ram_enable),
     .depth_ram_write     (depth_ram_write),
     .depth_ram_address   (depth_ram_address),

@@ -27,15 +27,18 @@ module fx_read_feeder (
   input  logic [15:0]   dyc,
   input  logic [15:0]   dyr,
 
-  input  logic [15:0]   splat_issue_count,
+  input  logic [15:0]   release_count,
   input  logic [15:0]   gather_count,
   output logic [15:0]   depth_count,
   output logic [15:0]   color_count,
+  output logic [6:0]    depth_lead,
 
   output logic          depth_write_valid,
   output logic          depth_write_ram,
   output logic [7:0]    depth_write_address,
+  output logic          depth_write_last,
   output logic [127:0]  depth_write_data,
+  input  logic          depth_write_accept,
 
   output logic          color_write_valid,
   output logic [3:0]    color_write_enable,
@@ -80,13 +83,11 @@ module fx_read_feeder (
   // Address streams
   logic        depth_ready;
   logic        depth_active;
-  logic        depth_start;
   logic        depth_issue;
   logic [39:0] depth_address;
   logic [1:0]  depth_offset;
   logic        color_ready;
   logic        color_active;
-  logic        color_start;
   logic        color_issue;
   logic [39:0] color_address;
   logic [1:0]  color_offset;
@@ -109,8 +110,7 @@ module fx_read_feeder (
     .dyr           (dyr),
     .base          (src_depth_base),
     .pitch         (src_depth_pitch),
-    .release_count (splat_issue_count),
-    .start         (depth_start),
+    .release_count (release_count),
     .issue         (depth_issue),
     .ready         (depth_ready),
     .active        (depth_active),
@@ -137,7 +137,6 @@ module fx_read_feeder (
     .base          (src_color_base),
     .pitch         (src_color_pitch),
     .release_count (gather_count),
-    .start         (color_start),
     .issue         (color_issue),
     .ready         (color_ready),
     .active        (color_active),
@@ -147,19 +146,22 @@ module fx_read_feeder (
 
   // Slot order per row pair: D D C C D D C C C C. The two depth beats of a
   // row come back to back, which lets one beat of word slots drain them at a
-  // word a cycle. A depth window starts only at slot 0 or 4 and a color
-  // window only at slot 2, 6 or 8, so the order holds for every window. A
-  // stream without a window leaves its slots empty.
+  // word a cycle. A window starts with the issue of its first beat, a depth
+  // window only in slot 0 or 4 and a color window in any color slot, so the
+  // order holds for every window. A stream without a window leaves its
+  // slots empty.
   logic [3:0] slot;
   logic       slot_depth;
   logic       slot_active;
   logic       any_active;
+  logic       depth_begin;
   logic       can_issue;
   logic       issue;
   logic       advance;
   logic       parked;
 
-  assign slot_active = slot_depth ? depth_active : color_active;
+  assign depth_begin = depth_ready && (slot == 4'd0 || slot == 4'd4);
+  assign slot_active = slot_depth ? depth_active || depth_begin : color_active || color_ready;
   assign any_active  = depth_active || color_active;
   assign can_issue   = !ar_skid_valid && tag_count != 6'd32;
   assign issue       = slot_active && can_issue;
@@ -167,10 +169,10 @@ module fx_read_feeder (
   assign color_issue = issue && !slot_depth;
   assign advance     = slot_active ? can_issue : (any_active || slot != 4'd0);
   assign parked      = slot == 4'd0 && !any_active;
-  assign depth_start = depth_ready && (parked || (advance && (slot == 4'd9 || slot == 4'd3)));
-  assign color_start = color_ready && (parked || (advance && (slot == 4'd1 || slot == 4'd5 || slot == 4'd7)));
 
-  // The slot kind is kept in a register of its own to shorten the issue path
+  // The slot kind is kept in a register of its own to shorten the issue path.
+  // A color window that is ready alone in the parked order skips to slot 2,
+  // its first color slot.
   logic [3:0] slot_next;
 
   assign slot_next = slot == 4'd9 ? 4'd0 : slot + 4'd1;
@@ -179,6 +181,9 @@ module fx_read_feeder (
     if (!core_rst_n) begin
       slot       <= 4'd0;
       slot_depth <= 1'b1;
+    end else if (parked && color_ready && !depth_begin) begin
+      slot       <= 4'd2;
+      slot_depth <= 1'b0;
     end else if (advance) begin
       slot       <= slot_next;
       slot_depth <= slot_next == 4'd0 || slot_next == 4'd1 || slot_next == 4'd4 || slot_next == 4'd5;
@@ -314,12 +319,16 @@ module fx_read_feeder (
 
   logic [3:0] incoming;
   logic [3:0] collision;
+  logic       write_free;
   logic       depth_take;
   logic [7:0] chunk_address [4];
 
+  // While the SRAM write register waits for its macro, no word leaves the
+  // slots, so a beat enters only if it meets no held word
   assign incoming      = input_depth ? chunk_mask(depth_beat, input_tag[1:0]) : 4'b0000;
   assign collision     = incoming & slot_valid;
-  assign depth_take    = input_depth && fits(slot_valid, incoming);
+  assign write_free    = !depth_write_valid || depth_write_accept;
+  assign depth_take    = input_depth && (write_free ? fits(slot_valid, incoming) : collision == 4'b0000);
   assign input_consume = input_color || depth_take;
 
   always_comb begin
@@ -349,9 +358,10 @@ module fx_read_feeder (
   end
 
   // Word slots, one per chunk position, and the SRAM write register. At most
-  // one chunk of an arriving beat meets a held word, and that word is written
-  // out in the same cycle; else the lowest held word goes, else the lowest
-  // chunk of the beat itself.
+  // one chunk of an arriving beat meets a held word, and that word moves to
+  // the write register in the same cycle; else the lowest held word goes,
+  // else the lowest chunk of the beat itself. Nothing moves while the write
+  // register still holds a word that its macro has not taken.
   logic [127:0] slot_data [4];
   logic [7:0]   slot_address [4];
   logic [3:0]   slot_ram;
@@ -370,12 +380,14 @@ module fx_read_feeder (
   always_comb begin
     from_slot = 4'b0000;
     direct    = 4'b0000;
-    if (depth_take && collision != 4'b0000)
-      from_slot = collision;
-    else if (slot_valid != 4'b0000)
-      from_slot = lowest_held;
-    else if (depth_take)
-      direct = lowest_incoming;
+    if (write_free) begin
+      if (depth_take && collision != 4'b0000)
+        from_slot = collision;
+      else if (slot_valid != 4'b0000)
+        from_slot = lowest_held;
+      else if (depth_take)
+        direct = lowest_incoming;
+    end
   end
 
   always_comb begin
@@ -417,7 +429,7 @@ module fx_read_feeder (
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n)
       depth_write_valid <= 1'b0;
-    else
+    else if (write_free)
       depth_write_valid <= write_next;
   end
 
@@ -433,13 +445,15 @@ module fx_read_feeder (
   // writes the last word
   logic [6:0] ram_words [2];
 
+  assign depth_write_last = ram_words[depth_write_ram] == 7'd119;
+
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n || frame_start) begin
       ram_words[0] <= 7'd0;
       ram_words[1] <= 7'd0;
       depth_count  <= 16'd0;
-    end else if (depth_write_valid) begin
-      if (ram_words[depth_write_ram] == 7'd119) begin
+    end else if (depth_write_accept) begin
+      if (depth_write_last) begin
         ram_words[depth_write_ram] <= 7'd0;
         depth_count                <= depth_count + 16'd1;
       end else
@@ -523,6 +537,44 @@ module fx_read_feeder (
     else if (color_write_valid && color_pair == 4'd11 && color_position == 3'd5)
       color_count <= color_count + 16'd1;
   end
+
+  // Read latency: the shortest of the frame, timed on one read at a time
+  // from its issue to its return. Reads that queue behind a low rready or
+  // an earlier burst of returns only come back later, so the minimum is the
+  // latency of the channel itself.
+  logic       timing;
+  logic [4:0] timed_pointer;
+  logic [5:0] timed_cycles;
+  logic [5:0] read_latency;
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      timing       <= 1'b0;
+      read_latency <= 6'd63;
+    end else begin
+      if (frame_start)
+        read_latency <= 6'd63;
+      else if (timing && accept && tag_read_pointer == timed_pointer && timed_cycles < read_latency)
+        read_latency <= timed_cycles;
+      if (timing)
+        timing <= !(accept && tag_read_pointer == timed_pointer);
+      else
+        timing <= issue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!timing && issue) begin
+      timed_pointer <= tag_write_pointer;
+      timed_cycles  <= 6'd1;
+    end else if (timing && timed_cycles != 6'd63)
+      timed_cycles <= timed_cycles + 6'd1;
+  end
+
+  // Lead of the depth release: a released window's first read is issued
+  // one edge after the release and its first word is written two edges
+  // after its return
+  assign depth_lead = {1'b0, read_latency} + 7'd3;
 
   // Single-beat reads only
   always_ff @(posedge core_clk) begin

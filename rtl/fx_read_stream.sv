@@ -1,8 +1,9 @@
 // Read address stream of one source buffer (depth or color). While one
 // window is read, the next is prepared: its origin comes from the stream's
 // own tile walker and its row 0 address from a serial multiply of oy by the
-// pitch. A prepared window starts once its start rule allows it, and its
-// beats are stepped through in the order of one row pair.
+// pitch. A prepared window starts with the issue of its first beat once its
+// start rule allows it, and its beats are stepped through in the order of
+// one row pair.
 module fx_read_stream #(
   parameter bit COLOR = 1'b0
 ) (
@@ -26,7 +27,6 @@ module fx_read_stream #(
   input  logic [23:0] pitch,
   input  logic [15:0] release_count,
 
-  input  logic        start,
   input  logic        issue,
 
   output logic        ready,
@@ -46,14 +46,21 @@ module fx_read_stream #(
 
   prepare_state_t prepare;
   logic [3:0]     setup_step;
-  logic [15:0]    window;
+  logic [1:0]     window;
+  logic           start;
   logic [2:0]     position;
   logic [3:0]     pair;
+  logic [2:0]     beat_position;
+  logic [3:0]     beat_pair;
   logic           last_beat;
   logic           window_end;
 
-  assign last_beat  = pair == 4'd11 && position == LAST_POSITION;
-  assign window_end = issue && last_beat;
+  // Position of the beat issued next, the first one until the window starts
+  assign start         = issue && !active;
+  assign beat_position = active ? position : 3'd0;
+  assign beat_pair     = active ? pair : 4'd0;
+  assign last_beat     = beat_pair == 4'd11 && beat_position == LAST_POSITION;
+  assign window_end    = issue && last_beat;
 
   // Window origin. The walker steps to the next window in the cycle after a
   // window starts, and its outputs are used from setup step 1 on.
@@ -95,12 +102,12 @@ module fx_read_stream #(
       walker_step <= start && !last_tile;
   end
 
-  // The last window is the last tile, and a window starts only when the
-  // one before has ended
+  // The last window is the last tile, and a window starts only when it is
+  // prepared and allowed
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(start && last_tile && (tile_x != tiles_x - 8'd1 || tile_y != tiles_y - 8'd1)));
-      assert (!(start && active));
+      assert (!(start && !ready));
     end
   end
 
@@ -109,11 +116,11 @@ module fx_read_stream #(
     if (!rst_n) begin
       prepare    <= PREPARE_IDLE;
       setup_step <= 4'd0;
-      window     <= 16'd0;
+      window     <= 2'd0;
     end else if (frame_start) begin
       prepare    <= PREPARE_SETUP;
       setup_step <= 4'd0;
-      window     <= 16'd0;
+      window     <= 2'd0;
     end else begin
       case (prepare)
         PREPARE_SETUP: begin
@@ -123,9 +130,12 @@ module fx_read_stream #(
         end
         PREPARE_READY:
           if (start) begin
-            prepare    <= last_tile ? PREPARE_IDLE : PREPARE_SETUP;
+            if (last_tile)
+              prepare <= PREPARE_IDLE;
+            else
+              prepare <= PREPARE_SETUP;
             setup_step <= 4'd0;
-            window     <= window + 16'd1;
+            window     <= window + 2'd1;
           end
         default: ;
       endcase
@@ -142,13 +152,12 @@ module fx_read_stream #(
   end
 
   // Start rule: the unit that reads this stream's memory has released
-  // window w-2, that is its count is at least w-1
+  // window w-2, that is its count is at least w-1. While w waits the count
+  // lies in w-2 .. w, so its two low bits decide, and the first beat can go
+  // out in the cycle after the release.
   logic allowed;
 
-  always_ff @(posedge clk) begin
-    if (prepare != PREPARE_IDLE)
-      allowed <= {1'b0, release_count} + 17'd1 >= {1'b0, window};
-  end
+  assign allowed = release_count[1:0] != {~window[1], window[0]};
 
   assign ready = prepare == PREPARE_READY && allowed && !active;
 
@@ -197,28 +206,37 @@ module fx_read_stream #(
   assign step_even = COLOR ? {16'd0, pitch} : 40'd64;
 
   always_comb begin
-    if (!position[0])
+    if (!beat_position[0])
       step = step_even;
-    else if (position == LAST_POSITION)
+    else if (beat_position == LAST_POSITION)
       step = step_last;
     else
       step = step_odd;
   end
 
-  // Beat address and position
+  // Beat address and position. Until the window starts, the next beat is
+  // the first one of the prepared row 0 address, which stays in place until
+  // the edge that starts the window.
+  logic [39:0] beat_address;
+  logic [1:0]  window_offset;
+  logic [1:0]  row_offset;
+
+  assign row_offset   = COLOR ? {1'b0, row_address[5]} : row_address[5:4];
+  assign read_address = active ? beat_address : {row_address[39:6], 6'd0};
+  assign read_offset  = active ? window_offset : row_offset;
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      read_address <= {row_address[39:6], 6'd0};
-      read_offset  <= COLOR ? {1'b0, row_address[5]} : row_address[5:4];
-      position     <= 3'd0;
-      pair         <= 4'd0;
-    end else if (issue) begin
-      read_address <= read_address + step;
-      if (position == LAST_POSITION) begin
+    if (start)
+      window_offset <= row_offset;
+    if (issue) begin
+      beat_address <= read_address + step;
+      if (beat_position == LAST_POSITION) begin
         position <= 3'd0;
-        pair     <= pair + 4'd1;
-      end else
-        position <= position + 3'd1;
+        pair     <= beat_pair + 4'd1;
+      end else begin
+        position <= beat_position + 3'd1;
+        pair     <= beat_pair;
+      end
     end
   end
 

@@ -2,6 +2,10 @@
 // lane j, flagged with the window's first and last word and its splat set. A
 // window begins once its depth is written and its splat set is clear, and the
 // lanes get the next window's origin when its first word goes out.
+// The unit owns both depth SRAM ports. It releases a window's macro to the
+// feeder depth_lead words before its last read, takes the feeder's words into
+// a macro only while no window is read from it, and begins a window on the
+// edge that writes its last word.
 // We raise hold and stop the issue register on the same edge when any lane
 // FIFO has fewer than 3 free entries, and the word already read waits in the
 // depth macro's output register, which holds while the macro is not enabled.
@@ -28,11 +32,14 @@ module fx_splat_issue (
 
   input  logic [15:0]  depth_count,
   input  logic [15:0]  gather_count,
-  output logic [15:0]  splat_issue_count,
+  input  logic [6:0]   depth_lead,
+  output logic [15:0]  release_count,
 
   input  logic         depth_write_valid,
   input  logic         depth_write_ram,
   input  logic [7:0]   depth_write_address,
+  input  logic         depth_write_last,
+  output logic         depth_write_accept,
   output logic [1:0]   depth_ram_enable,
   output logic [1:0]   depth_ram_write,
   output logic [15:0]  depth_ram_address,
@@ -64,7 +71,14 @@ module fx_splat_issue (
   logic        take;
   logic        begin_window;
   logic        last_word;
-  logic        window_ready;
+  logic        window_written;
+  logic        set_clear;
+  logic        last_write;
+  logic [1:0]  ram_reading;
+  logic [6:0]  release_index;
+  logic        window_held;
+  logic        released;
+  logic        release_now;
   logic [15:0] start_window;
   logic [15:0] reuse_window;
   logic        window_armed;
@@ -119,20 +133,27 @@ module fx_splat_issue (
   // Window readiness
   // Window w may begin once depth_count > w and gather_count > w - 2. By the
   // unit dependencies depth_count lies in w .. w+2 and gather_count in
-  // w-2 .. w while w waits, so each test reduces to an inequality. The flag
-  // lags start_window by one cycle after a begin, and the next begin is at
+  // w-2 .. w while w waits, so each test reduces to an inequality. The flags
+  // lag start_window by one cycle after a begin, and the next begin is at
   // least 120 fetches away.
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
-      window_ready <= 1'b0;
+      window_written <= 1'b0;
+      set_clear <= 1'b0;
     end else begin
-      window_ready <= depth_count != start_window && gather_count != reuse_window;
+      window_written <= depth_count != start_window;
+      set_clear <= gather_count != reuse_window;
     end
   end
 
+  // The write of the window's last word also counts, so that the first read
+  // follows on the next edge. Only window w writes its macro while w waits.
+  assign last_write = depth_write_accept && depth_write_last && depth_write_ram == start_window[0];
+
   assign begin_window = window_armed
                      && lead_count == 6'd0
-                     && window_ready
+                     && set_clear
+                     && (window_written || last_write)
                      && (!reading || (fetch && last_word));
 
   // Window sequence
@@ -171,11 +192,63 @@ module fx_splat_issue (
   end
 
   // Depth SRAM ports
+  // A macro takes a feeder word only while no window is being read from it.
+  // It depends on registers alone, so the feeder's write register can wait
+  // on it within the cycle.
   always_comb begin
     for (int ram = 0; ram < 2; ram++) begin
-      depth_ram_write[ram] = depth_write_valid && depth_write_ram == ram[0];
+      ram_reading[ram] = reading && read_ram == ram[0];
+    end
+  end
+
+  assign depth_write_accept = depth_write_valid && !ram_reading[depth_write_ram];
+
+  always_comb begin
+    for (int ram = 0; ram < 2; ram++) begin
+      depth_ram_write[ram] = depth_write_accept && depth_write_ram == ram[0];
       depth_ram_enable[ram] = depth_ram_write[ram] || (fetch && read_ram == ram[0]);
       depth_ram_address[8*ram +: 8] = depth_ram_write[ram] ? depth_write_address : {1'b0, word_index};
+    end
+  end
+
+  // Macro release
+  // The feeder may refill a window's macro once depth_lead words of the
+  // window are left to read, counting the one read on the releasing edge,
+  // if the window has not been held so far. After a hold we release on the
+  // last read instead, because every held cycle after an early release
+  // brings a refill word before the macro is free.
+  assign release_now = fetch && !released && (last_word || (!window_held && word_index == release_index));
+
+  always_ff @(posedge gated_clk) begin
+    if (begin_window) begin
+      release_index <= 7'(WINDOW_WORDS) - depth_lead;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      window_held <= 1'b0;
+      released <= 1'b0;
+    end else if (begin_window) begin
+      window_held <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      if (reading && hold_next) begin
+        window_held <= 1'b1;
+      end
+      if (release_now) begin
+        released <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      release_count <= '0;
+    end else if (frame_start) begin
+      release_count <= '0;
+    end else if (release_now) begin
+      release_count <= release_count + 16'd1;
     end
   end
 
@@ -218,16 +291,6 @@ module fx_splat_issue (
   always_ff @(posedge gated_clk) begin
     if (take) begin
       sample_depth <= depth_ram_read_data[128*read_set +: 128];
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (!core_rst_n) begin
-      splat_issue_count <= '0;
-    end else if (frame_start) begin
-      splat_issue_count <= '0;
-    end else if (take && read_last) begin
-      splat_issue_count <= splat_issue_count + 16'd1;
     end
   end
 
@@ -292,10 +355,10 @@ module fx_splat_issue (
     end
   end
 
-  // The feeder never writes the window being read
+  // A macro is never read and written on one edge
   always_ff @(posedge gated_clk) begin
     if (core_rst_n) begin
-      assert (!(fetch && depth_write_valid && depth_write_ram == read_ram));
+      assert (!(fetch && depth_ram_write[read_ram]));
     end
   end
 
