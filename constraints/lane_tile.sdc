@@ -30,8 +30,9 @@ set_input_delay {*}$core -max 550 $far_inputs
 set_input_delay {*}$core -min 20 $far_inputs
 
 # Lane number
-# The top ties lane_index, so it never switches and counts from the edge.
-set_input_delay {*}$core -max 0 [get_ports lane_index*]
+# The top ties lane_index with tie cells beside the tile's pin edge, so it
+# never switches; 50 ps covers the tie cell and its stub.
+set_input_delay {*}$core -max 50 [get_ports lane_index*]
 set_input_delay {*}$core -min 0 [get_ports lane_index*]
 
 # Gather inputs from the band column beside the tile

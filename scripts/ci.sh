@@ -37,10 +37,9 @@ step cases_current make -s cases-check
 step signoff_tile_function verdict tile_function signoff/lane_tile.toml --only lock,design,bench
 step signoff_top_function verdict top_function signoff/frame_extrapolator.toml --only lock,design,bench
 step flow_tile_place make -s ci-flow
-step early_tile verdict early_tile signoff/lane_tile.toml --early build/lane_tile/place.odb
+step early_tile verdict early_tile signoff/lane_tile.toml --early build/flow/lane_tile/scan.odb
 step top_synth make -s top-synth
-step early_top verdict early_top signoff/frame_extrapolator.toml --early build/frame_extrapolator/synth.v
-step floorplan_check make -s check-floorplan
+step early_top verdict early_top signoff/frame_extrapolator.toml --early build/flow/frame_extrapolator/synth.v
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

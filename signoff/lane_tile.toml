@@ -6,6 +6,32 @@ synth = "build/flow/lane_tile/synth.v"
 odb = "build/flow/lane_tile/final.odb"
 gds = "build/flow/lane_tile/final.gds"
 
+# Port budgets of the tile, from the floorplan (the plan's implementation
+# flow section). The gather and segment inputs come from registers in the
+# band column beside the tile and keep more of the cycle for the tile's own
+# select logic. lane_index is tied at the top.
+[[timing.port]]
+name = "gather_*"
+input_ns = [0.02, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "seg_*"
+input_ns = [0.02, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "lane_index*"
+input_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_tile.func.sdc"]
