@@ -6,6 +6,31 @@ synth = "build/flow/frame_extrapolator/synth.v"
 odb = "build/flow/frame_extrapolator/final.odb"
 gds = "build/flow/frame_extrapolator/final.gds"
 
+# The project's own port budgets: the scan ports on the south edge in both
+# modes, and in shift mode the functional ports, which the SDC keeps at
+# their functional budgets. Clocks, resets, scan_en and test_mode take the
+# same driver as the other inputs.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/frame_extrapolator.func.sdc"]
