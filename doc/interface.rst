@@ -502,7 +502,7 @@ Tile timing rules
   cycles later, the same for all lanes.
 - The tile's latencies are fixed. A splat leaves 11 cycles after its
   ``sample_valid`` cycle, one cycle later for each cycle in between in which
-  the registered ``hold`` is high. ``fp_valid`` comes 2 cycles after
+  the registered ``hold`` is high. ``fp_valid`` comes 3 cycles after
   ``gather_valid``, and ``pix_valid`` 3 cycles after the segment with
   ``seg_last``. A group without a footprint answers with ``fp_v`` and ``fp_u``
   at zero.

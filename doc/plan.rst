@@ -501,7 +501,7 @@ eight pixels of a group are one 256-bit write beat.
 
 Up to 8 groups are open between their entry read and their last segment,
 which covers the round trip through the lane's fill stage, the scheduler, the
-color read and the broadcast register (8 cycles), so the scheduler can
+color read and the broadcast register (9 cycles), so the scheduler can
 issue a segment every cycle. Group tags are 3 bits.
 
 A feeder color write takes a gather cycle when a beat pair is ready. On the

@@ -1,8 +1,8 @@
 // Hole fill and footprint request of one lane.
 // Each gather group brings the lane's entry and its left candidate, and the
 // lane keeps its own output entries of the row above. The output entry gives
-// the filter point, which becomes the footprint request two cycles later and
-// waits in an eight-group queue until the group's last segment has passed.
+// the filter point, which becomes the footprint request three cycles later
+// and waits in an eight-group queue until the group's last segment has passed.
 module lane_fill (
   input  logic        clk,
   input  logic        gated_clk,
@@ -44,6 +44,35 @@ module lane_fill (
     return value[5:0];
   endfunction
 
+  // Gather input register
+  // The gather registers stand in the band column beside the tile, but the
+  // row-above select and the depth compare do not fit after the wire, so we
+  // take the group into a register first.
+  logic        group_valid;
+  logic [2:0]  group_tag;
+  logic [1:0]  group_k;
+  logic        group_top;
+  logic [48:0] group_entry;
+  logic [48:0] group_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= gather_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (gather_valid) begin
+      group_tag   <= gather_group;
+      group_k     <= gather_k;
+      group_top   <= gather_top;
+      group_entry <= gather_entry;
+      group_left  <= gather_left;
+    end
+  end
+
   // Row above, one output entry per group position
   logic [3:0]       above_valid;
   logic [3:0][15:0] above_depth;
@@ -59,31 +88,31 @@ module lane_fill (
   logic [15:0] chosen_depth;
   logic [20:0] chosen_point;
 
-  assign entry_valid = gather_entry[48];
-  assign left_valid  = gather_left[48];
-  assign up_valid    = above_valid[gather_k] && !gather_top;
-  assign up_depth    = above_depth[gather_k];
-  assign take_left   = left_valid && (!up_valid || gather_left[47:32] >= up_depth);
+  assign entry_valid = group_entry[48];
+  assign left_valid  = group_left[48];
+  assign up_valid    = above_valid[group_k] && !group_top;
+  assign up_depth    = above_depth[group_k];
+  assign take_left   = left_valid && (!up_valid || group_left[47:32] >= up_depth);
 
   always_comb begin
     if (entry_valid) begin
       chosen_valid = 1'b1;
-      chosen_depth = gather_entry[47:32];
-      chosen_point = gather_entry[20:0];
+      chosen_depth = group_entry[47:32];
+      chosen_point = group_entry[20:0];
     end else if (take_left) begin
       chosen_valid = 1'b1;
-      chosen_depth = gather_left[47:32];
-      chosen_point = gather_left[20:0];
+      chosen_depth = group_left[47:32];
+      chosen_point = group_left[20:0];
     end else begin
       chosen_valid = up_valid;
       chosen_depth = up_depth;
-      chosen_point = above_point[gather_k];
+      chosen_point = above_point[group_k];
     end
   end
 
   for (genvar position = 0; position < 4; position++) begin : g_above
     always_ff @(posedge gated_clk) begin
-      if (gather_valid && gather_k == 2'(position)) begin
+      if (group_valid && group_k == 2'(position)) begin
         above_valid[position] <= chosen_valid;
         above_depth[position] <= chosen_depth;
         above_point[position] <= chosen_point;
@@ -102,13 +131,13 @@ module lane_fill (
     if (!rst_n) begin
       point_valid <= 1'b0;
     end else begin
-      point_valid <= gather_valid;
+      point_valid <= group_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (gather_valid) begin
-      point_group <= gather_group;
+    if (group_valid) begin
+      point_group <= group_tag;
       point_need  <= chosen_valid;
       point_x     <= chosen_point[20:10];
       point_y     <= chosen_point[9:0];
@@ -203,6 +232,6 @@ module lane_fill (
   assign head_fu      = queue_fu[read_pointer];
   assign head_fv      = queue_fv[read_pointer];
 
-  assign busy = point_valid;
+  assign busy = group_valid || point_valid;
 
 endmodule
