@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 
-.PHONY: all ci model-check cases cases-check bench-tile bench-top bench place fourstate
+.PHONY: all ci model-check cases cases-check bench-tile bench-top bench place fourstate pictures
 
 all: place
 
@@ -43,3 +43,12 @@ fourstate:
 	  | grep -v "sorry: constant selects" || true
 	vvp -n $(fourstate_build)/fourstate.vvp | tee $(fourstate_build)/fourstate.log
 	grep -q "^FOURSTATE PASS" $(fourstate_build)/fourstate.log
+
+# Layout pictures of the placed levels, committed under runs/
+pictures:
+	for level in lane_tile frame_extrapolator; do \
+	  printf 'read_db build/flow/%s/scan.odb\nsource scripts/layout_boxes.tcl\n' $$level > build/flow/$$level/pictures.tcl; \
+	  FX_BOXES=build/flow/$$level/boxes.txt openroad -exit -no_init build/flow/$$level/pictures.tcl > build/flow/$$level/pictures.log; \
+	done
+	$(PYTHON_EXE) scripts/layout_picture.py build/flow/lane_tile/boxes.txt runs/lane_tile_place.png 600 310
+	$(PYTHON_EXE) scripts/layout_picture.py build/flow/frame_extrapolator/boxes.txt runs/frame_extrapolator_place.png 900 320
