@@ -774,6 +774,14 @@ match the model there.
      - All 8 lanes on one bank and equal depths, against the model. The lane
        FIFO overflow assertion stops the run.
      - 2, 9
+   * - ``far``
+     - Source windows about 2,000 pixels from the origin in x and 1,800 in
+       y, ``M12`` and ``M22`` at their largest magnitude and W just above
+       1/2, so that low-order errors in W, the screen terms and the depth
+       products change the output. Before the frame the shadow gets writes
+       that are never committed (the second set above, ``X_CLAMP`` moved by
+       16 pixels and ``Y_CLAMP`` by 8), and the frame must ignore them.
+     - none
    * - ``strobes``
      - Strobes before any commit and before any latch, both in one cycle, a
        start during a frame, a commit and a latch during a frame, a frame on
@@ -906,7 +914,7 @@ The tile core is the cell area after the scan swap over 0.62, at 2:1. The
 die adds the 1.08 um margin and is rounded to 0.432 um in x (a multiple of
 the site and of the M3 and M5 pitches) and to two rows in y, so every copy
 at the top lands on tracks and on a row pair. The current RTL gives
-3,582 um2 of cells and a die of 109.728 x 56.160 um.
+3,635 um2 of cells and a die of 110.592 x 56.160 um.
 
 The top core is the area of its cells, its SRAMs (12,778 um2) and the eight
 tile outlines over 0.56, at 3:1. Tile column ``c`` starts ``12 + c (w + 8)``
@@ -914,7 +922,7 @@ um from the core's west edge for a tile ``w`` wide. The depth SRAMs stand on
 the east core edge and the color SRAMs in two columns west of them, with
 10 um channels, and the floorplan stops when less than 10 um is left
 between the tiles and the color SRAMs. The current RTL gives a die of
-630.288 x 212.760 um.
+631.584 x 213.300 um.
 
 The tile grid was sized for about 40 mA (25 mW) in the tile: the rails
 between M5 columns drop about 0.4 mV and the M5 columns between M6 straps
@@ -964,13 +972,16 @@ texels 0 to 15 and then row ``v+1`` texels 0 to 15, so each slice of the
 texel select sits over its own 32 pins. At the top the AXI ports are on the
 north edge over the east end, ``core_clk`` on the north edge over the
 channel between tile columns 1 and 2, the ring, strobes and resets on the
-west edge beside the band, and the scan ports along the south edge on M7.
+west edge beside the band, and the scan ports along the south edge on M7,
+with the pairs that lead into tiles and the top's own pairs each spread
+over the whole edge.
 
 A chain holds one clock and at most 250 flops, and runs from a ``scan_in``
 bit to the ``scan_out`` bit of the same index that the RTL ties off. A
 clock's flops are cut into columns of equal count from west to east, and
 each chain climbs the west half of its column and comes back down the east
-half. A synchronizer's second stage follows its first stage. SDFH has only
+half. Chains take their ports in the same west-to-east order. A
+synchronizer's second stage follows its first stage. SDFH has only
 QN, so the data inverts at every flop; ``build/flow/<level>/scan_chains.txt``
 lists each chain in order for the shift simulation.
 

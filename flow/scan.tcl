@@ -194,6 +194,28 @@ foreach clock [lsort [dict keys $domains]] {
   lappend chains [list $clock $current]
 }
 
+# Chains take their ports in the same west-to-east order
+set placed_chains {}
+foreach chain $chains {
+  set sum 0.0
+  foreach unit [lindex $chain 1] {
+    set sum [expr {$sum + [lindex $unit 0]}]
+  }
+  lappend placed_chains [list [expr {$sum / max(1, [llength [lindex $chain 1]])}] $chain]
+}
+set placed_ports {}
+foreach port $chain_ports {
+  lappend placed_ports [list [[[$block findBTerm "scan_out\[$port\]"] getBBox] xMin] $port]
+}
+set chains {}
+foreach entry [lsort -real -index 0 $placed_chains] {
+  lappend chains [lindex $entry 1]
+}
+set chain_ports {}
+foreach entry [lsort -integer -index 0 $placed_ports] {
+  lappend chain_ports [lindex $entry 1]
+}
+
 set report [open $build/scan_chains.txt w]
 foreach chain $chains port $chain_ports {
   lassign $chain clock units

@@ -4,12 +4,12 @@ set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
 read_db $build/floorplan.odb
 
-set halo {}
+set macro_options {}
 if {[info exists macro_halo]} {
-  set halo [list -halo_width_x $macro_halo -halo_width_y $macro_halo]
+  set macro_options [list -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width]
 }
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L \
-  -endcap_master TAPCELL_ASAP7_75t_L {*}$halo
+  -endcap_master TAPCELL_ASAP7_75t_L {*}$macro_options
 
 write_db $build/tapcell.odb

@@ -214,8 +214,35 @@ set clock_x [expr {$tile_column(2) - $tile_channel / 2}]
 place_edge {core_clk} north {M5} [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]
 set west_ports [ports_of {ring_clk ring_rst_n core_rst_n ring_in_* ring_out_* dc_*}]
 place_edge $west_ports west {M4 M6} [expr {$middle - 20}] [expr {$middle + 20}]
-set scan_ports {scan_en test_mode}
+# The scan pairs that lead into a tile and the top's own pairs are each
+# spread over the whole edge, interleaved, so every chain finds its pins
+# nearby.
+set tile_pairs {}
+set own_pairs {}
 foreach name [ports_of scan_in*] {
+  set into_tile 0
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set into_tile 1
+    }
+  }
+  if {$into_tile} {
+    lappend tile_pairs $name
+  } else {
+    lappend own_pairs $name
+  }
+}
+set ranked {}
+foreach group [list $tile_pairs $own_pairs] {
+  set index 0
+  foreach name $group {
+    lappend ranked [list [expr {($index + 0.5) / [llength $group]}] $name]
+    incr index
+  }
+}
+set scan_ports {scan_en test_mode}
+foreach entry [lsort -real -index 0 $ranked] {
+  set name [lindex $entry 1]
   lappend scan_ports $name [string map {scan_in scan_out} $name]
 }
 place_edge $scan_ports south {M7} $core_left $core_right

@@ -20,7 +20,11 @@ set sram_channel 10.0
 set macro_halo 2.0
 
 # Taps and power grid
+# Row pieces in the tile channels are under 4 um wide between the halos, too
+# narrow for the M5 columns, so rows shorter than 6 um are removed and the
+# channels carry wires only.
 set tap_distance 25
+set row_min_width 6.0
 set supply_top_layer M9
 
 # Placement
