@@ -76,6 +76,7 @@
       "+test=quarter",
       "+test=holes",
       "+test=conflicts",
+      "+test=far",
       "+test=strobes",
       "+test=ring",
       "+test=reset_core",

@@ -11,6 +11,7 @@ module fx_tb;
   localparam bit [11:0] DST_PITCH   = 12'h030;
   localparam bit [11:0] TILES       = 12'h034;
   localparam bit [11:0] X_CLAMP     = 12'h038;
+  localparam bit [11:0] Y_CLAMP     = 12'h03C;
   localparam bit [11:0] FIRST_POSE  = 12'h040;
   localparam bit [11:0] LAST_POSE   = 12'h06C;
   localparam bit [11:0] LAST_CONFIG = 12'h084;
@@ -610,6 +611,36 @@ module fx_tb;
     expect_status(8'h09, 8'hFF, "after the idle time");
   endtask
 
+  function automatic bit [31:0] case_value(input bit [11:0] address);
+    for (int i = 0; i < 127 && case_registers[2 * i] != 32'hFFFF_FFFF; i++)
+      if (case_registers[2 * i][11:0] == address)
+        return case_registers[2 * i + 1];
+    fail($sformatf("case has no register %03h", address));
+    return 32'h0;
+  endfunction
+
+  // Both bounds of a clamp register moved by the same number of pixels
+  function automatic bit [31:0] moved_clamp(input bit [31:0] value, input int pixels);
+    bit [13:0] low;
+    bit [13:0] high;
+    low = value[13:0] + 14'(pixels);
+    high = value[29:16] + 14'(pixels);
+    return {2'b00, high, 2'b00, low};
+  endfunction
+
+  // Writes to the shadow that are never committed: the alternate target
+  // layout and both clamps moved far enough to move some windows. The frame
+  // must still take the committed set.
+  task automatic run_far();
+    configure();
+    write_configuration(1'b1, 1'b0, 1'b0, 1'b0);
+    ring_write(X_CLAMP, moved_clamp(case_value(X_CLAMP), 16), 1'b0);
+    ring_write(Y_CLAMP, moved_clamp(case_value(Y_CLAMP), 8), 1'b0);
+    settle();
+    expect_status(8'h01, 8'hFF, "after shadow writes without a commit");
+    run_frame(test_name, 1'b1);
+  endtask
+
   task automatic run_quarter();
     configure();
     run_frame(test_name, 1'b1);
@@ -984,6 +1015,7 @@ module fx_tb;
         "conflict_free":               case_name = "conflict_free";
         "holes":                       case_name = "holes";
         "conflicts":                   case_name = "conflicts";
+        "far":                         case_name = "far";
         default:                       case_name = "small";
       endcase
     if ($value$plusargs("seed=%d", seed))
@@ -1031,6 +1063,7 @@ module fx_tb;
       "quarter":       run_quarter();
       "holes":         begin configure(); run_frame("holes", 1'b1); end
       "conflicts":     begin configure(); run_frame("conflicts", 1'b1); end
+      "far":           run_far();
       "strobes":       run_strobes();
       "ring":          run_ring();
       "reset_core":    run_reset_core();

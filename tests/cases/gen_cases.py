@@ -65,7 +65,7 @@ class Pose:
 
 
 def moving_pose(tan_half, scale, shift_x, shift_y, centre, parallax_x=0, parallax_y=0,
-                perspective_u=0, perspective_v=0):
+                perspective_u=0, perspective_v=0, perspective_depth=0, reference_depth=0):
     # Rotation by a rational tangent of half the angle, then scale, about the
     # frame centre; the sample at integer u stands for the pixel centre u + 1/2.
     t = Fraction(tan_half)
@@ -82,8 +82,9 @@ def moving_pose(tan_half, scale, shift_x, shift_y, centre, parallax_x=0, paralla
     yd = -Fraction(parallax_y) / 65536
     wu = Fraction(perspective_u)
     wv = Fraction(perspective_v)
-    wc = 1 - wu * cx - wv * cy
-    return Pose((xu, xv, xd, xc), (yu, yv, yd, yc), (wu, wv, 0, wc))
+    wd = Fraction(perspective_depth)
+    wc = 1 - wu * cx - wv * cy - wd * reference_depth
+    return Pose((xu, xv, xd, xc), (yu, yv, yd, yc), (wu, wv, wd, wc))
 
 
 def following_field(pose, tiles_x, tiles_y, depth):
@@ -281,9 +282,12 @@ def measure(results):
         'dropped_y': 0, 'outside': 0, 'splats': 0, 'sh': set(), 'fx': set(), 'fy': set(),
         'fu': set(), 'fv': set(), 'clamped': 0, 'filled': 0, 'zero_pixels': 0,
         'hole_groups': 0, 'hole_tiles': 0, 'equal_depth_pixels': 0, 'one_bank_words': 0,
-        'far_left': 0,
+        'far_left': 0, 'nearest_origin': None,
     }
     for result in results:
+        origin = min(abs(result.tile.ox), abs(result.tile.oy))
+        if statistics['nearest_origin'] is None or origin < statistics['nearest_origin']:
+            statistics['nearest_origin'] = origin
         statistics['conflicts'].append(model.conflict_estimate(result.samples))
         statistics['issue_cycles'].append(model.crossbar_issue_cycles(result.samples))
         for banks in model.word_banks(result.samples):
@@ -447,7 +451,45 @@ def small():
     return case
 
 
-CASES = [workload, conflict_free, holes, conflicts, small]
+def far():
+    # Source coordinates near 2,000 in x and -1,800 in y, with a field and a
+    # translation that follow them, and every row scaled by 9/16 so that W
+    # lies just above 1/2. Low-order errors in W and in the depth products then
+    # move the projected positions by a fair share of 1/16 pixel. M12 and M22
+    # are at their largest magnitude, so every bit of the depth operand
+    # reaches the kept columns of the Y and W products.
+    case = Case('far', 16, 1)
+    background = 0x8000
+    weight = Fraction(9, 16)
+    centre = (16 * 16 + 1960, 8 - 2240)
+    pose = moving_pose(tan_half=Fraction(1, 90), scale=Fraction(101, 100), shift_x=-1960,
+                       shift_y=2240, centre=centre, parallax_x=3,
+                       parallax_y=-Fraction(2 ** 23 - 1, 2 ** 14) / weight,
+                       perspective_u=Fraction(1, 61000), perspective_v=Fraction(-1, 45000),
+                       perspective_depth=-Fraction(2 ** 23 - 1, 2 ** 40) / weight,
+                       reference_depth=background)
+    pose = Pose(*[[weight * value for value in row] for row in pose.rows])
+    case.set_pose(pose, following_field(pose, 16, 1, background))
+    case.set_clamps(*case.natural_clamps())
+
+    # Objects placed from the first window, since the depth parallax moves
+    # the rows read by about 450 pixels
+    first = case.config().tiles()[0]
+    x0, y0 = first.ox + 4, first.oy + 4
+    scene = Scene(seed=16, background_depth=background, noise=24)
+    scene.add('ellipse', (x0 + 30, y0 - 2, x0 + 90, y0 + 14), background - 250,
+              (230, 60, 40, 255))
+    scene.add('rect', (x0 + 150, y0 + 3, x0 + 200, y0 + 11), background - 500,
+              (40, 220, 90, 255))
+    scene.add('rect', (x0 + 260, y0 - 8, x0 + 280, y0 + 30), background + 250,
+              (60, 60, 240, 255))
+    scene.add('ellipse', (x0 + 340, y0 + 1, x0 + 420, y0 + 17), background - 120,
+              (240, 220, 40, 200))
+    case.build_memory(scene)
+    return case
+
+
+CASES = [workload, conflict_free, holes, conflicts, small, far]
 
 
 def require(condition, message):
@@ -472,6 +514,7 @@ def check_coverage(cases):
     require(by_name['holes']['far_left'] > 0, 'no fill from a distant left entry')
     require(by_name['conflicts']['one_bank_words'] > 20, 'few one-bank words')
     require(by_name['conflicts']['equal_depth_pixels'] > 0, 'no equal-depth collision')
+    require(by_name['far']['nearest_origin'] >= 1500, 'far windows within 1,500 pixels of 0')
     average = sum(by_name['workload']['conflicts']) / 16
     require(20 <= average <= 45, 'workload conflicts %.1f per tile' % average)
 
