@@ -27,7 +27,7 @@ bench-top:
 bench: bench-tile bench-top
 
 # Both levels through global placement
-place: tile-place top-place
+place: tile-place top-place tile-report top-report
 
 # Landing checks
 ci:
