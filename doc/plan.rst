@@ -509,7 +509,12 @@ conflict-free case a tile needs 64 segment cycles and 36 color writes, 100 in
 all; rotated poses need more segments per group.
 
 The ``SEGMENT_TEXELS`` parameter (range 8 to 16) sets the broadcast width.
-Only 16 is built; other values are an open item.
+The first synthesis of the tile at 16 gave 36,859 cells with the enables
+as muxes and about 27,000 once they became clock gates, near the 26,000
+estimate. A width of 8 would take the tile further below the estimate but
+needs a second segment for every footprint that crosses a block, about 190
+cycles per tile, over the 150 limit, so the parameter stays at 16. Only 16
+is built; other values are an open item.
 
 Dependencies between periods
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

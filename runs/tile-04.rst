@@ -22,7 +22,8 @@ depth compare sit before the first register. Register-to-register slack is
 +19.1 ps (``u_fill.read_pointer`` through the texel select to
 ``u_filter.texel11``). WNS is 4 ps short of the trial target of -47 ps.
 Registering the gather inputs costs one cycle of fill latency, which the
-open-group window of 8 absorbs; that is the next RTL change.
+open-group window of 8 absorbs, so the RTL now takes the group into a
+register first (run ``tile-05``).
 
 The checks found no unconstrained endpoint, no constraint matching nothing
 and every supply pin on the grid, and the floorplan check passed.

@@ -1,0 +1,98 @@
+Runs
+====
+
+Each run below has a record of what it showed and what followed. Timing is
+at SS with placement parasitics and ideal clocks; no run has been routed
+yet, so overflow and DRC counts are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``tile-01``
+     - tile
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 36,859 cells, 4,546 um2
+   * - ``tile-02``
+     - tile
+     - placement, scan
+     - -16.8
+     - -49
+     - not read
+     - not run
+     - not run
+     - 31,673 cells, die 117.5 x 59.9 um
+   * - ``tile-03``
+     - tile
+     - placement, scan
+     - -164.3
+     - -9,913
+     - not read
+     - not run
+     - not run
+     - about 27,000 cells, die 106.7 x 54.5 um
+   * - ``tile-04``
+     - tile
+     - placement, scan, checks
+     - -51.3
+     - -8,073
+     - -0.6
+     - not run
+     - not run
+     - 26,068 cells, die 109.7 x 55.6 um
+   * - ``tile-05``
+     - tile
+     - placement, scan, views, checks
+     - -2.8
+     - -2.8
+     - -0.9
+     - not run
+     - not run
+     - 26,299 cells, die 110.6 x 56.2 um
+   * - ``top-01``
+     - top
+     - placement, scan
+     - -81.8
+     - -2,371
+     - -6.9
+     - not run
+     - not run
+     - 78,561 cells, die 630.3 x 212.8 um
+   * - ``top-02``
+     - top
+     - placement, scan (two runs)
+     - -50.1, -141.1
+     - -196, -1,451
+     - -6.9
+     - not run
+     - not run
+     - 77,612 cells, die 628.1 x 212.2 um
+   * - ``top-03``
+     - top
+     - placement, scan, checks
+     - -68.4
+     - -579.5
+     - -6.8
+     - not run
+     - not run
+     - 77,679 cells, die 631.6 x 213.3 um
+
+Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
+and ``bench-02`` (depth macro hand-over).
+
+The pictures ``lane_tile_place.png`` and ``frame_extrapolator_place.png``
+show ``tile-05`` and ``top-03``; ``make pictures`` draws them again from the
+placed databases.
