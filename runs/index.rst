@@ -89,6 +89,15 @@ yet, so overflow and DRC counts are not measured.
      - not run
      - not run
      - 77,679 cells, die 631.6 x 213.3 um
+   * - ``top-04``
+     - top
+     - trial global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not written (stopped in overflow iterations)
+     - not run
+     - as ``top-03``
 
 Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
 and ``bench-02`` (depth macro hand-over).
