@@ -91,15 +91,16 @@ Findings on the plan
      - high
      - Each column's four buffers in one row along one band edge; the cut
        is recounted at the first global route.
-     - trial global route of the top and its congestion map
+     - trial global route of the top and its congestion map; the first
+       trial (run ``top-04``) stopped before a figure, so this is open
    * - 11
      - Mirrored depth SRAMs turn their pins away from the band, and a 2 x 2
        color block faces pins to backs.
      - medium
      - All SRAMs R0 with pins facing a channel; the east column's buses cross
        the west column on M6.
-     - floorplan check script in CI (orientation, pin sides) and the trial
-       global route
+     - floorplan check script in CI (orientation, pin sides), which passes;
+       the trial global route is still open
 
 Second review of the plan
 -------------------------
