@@ -464,8 +464,10 @@ from the top's synchronizer. All its pins are on its south edge.
      - one gather group: its tag, its group in the row, first row of the tile
    * - ``gather_entry``, ``gather_left``
      - in
-     - 49, 49
-     - the pixel's entry and its left candidate, bit 48 valid
+     - 38, 38
+     - the pixel's entry and its left candidate without the source row and
+       column, which only the depth test reads: bit 37 valid, 36:21 depth,
+       20:0 ``sx`` and ``sy``
    * - ``fp_valid``, ``fp_need``, ``fp_v``, ``fp_u``
      - out
      - 1, 1, 5, 6

@@ -12,8 +12,8 @@ module lane_fill (
   input  logic [2:0]  gather_group,
   input  logic [1:0]  gather_k,
   input  logic        gather_top,
-  input  logic [48:0] gather_entry,
-  input  logic [48:0] gather_left,
+  input  logic [37:0] gather_entry,
+  input  logic [37:0] gather_left,
 
   output logic        fp_valid,
   output logic        fp_need,
@@ -52,8 +52,8 @@ module lane_fill (
   logic [2:0]  group_tag;
   logic [1:0]  group_k;
   logic        group_top;
-  logic [48:0] group_entry;
-  logic [48:0] group_left;
+  logic [37:0] group_entry;
+  logic [37:0] group_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,20 +88,20 @@ module lane_fill (
   logic [15:0] chosen_depth;
   logic [20:0] chosen_point;
 
-  assign entry_valid = group_entry[48];
-  assign left_valid  = group_left[48];
+  assign entry_valid = group_entry[37];
+  assign left_valid  = group_left[37];
   assign up_valid    = above_valid[group_k] && !group_top;
   assign up_depth    = above_depth[group_k];
-  assign take_left   = left_valid && (!up_valid || group_left[47:32] >= up_depth);
+  assign take_left   = left_valid && (!up_valid || group_left[36:21] >= up_depth);
 
   always_comb begin
     if (entry_valid) begin
       chosen_valid = 1'b1;
-      chosen_depth = group_entry[47:32];
+      chosen_depth = group_entry[36:21];
       chosen_point = group_entry[20:0];
     end else if (take_left) begin
       chosen_valid = 1'b1;
-      chosen_depth = group_left[47:32];
+      chosen_depth = group_left[36:21];
       chosen_point = group_left[20:0];
     end else begin
       chosen_valid = up_valid;

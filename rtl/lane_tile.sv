@@ -40,8 +40,8 @@ module lane_tile #(
   input  logic [2:0]                          gather_group,
   input  logic [1:0]                          gather_k,
   input  logic                                gather_top,
-  input  logic [48:0]                         gather_entry,
-  input  logic [48:0]                         gather_left,
+  input  logic [37:0]                         gather_entry,
+  input  logic [37:0]                         gather_left,
 
   output logic                                fp_valid,
   output logic                                fp_need,
