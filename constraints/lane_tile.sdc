@@ -25,7 +25,17 @@ set core [at_mean_arrival core_clk]
 # Frame control and splat issue sit at the east end and the reset
 # synchronizer at the west end, up to 450 um away, so these inputs leave
 # the tile about a third of the cycle.
-set far_inputs [get_ports {core_rst_n scan_in* pose_* win_* sample_* hold}]
+proc ports_except {patterns names} {
+  set found {}
+  foreach port [get_ports $patterns] {
+    if {[get_full_name $port] ni $names} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+set wake_valids {pose_valid win_valid sample_valid seg_valid}
+set far_inputs [ports_except {core_rst_n scan_in* pose_* win_* sample_* hold} $wake_valids]
 set_input_delay {*}$core -max 550 $far_inputs
 set_input_delay {*}$core -min 20 $far_inputs
 
@@ -45,9 +55,16 @@ set_input_delay {*}$core -min 20 $column_inputs
 # Segment broadcast
 # The texel select sits between these pins and the first register. The top
 # registers the segment and drives it along the band to all eight tiles.
-set broadcast_inputs [get_ports {seg_*}]
+set broadcast_inputs [ports_except {seg_*} $wake_valids]
 set_input_delay {*}$core -max 450 $broadcast_inputs
 set_input_delay {*}$core -min 20 $broadcast_inputs
+
+# Input valids
+# The valids also open the tile's root clock gate, which sits at the root of
+# the tree and takes the clock about 250 ps before the registers' mean, so
+# they keep 150 ps less than the other inputs from the far end.
+set_input_delay {*}$core -max 400 [get_ports $wake_valids]
+set_input_delay {*}$core -min 20 [get_ports $wake_valids]
 
 # Outputs to the crossbar, the segment scheduler and the write path
 set tile_outputs [get_ports {splat_* fp_* pix_* scan_out*}]

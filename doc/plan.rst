@@ -959,6 +959,11 @@ minimum output delays 0.
      - 450 in
      - the broadcast register, along the band to all eight tiles; the texel
        select lies before the tile's first register
+   * - ``pose_valid``, ``win_valid``, ``sample_valid``, ``seg_valid``
+     - 400 in
+     - as above; these also open the root clock gate, which takes the
+       clock at the root of the tree, about 250 ps before the registers'
+       mean (``gather_valid`` keeps the 350 of its group)
    * - ``lane_index``
      - 0 in
      - tied at the top
@@ -989,6 +994,19 @@ half. Chains take their ports in the same west-to-east order. A
 synchronizer's second stage follows its first stage. SDFH has only
 QN, so the data inverts at every flop; ``build/flow/<level>/scan_chains.txt``
 lists each chain in order for the shift simulation.
+
+The shift simulation (``scripts/scan/scan_sim.py``) runs a level's
+gate-level netlist, the final one when it exists and otherwise one written
+from ``scan.odb``, and at the top each tile runs on the tile's own netlist.
+It holds ``scan_en`` and ``test_mode`` at 1, runs both clocks in phase at
+10 ns with the resets released, and shifts a pseudo-random bit into every
+``scan_in`` in each of the longest chain's length plus 64 cycles. Every
+``scan_out`` must repeat its ``scan_in`` after exactly the listed number of
+flops, inverted when that number is odd. In the last 32 cycles every listed
+flop must also hold the bit of its place in the list, so a chain that is
+shorter, longer or in another order than the list fails. The cells are
+zero-delay models made from the slow-corner Liberty views, except the clock
+gate and the SRAMs, which use the project's models.
 
 ``scripts/check_floorplan.py`` holds the placed level to these targets:
 utilization at the floorplan within 1 point of 62% or 56%, cells inside the

@@ -2,11 +2,13 @@
 FX_BUILD ?= build/flow
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4
+ROUTE_CORES := 8
 flow_root := $(abspath $(FX_BUILD))
 flow_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(NUM_CORES)
+route_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(ROUTE_CORES)
 orfs_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: tile-synth tile-place tile-views tile-report top-synth top-place top-report ci-flow flow-force
+.PHONY: tile-synth tile-place tile-views tile-report tile-route tile-final top-synth top-place top-report top-cts top-grt top-route top-final ci-flow flow-force
 flow-force:
 
 # Input hashes
@@ -27,6 +29,14 @@ define run_stage
 	  echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt
 endef
 
+# The routing stages run on more threads, pinned like the rest
+define run_route_stage
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); FX_LEVEL=$(1) $(4) $(route_openroad) $(3) > $(flow_root)/$(1)/$(2).log 2>&1 \
+	  || { tail -30 $(flow_root)/$(1)/$(2).log; exit 1; }; \
+	  echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt
+endef
+
 # Synthesis in ORFS, which is cleaned first so that only the hash decides: level, extra make arguments
 orfs_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(flow_root)/$(1)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(orfs_dont_use)' $(2)
@@ -41,7 +51,8 @@ define run_synthesis
 	echo "$(1) synthesis: $$(( $$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt
 endef
 
-# Stages after synthesis: level, inputs every stage shares, extra inputs of the floorplan
+# Stages after synthesis: level, inputs every stage shares, extra inputs of
+# the floorplan, extra inputs from the clock tree on, extra ORFS arguments
 define level_stages
 $(flow_root)/$(1)/floorplan.hash: $(flow_root)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/scan_swap.tcl $(2) $(3) flow-force
 	$$(hash_inputs)
@@ -73,29 +84,73 @@ $(flow_root)/$(1)/report.hash: $(flow_root)/$(1)/scan.odb flow/report.tcl $(wild
 $(flow_root)/$(1)/report.func.txt: $(flow_root)/$(1)/report.hash
 	$$(call run_stage,$(1),report_func,flow/report.tcl,FX_MODE=func)
 	$$(call run_stage,$(1),report_shift,flow/report.tcl,FX_MODE=shift)
+
+$(flow_root)/$(1)/cts.hash: $(flow_root)/$(1)/scan.odb flow/cts.tcl flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/cts.odb: $(flow_root)/$(1)/cts.hash
+	$$(call run_stage,$(1),cts,flow/cts.tcl)
+
+$(flow_root)/$(1)/grt.hash: $(flow_root)/$(1)/cts.odb flow/grt.tcl flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/grt.odb: $(flow_root)/$(1)/grt.hash
+	$$(call run_route_stage,$(1),grt,flow/grt.tcl)
+
+$(flow_root)/$(1)/route.hash: $(flow_root)/$(1)/grt.odb flow/route.tcl $(2) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/route.odb: $(flow_root)/$(1)/route.hash
+	$$(call run_route_stage,$(1),route,flow/route.tcl)
+
+$(flow_root)/$(1)/finish.hash: $(flow_root)/$(1)/route.odb flow/finish.tcl $(2) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/final.odb $(flow_root)/$(1)/final.def $(flow_root)/$(1)/final.v $(flow_root)/$(1)/final.spef &: $(flow_root)/$(1)/finish.hash
+	$$(call run_stage,$(1),finish,flow/finish.tcl)
+
+$(flow_root)/$(1)/final.gds: $(flow_root)/$(1)/final.def $(5)
+	@echo "$(1) gds"
+	@mkdir -p $(flow_root)/$(1)/orfs/results/asap7/$(1)/base
+	@cp $(flow_root)/$(1)/final.def $(flow_root)/$(1)/orfs/results/asap7/$(1)/base/6_final.def
+	@$$(call orfs_make,$(1),$(6)) do-gds > $(flow_root)/$(1)/gds.log 2>&1 || { tail -30 $(flow_root)/$(1)/gds.log; exit 1; }
+	@cp $(flow_root)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@
+
+$(flow_root)/$(1)/final_report.hash: $(flow_root)/$(1)/final.odb flow/final_report.tcl flow/corners.tcl $(wildcard constraints/$(1)*.sdc) $(2) $(4) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/final.func.txt: $(flow_root)/$(1)/final_report.hash
+	$$(call run_stage,$(1),final_func,flow/final_report.tcl,FX_MODE=func)
+	$$(call run_stage,$(1),final_shift,flow/final_report.tcl,FX_MODE=shift)
 endef
 
 # lane_tile
 tile := $(flow_root)/lane_tile
 tile_rtl := rtl/fx_pkg.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/fx_clock_gate.sv
 tile_inputs := flow/lane_tile/settings.tcl flow/libraries.tcl
+tile_corner_views := $(foreach corner,slow fast typical,$(tile)/lane_tile_$(corner).lib)
 
 tile-synth: $(tile)/synth.v
 tile-place: $(tile)/scan.odb
 tile-views: $(tile)/lane_tile.lef
 tile-report: $(tile)/report.func.txt
+tile-route: $(tile)/route.odb
+tile-final: $(tile)/final.gds $(tile)/final.func.txt $(tile_corner_views)
 
 $(tile)/synth.hash: $(tile_rtl) flow/lane_tile/config.mk flow/synth.tcl flow-force
 	$(hash_inputs)
 $(tile)/synth.v: $(tile)/synth.hash
 	$(call run_synthesis,lane_tile,)
 
-$(eval $(call level_stages,lane_tile,$(tile_inputs),))
+$(eval $(call level_stages,lane_tile,$(tile_inputs),,,,))
 
 $(tile)/views.hash: $(tile)/scan.odb flow/lane_tile/views.tcl constraints/lane_tile.sdc $(tile_inputs) flow-force
 	$(hash_inputs)
 $(tile)/lane_tile.lef $(tile)/lane_tile.lib &: $(tile)/views.hash
 	$(call run_stage,lane_tile,views,flow/lane_tile/views.tcl)
+
+# Timing models of the routed tile, one corner a session
+$(tile)/timing_views.hash: $(tile)/final.odb $(tile)/final.spef flow/lane_tile/timing_view.tcl constraints/lane_tile.sdc $(tile_inputs) flow-force
+	$(hash_inputs)
+$(tile_corner_views) &: $(tile)/timing_views.hash
+	$(call run_stage,lane_tile,view_slow,flow/lane_tile/timing_view.tcl,FX_CORNER=slow)
+	$(call run_stage,lane_tile,view_fast,flow/lane_tile/timing_view.tcl,FX_CORNER=fast)
+	$(call run_stage,lane_tile,view_typical,flow/lane_tile/timing_view.tcl,FX_CORNER=typical)
 
 # frame_extrapolator, with the placed tile's abstract and model
 top := $(flow_root)/frame_extrapolator
@@ -105,13 +160,17 @@ top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl $(tile)/la
 top-synth: $(top)/synth.v
 top-place: $(top)/scan.odb
 top-report: $(top)/report.func.txt
+top-cts: $(top)/cts.odb
+top-grt: $(top)/grt.odb
+top-route: $(top)/route.odb
+top-final: $(top)/final.gds $(top)/final.func.txt
 
 $(top)/synth.hash: $(top_rtl) flow/frame_extrapolator/config.mk flow/synth.tcl $(tile)/lane_tile.lef flow-force
 	$(hash_inputs)
 $(top)/synth.v: $(top)/synth.hash
 	$(call run_synthesis,frame_extrapolator,TILE_VIEWS=$(tile))
 
-$(eval $(call level_stages,frame_extrapolator,$(top_inputs),$(tile)/lane_tile.lef))
+$(eval $(call level_stages,frame_extrapolator,$(top_inputs),$(tile)/lane_tile.lef,$(tile)/lane_tile_slow.lib $(tile)/lane_tile_fast.lib,$(tile)/final.gds,TILE_VIEWS=$(tile) ADDITIONAL_GDS=$(tile)/final.gds))
 
 # Continuous integration: the tile through global placement, then its checks
 ci-flow: $(tile)/scan.odb $(tile)/report.func.txt

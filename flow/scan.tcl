@@ -256,6 +256,65 @@ foreach chain $chains port $chain_ports {
 close $report
 puts "scan: [llength $flops] flops in [llength $chains] chains"
 
+# Chain pins beside the chain ends
+# At the top the level's own flops sit in the band and the east end, far
+# from their pins east of the tiles, so each chain's pins move below its
+# first and last flop, to the nearest free M7 track that is not under a
+# tile.
+if {[info exists chain_pin_layer]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach port $chain_ports {
+    lappend moved "scan_in\[$port\]" "scan_out\[$port\]"
+  }
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $moved} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box yMin] == 0} {
+      dict set taken [expr {round(double([$box xMin] + [$box xMax]) / 2 / $dbu / $chain_pin_pitch)}] 1
+    }
+  }
+  set covered {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lane_tile"} {
+      lappend covered [list [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] xMax]) / $dbu}]]
+    }
+  }
+  foreach chain $chains port $chain_ports {
+    lassign $chain clock units
+    set half [expr {[llength $units] / 2}]
+    set west [lsort -integer -index 1 [lrange $units 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 1 [lrange $units $half end]]
+    set ends [list "scan_in\[$port\]" [lindex [concat $west $east] 0 0] "scan_out\[$port\]" [lindex [concat $west $east] end 0]]
+    foreach {name x} $ends {
+      set track [expr {round(double($x) / $dbu / $chain_pin_pitch)}]
+      for {set step 0} {$step < 20000} {incr step} {
+        set candidate [expr {$track + (($step % 2) ? -($step + 1) / 2 : $step / 2)}]
+        set along [expr {$chain_pin_offset + $candidate * $chain_pin_pitch}]
+        set free 1
+        foreach range $covered {
+          if {$along > [lindex $range 0] - 0.2 && $along < [lindex $range 1] + 0.2} {
+            set free 0
+          }
+        }
+        if {$free && ![dict exists $taken $candidate] && ![dict exists $taken [expr {$candidate - 1}]] && ![dict exists $taken [expr {$candidate + 1}]]} {
+          break
+        }
+      }
+      if {$step == 20000} {
+        error "scan: no free track for $name"
+      }
+      dict set taken $candidate 1
+      set along [expr {$chain_pin_offset + $candidate * $chain_pin_pitch}]
+      place_pin -pin_name $name -layer $chain_pin_layer -location [list $along 0.096] \
+        -pin_size [list $chain_pin_width 0.192] -force_to_die_boundary
+    }
+  }
+}
+
 # Ties left without a load
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
@@ -270,6 +329,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Port buffers
+# Every port meets a buffer of its own before any logic, so that the load
+# behind a pin and the drive in front of it are the flow's, not the
+# neighbour's. The clock ports keep their trees.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Electrical and setup repair
 estimate_parasitics -placement

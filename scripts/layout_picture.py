@@ -9,7 +9,7 @@ boxes_path, image_path = sys.argv[1], sys.argv[2]
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("level")
-layers = {kind: layout.layer(index, 0) for index, kind in enumerate(["die", "cell", "tile", "sram"], 1)}
+layers = {kind: layout.layer(index, 0) for index, kind in enumerate(["die", "cell", "tile", "sram", "hot"], 1)}
 
 with open(boxes_path) as boxes:
     for line in boxes:
@@ -26,7 +26,7 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
-colors = {"die": 0x000000, "cell": 0x9fb8d8, "tile": 0x2f5f9f, "sram": 0xc0504d}
+colors = {"die": 0x000000, "cell": 0x9fb8d8, "tile": 0x2f5f9f, "sram": 0xc0504d, "hot": 0xff9900}
 for kind, layer in layers.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layer + 1}/0@1"

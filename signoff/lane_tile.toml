@@ -10,6 +10,27 @@ gds = "build/flow/lane_tile/final.gds"
 # flow section). The gather and segment inputs come from registers in the
 # band column beside the tile and keep more of the cycle for the tile's own
 # select logic. lane_index is tied at the top.
+# The valids that open the root clock gate
+[[timing.port]]
+name = "pose_valid"
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "win_valid"
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sample_valid"
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "seg_valid"
+input_ns = [0.02, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[timing.port]]
 name = "gather_*"
 input_ns = [0.02, 0.35]

@@ -96,10 +96,13 @@ foreach tile [macros_of lane_tile] {
 }
 set tiles_end [expr {$tile_column(3) + $tile_width}]
 set band_bottom [expr {$core_bottom + $tile_height}]
+set band_top [expr {$core_top - $tile_height}]
 
 # Splat buffers
 # Band column c holds banks 2c and 2c+1, both sets of each, in one row along
-# the band's south edge. Each buffer sits at the east end of its quarter of
+# the middle of the band. A row on the band's south edge left the south
+# tiles' pin edge 2 um of channel, and the trial global route overflowed
+# there. Each buffer sits at the east end of its quarter of
 # the column, so its west pin edge faces that quarter's logic channel. The
 # bank and set are the first and second index in the buffer's name.
 lassign [size_of fakeregfile_64x64] buffer_width buffer_height
@@ -111,7 +114,7 @@ foreach buffer [macros_of fakeregfile_64x64] {
   set column [expr {$bank / 2}]
   set position [expr {2 * ($bank % 2) + $set}]
   set x [snap [expr {$tile_column($column) + ($position + 1) * $slot - $buffer_width - $tile_channel / 2}] 0.054]
-  set y [snap [expr {$band_bottom + $macro_halo}] 0.048]
+  set y [snap [expr {($band_bottom + $band_top - $buffer_height) / 2}] 0.048]
   place_macro -macro_name [$buffer getName] -location [list $x $y] -orientation R0
 }
 
@@ -207,45 +210,43 @@ proc place_edge {names edge layers start end} {
 
 # AXI above the east end, the core clock above the channel between tile
 # columns 1 and 2, the ring, strobes and resets on the west edge around the
-# band, and the scan ports spread along the south edge on M7, which crosses
-# the tiles.
-place_edge [ports_of {axi_rd_* axi_wr_*}] north {M5 M7} [expr {$tiles_end - $tile_width / 2}] $core_right
+# band, and the scan ports on the south edge on M7. The global router takes
+# M7 over a tile as blocked, since every layer below it is, so no pin stands
+# over a tile.
+place_edge [ports_of {axi_rd_* axi_wr_*}] north {M5 M7} [expr {$tiles_end + $tile_channel}] $core_right
 set clock_x [expr {$tile_column(2) - $tile_channel / 2}]
 place_edge {core_clk} north {M5} [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]
 set west_ports [ports_of {ring_clk ring_rst_n core_rst_n ring_in_* ring_out_* dc_*}]
 place_edge $west_ports west {M4 M6} [expr {$middle - 20}] [expr {$middle + 20}]
-# The scan pairs that lead into a tile and the top's own pairs are each
-# spread over the whole edge, interleaved, so every chain finds its pins
-# nearby.
-set tile_pairs {}
-set own_pairs {}
+
+# Scan pairs
+# The pairs that lead into the tiles of column c stand in the free stretch
+# of the south edge just west of that column, and the top's own pairs, with
+# the scan enable and test mode, east of the tiles. The scan stage later
+# moves the own pairs below their chains' ends.
+set spans [list [list $core_left $tile_column(0)]]
+foreach column {1 2 3} {
+  lappend spans [list [expr {$tile_column([expr {$column - 1}]) + $tile_width}] $tile_column($column)]
+}
+lappend spans [list $tiles_end $core_right]
+set span_ports {}
 foreach name [ports_of scan_in*] {
-  set into_tile 0
+  set span 4
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set into_tile 1
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set span [expr {int(round(double([[$inst getBBox] xMin]) / $dbu - $core_left - $west_end) / ($tile_width + $tile_channel))}]
     }
   }
-  if {$into_tile} {
-    lappend tile_pairs $name
-  } else {
-    lappend own_pairs $name
-  }
+  dict lappend span_ports $span $name [string map {scan_in scan_out} $name]
 }
-set ranked {}
-foreach group [list $tile_pairs $own_pairs] {
-  set index 0
-  foreach name $group {
-    lappend ranked [list [expr {($index + 0.5) / [llength $group]}] $name]
-    incr index
-  }
+dict lappend span_ports 4 scan_en test_mode
+set scan_ports {}
+dict for {span names} $span_ports {
+  lassign [lindex $spans $span] start end
+  place_edge $names south {M7} $start $end
+  lappend scan_ports {*}$names
 }
-set scan_ports {scan_en test_mode}
-foreach entry [lsort -real -index 0 $ranked] {
-  set name [lindex $entry 1]
-  lappend scan_ports $name [string map {scan_in scan_out} $name]
-}
-place_edge $scan_ports south {M7} $core_left $core_right
 
 set placed [expr {[llength [ports_of {axi_rd_* axi_wr_*}]] + 1 + [llength $west_ports] + [llength $scan_ports]}]
 if {$placed != [llength [$block getBTerms]]} {

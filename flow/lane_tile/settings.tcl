@@ -31,3 +31,19 @@ set scan_chain_limit 250
 # Threshold recovery
 set slvt_target 0.25
 set vt_margins {300 200 150 100 60}
+
+# Clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_options {}
+
+# Repair margins (ps)
+# Hold keeps 10 ps because hold inside the tile reads a few ps worse in flat
+# timing at the top than in the tile alone.
+set setup_margin 5
+set hold_margin 10
+
+# Global and detailed route
+set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set grt_iterations 100
+set route_iterations 64

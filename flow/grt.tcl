@@ -1,0 +1,45 @@
+# Global route, then repair against its parasitics
+set level $::env(FX_LEVEL)
+set build $::env(FX_BUILD)/$level
+source flow/$level/settings.tcl
+source flow/corners.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set_propagated_clock [all_clocks]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[info exists pre_grt_script]} {
+  source $pre_grt_script
+}
+
+# Route
+pin_access
+global_route -congestion_iterations $grt_iterations -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -digits 1
+
+write_db $build/grt.odb
