@@ -2,8 +2,10 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
+include scripts/scan/scan.mk
+include scripts/checks/checks.mk
 
-.PHONY: all ci model-check cases cases-check bench-tile bench-top bench place fourstate pictures
+.PHONY: all signoff ci model-check cases cases-check bench-tile bench-top bench place fourstate pictures
 
 all: place
 
@@ -28,6 +30,10 @@ bench: bench-tile bench-top
 
 # Both levels through global placement
 place: tile-place top-place tile-report top-report
+
+# Both levels to GDS, sign-off and the project's own scripts (hours)
+signoff:
+	bash scripts/signoff.sh
 
 # Landing checks
 ci:

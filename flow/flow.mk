@@ -155,7 +155,11 @@ $(tile_corner_views) &: $(tile)/timing_views.hash
 # frame_extrapolator, with the placed tile's abstract and model
 top := $(flow_root)/frame_extrapolator
 top_rtl := $(filter-out $(tile_rtl),$(sort $(wildcard rtl/*.sv))) rtl/fx_pkg.sv rtl/fx_clock_gate.sv
-top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl $(tile)/lane_tile.lib
+# The placement stages time the tiles with the placed tile's model, which
+# follows every tile change. Only the abstract (outline and pins) is in their
+# hashes, so a tile rerun that keeps its pins leaves the top's placement as
+# it is. From the clock tree on, the routed tile's corner models are inputs.
+top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl
 
 top-synth: $(top)/synth.v
 top-place: $(top)/scan.odb

@@ -18,21 +18,21 @@ if {[info exists pre_grt_script]} {
 }
 
 # Route
+# After each repair the whole design is routed again. The incremental mode
+# gave up on a few crowded GCells (GRT-0232) that a full route clears.
 pin_access
-global_route -congestion_iterations $grt_iterations -congestion_report_file $build/congestion.rpt -verbose
+global_route -congestion_iterations $grt_iterations -congestion_report_file $build/congestion_first.rpt -verbose
 estimate_parasitics -global_routing
 
 # Repair
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
+global_route -congestion_iterations $grt_iterations -congestion_report_file $build/congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
+global_route -congestion_iterations $grt_iterations -congestion_report_file $build/congestion.rpt -verbose
 check_placement
 global_connect
 

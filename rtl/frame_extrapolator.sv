@@ -692,4 +692,13 @@ module frame_extrapolator #(
   // The top's own chains are stitched by the flow
   assign scan_out[8*TILE_CHAINS +: fx_pkg::TOP_SCAN_CHAINS] = '0;
 
+  // All lanes end a window in the same cycle
+  // The check waits for the reset pin as well as its synchronized copy, so
+  // that the edge before the synchronizer has acted is never judged.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && core_rst_n_sync) begin
+      assert (splat_end == 8'h00 || splat_end == 8'hFF);
+    end
+  end
+
 endmodule

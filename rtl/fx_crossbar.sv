@@ -176,11 +176,4 @@ module fx_crossbar (
     end
   end
 
-  // All lanes end a window in the same cycle
-  always_ff @(posedge gated_clk) begin
-    if (core_rst_n) begin
-      assert (splat_end == 8'h00 || splat_end == 8'hFF);
-    end
-  end
-
 endmodule

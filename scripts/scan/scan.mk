@@ -1,0 +1,38 @@
+# Scan shift simulation of both levels on the layout netlists
+SCAN_FLOW ?= $(or $(FX_BUILD),build/flow)
+SCAN_BUILD ?= build/scan
+SCAN_SIMULATOR ?= icarus
+scan_run = PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan/scan_sim.py --build $(SCAN_FLOW) --simulator $(SCAN_SIMULATOR)
+
+.PHONY: scan-tile scan-top scan scan-selftest
+
+scan-tile:
+	$(scan_run) lane_tile --work $(SCAN_BUILD)/lane_tile
+
+scan-top:
+	$(scan_run) frame_extrapolator --work $(SCAN_BUILD)/frame_extrapolator
+
+scan: scan-tile scan-top
+
+# Broken tile netlists, each of which must fail with a chain error
+# An exit status of 2 means the run itself broke, which the self-test does not
+# count as a caught fault. A final netlist older than scan.odb is left from an
+# earlier run of the flow and is not used.
+scan-selftest:
+	@mkdir -p $(SCAN_BUILD)/broken
+	@netlist=$(SCAN_FLOW)/lane_tile/final.v; \
+	if [ ! -f $$netlist ] || [ $$netlist -ot $(SCAN_FLOW)/lane_tile/scan.odb ]; then \
+	  netlist=$(SCAN_BUILD)/broken/lane_tile.v; \
+	  FX_DATABASE=$(SCAN_FLOW)/lane_tile/scan.odb FX_NETLIST=$$netlist \
+	    openroad -exit -no_init flow/write_netlist.tcl > $(SCAN_BUILD)/broken/write_netlist.log 2>&1 || exit 1; \
+	fi; \
+	for fault in swap skip cut; do \
+	  python3 scripts/scan/break_chain.py $$netlist $(SCAN_FLOW)/lane_tile/scan_chains.txt \
+	    $(SCAN_BUILD)/broken/lane_tile_$$fault.v --chain 3 --position 40 --fault $$fault || exit 1; \
+	  $(scan_run) lane_tile --netlist $(SCAN_BUILD)/broken/lane_tile_$$fault.v \
+	    --work $(SCAN_BUILD)/broken/$$fault > $(SCAN_BUILD)/broken/$$fault.log 2>&1; \
+	  status=$$?; \
+	  grep "chains checked\|could not run" $(SCAN_BUILD)/broken/$$fault.log; \
+	  if [ $$status -ne 1 ]; then echo "scan self-test: $$fault not caught (exit $$status)"; exit 1; fi; \
+	done; \
+	echo "scan self-test: every broken chain failed"
