@@ -35,9 +35,17 @@ proc ports_except {patterns names} {
   return $found
 }
 set wake_valids {pose_valid win_valid sample_valid seg_valid}
-set far_inputs [ports_except {core_rst_n scan_in* pose_* win_* sample_* hold} $wake_valids]
+set far_inputs [ports_except {core_rst_n scan_in* pose_* sample_* hold} $wake_valids]
 set_input_delay {*}$core -max 550 $far_inputs
 set_input_delay {*}$core -min 20 $far_inputs
+
+# Window origin
+# The window origin feeds the lane's column adder in the same cycle, so it
+# leaves the tile 100 ps more than the other far inputs. Frame control drives
+# it from a register, which needs about 250 ps to cross the top.
+set window_inputs [ports_except {win_*} $wake_valids]
+set_input_delay {*}$core -max 450 $window_inputs
+set_input_delay {*}$core -min 20 $window_inputs
 
 # Lane number
 # The top ties lane_index with tie cells beside the tile's pin edge, so it

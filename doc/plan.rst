@@ -947,7 +947,11 @@ minimum output delays 0.
    * - ports
      - delay (ps)
      - source or load at the top
-   * - ``pose_*``, ``win_*``, ``sample_*``, ``hold``, ``core_rst_n``,
+   * - ``win_*``
+     - 450 in
+     - frame control at the east end; the origin feeds the lane's column
+       adder in the same cycle
+   * - ``pose_*``, ``sample_*``, ``hold``, ``core_rst_n``,
        ``scan_in``
      - 550 in
      - frame control and splat issue at the east end, the reset

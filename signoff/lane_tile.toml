@@ -32,6 +32,11 @@ input_ns = [0.02, 0.40]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
+name = "win_*"
+input_ns = [0.02, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
 name = "gather_*"
 input_ns = [0.02, 0.35]
 driver = "BUFx4_ASAP7_75t_L"
