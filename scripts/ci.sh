@@ -35,8 +35,8 @@ verdict() {
 step model_selftest python3 model/fx_model.py selftest
 step fourstate make -s fourstate
 step cases_current make -s cases-check
-step signoff_tile_function verdict tile_function signoff/lane_tile.toml --only lock,design,bench,mutants
-step signoff_top_function verdict top_function signoff/frame_extrapolator.toml --only lock,design,bench,mutants,goals
+step signoff_tile_function verdict tile_function signoff/lane_tile.toml --only lock,design,bench,coverage,mutants
+step signoff_top_function verdict top_function signoff/frame_extrapolator.toml --only lock,design,bench,coverage,mutants,goals
 step flow_tile_place make -s ci-flow
 step early_tile verdict early_tile signoff/lane_tile.toml --early build/flow/lane_tile/scan.odb
 step top_synth make -s top-synth

@@ -639,6 +639,33 @@ module fx_tb;
     settle();
     expect_status(8'h01, 8'hFF, "after shadow writes without a commit");
     run_frame(test_name, 1'b1);
+
+    // a frame whose clamps bind on all four sides
+    load_case("edges");
+    configure();
+    run_frame("edges", 1'b1);
+  endtask
+
+  // The write channel stalls enough that the gather paces the splat and the
+  // read channel waits on depth releases. The read latency then falls from
+  // 32 to 3 cycles after three windows, so windows that began with the long
+  // lead get their refill words back before their last read, and the feeder
+  // must hold them until the macro is free.
+  task automatic run_holes();
+    int waited;
+    configure();
+    u_memory.read_latency = 32;
+    begin_frame(1'b0, 1'b0, 1'b0);
+    strobe(1'b1, 1'b1);
+    waited = 0;
+    while (u_memory.frame_reads < 360 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_memory.frame_reads < 360)
+      fail($sformatf("holes: %0d reads before the latency change", u_memory.frame_reads));
+    u_memory.read_latency = 3;
+    finish_frame("holes");
   endtask
 
   task automatic run_quarter();
@@ -1026,7 +1053,7 @@ module fx_tb;
       "quarter": u_memory.read_interval = 4;
       "holes": begin
         u_memory.address_stall_percent = 20;
-        u_memory.write_stall_percent = 25;
+        u_memory.write_stall_percent = 60;
         u_memory.response_jitter = 6;
       end
       "ring":    u_ring.max_gap = 3;
@@ -1061,7 +1088,7 @@ module fx_tb;
       "conflict_free": run_workload("cycles_per_tile", 120.0);
       "idle":          run_idle();
       "quarter":       run_quarter();
-      "holes":         begin configure(); run_frame("holes", 1'b1); end
+      "holes":         run_holes();
       "conflicts":     begin configure(); run_frame("conflicts", 1'b1); end
       "far":           run_far();
       "strobes":       run_strobes();

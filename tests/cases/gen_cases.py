@@ -19,6 +19,7 @@ FLAG_CONFLICT_FREE = 1 << 1
 FLAG_ZERO_PIXELS = 1 << 2
 FLAG_ONE_BANK_WORDS = 1 << 3
 FLAG_SMALL = 1 << 4
+FLAG_CLAMPED = 1 << 5
 
 DEPTH_START = 0x01000
 MEMORY_LIMIT = model.MEMORY_LINES * model.LINE_BYTES
@@ -282,7 +283,7 @@ def measure(results):
         'dropped_y': 0, 'outside': 0, 'splats': 0, 'sh': set(), 'fx': set(), 'fy': set(),
         'fu': set(), 'fv': set(), 'clamped': 0, 'filled': 0, 'zero_pixels': 0,
         'hole_groups': 0, 'hole_tiles': 0, 'equal_depth_pixels': 0, 'one_bank_words': 0,
-        'far_left': 0, 'nearest_origin': None,
+        'far_left': 0, 'nearest_origin': None, 'last_row': 0,
     }
     for result in results:
         origin = min(abs(result.tile.ox), abs(result.tile.oy))
@@ -325,6 +326,8 @@ def measure(results):
                 if (sx >> 4) + 1 != pixel.u1 or sx >> 4 != pixel.u0 \
                         or (sy >> 4) + 1 != pixel.v1 or sy >> 4 != pixel.v0:
                     statistics['clamped'] += 1
+                if pixel.v0 == model.WINDOW_HEIGHT - 1:
+                    statistics['last_row'] += 1
             if not model.entry_valid(pixel.entry):
                 tile_holes += 1
                 if pixel.need:
@@ -489,7 +492,37 @@ def far():
     return case
 
 
-CASES = [workload, conflict_free, holes, conflicts, small, far]
+def edges():
+    # Every clamp bound binds: X_MIN moves the windows of tile column 0 right
+    # by 8 pixels, Y_MIN moves those of tile row 0 down by 3 rows and Y_MAX
+    # moves those of tile row 1 up by 5, so that row reads the last window
+    # row. M22 is -2^23, whose magnitude the lanes take as 2^23 - 1.
+    case = Case('edges', 2, 2, FLAG_CLAMPED)
+    pose = moving_pose(tan_half=Fraction(1, 50), scale=1, shift_x=Fraction(45, 16),
+                       shift_y=Fraction(-27, 16), centre=(32, 16), parallax_x=1,
+                       perspective_depth=-Fraction(1, 2 ** 17), reference_depth=0x8000)
+    case.set_pose(pose, following_field(pose, 2, 2, 0x8000))
+    x_min, x_max, y_min, y_max = case.natural_clamps(guard_x=0, guard_y=0)
+    natural = case.config()
+    natural.x_min, natural.x_max, natural.y_min, natural.y_max = x_min, x_max, y_min, y_max
+    tiles = natural.tiles()
+    left = max(tile.ox for tile in tiles if tile.tx == 0) + 8
+    top = max(tile.oy for tile in tiles if tile.ty == 0) + 3
+    bottom = min(tile.oy for tile in tiles if tile.ty == 1) - 5
+    case.set_clamps(left, x_max + 8, top, bottom)
+    assert all(tile.ox < left for tile in tiles if tile.tx == 0)
+    assert all(tile.oy < top for tile in tiles if tile.ty == 0)
+    assert all(tile.oy > bottom for tile in tiles if tile.ty == 1)
+    assert case.registers['M22'] == 0x800000
+
+    scene = Scene(seed=17, background_depth=0x8000, gradient=(16, -24), noise=200)
+    scene.add('ellipse', (18, 6, 46, 30), 0x7000, (220, 70, 120, 255))
+    scene.add('rect', (40, 22, 60, 40), 0x9000, (50, 170, 240, 255))
+    case.build_memory(scene)
+    return case
+
+
+CASES = [workload, conflict_free, holes, conflicts, small, far, edges]
 
 
 def require(condition, message):
@@ -515,6 +548,7 @@ def check_coverage(cases):
     require(by_name['conflicts']['one_bank_words'] > 20, 'few one-bank words')
     require(by_name['conflicts']['equal_depth_pixels'] > 0, 'no equal-depth collision')
     require(by_name['far']['nearest_origin'] >= 1500, 'far windows within 1,500 pixels of 0')
+    require(by_name['edges']['last_row'] > 0, 'no footprint in the last window row')
     average = sum(by_name['workload']['conflicts']) / 16
     require(20 <= average <= 45, 'workload conflicts %.1f per tile' % average)
 
