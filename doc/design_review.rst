@@ -89,10 +89,15 @@ Findings on the plan
      - The band's track budget left out the splat buffers' M1 to M4
        blockage.
      - high
-     - Each column's four buffers in one row along one band edge; the cut
-       is recounted at the first global route.
-     - trial global route of the top and its congestion map; the first
-       trial (run ``top-04``) stopped before a figure, so this is open
+     - Each column's four buffers in one row, now along the middle of the
+       band rather than one band edge; the cut is recounted at the first
+       global route.
+     - trial global routes of the top and their congestion maps (run
+       ``top-05``): with the buffers on the band's south edge the router
+       overflowed along them and at the south tiles' pins; with the buffer
+       row moved to the middle of the band, overflow after five iterations
+       fell from 19,799 to 1,653, nearly all around the buffers of columns
+       1 and 2. The full global route has not run yet, so this stays open
    * - 11
      - Mirrored depth SRAMs turn their pins away from the band, and a 2 x 2
        color block faces pins to backs.
@@ -100,7 +105,9 @@ Findings on the plan
      - All SRAMs R0 with pins facing a channel; the east column's buses cross
        the west column on M6.
      - floorplan check script in CI (orientation, pin sides), which passes;
-       the trial global route is still open
+       in both trial routes of run ``top-05`` the east end carried at most
+       27 of the overflow, so the SRAM channels route; open until the full
+       route
 
 Second review of the plan
 -------------------------

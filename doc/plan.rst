@@ -613,7 +613,9 @@ both rows face the band. The east end holds the AXI logic, the feeders, the
 color SRAMs (2 by 2) and the depth SRAMs; the west end holds the ring node,
 the reset synchronizers and the strobe registers. Column ``c`` of the band
 holds banks ``2c`` and ``2c+1`` with their four splat buffers in one row along
-one band edge. Every SRAM is placed R0 with its pins facing a logic channel.
+the middle of the band, which leaves a channel of about 34 um to each tile
+row's pin edge. No pin stands over a tile, because the global router takes
+M7 over a tile as blocked. Every SRAM is placed R0 with its pins facing a logic channel.
 Signals route on M1 to M7 at the top and M1 to M6 in the tile; M8 and M9
 carry the top's power.
 
@@ -986,9 +988,12 @@ texels 0 to 15 and then row ``v+1`` texels 0 to 15, so each slice of the
 texel select sits over its own 32 pins. At the top the AXI ports are on the
 north edge over the east end, ``core_clk`` on the north edge over the
 channel between tile columns 1 and 2, the ring, strobes and resets on the
-west edge beside the band, and the scan ports along the south edge on M7,
-with the pairs that lead into tiles and the top's own pairs each spread
-over the whole edge.
+west edge beside the band, and the scan ports on the south edge on M7,
+off the tiles: the pairs that lead into the tiles of a column in the free
+stretch just west of that column, and the top's own pairs, with
+``scan_en`` and ``test_mode``, east of the tiles. After stitching, the scan
+stage moves each of the top's own pairs to the nearest free M7 track below
+its chain's first and last flop.
 
 A chain holds one clock and at most 250 flops, and runs from a ``scan_in``
 bit to the ``scan_out`` bit of the same index that the RTL ties off. A

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run below has a record of what it showed and what followed. Timing is
-at SS with placement parasitics and ideal clocks; no run has been routed
-yet, so overflow and DRC counts are not measured.
+at SS with placement parasitics and ideal clocks, except ``tile-06``, which
+was routed and timed with extracted parasitics at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +96,24 @@ yet, so overflow and DRC counts are not measured.
      - not timed
      - not timed
      - not written (stopped in overflow iterations)
+     - not run
+     - as ``top-03``
+   * - ``tile-06``
+     - tile
+     - detailed route, fill, GDS, full sign-off
+     - -70.1 (SS, extracted)
+     - -86.9
+     - +0.7 (FF)
+     - 0 after the first global route
+     - 0
+     - 28,801 cells, 66.0%, die 110.6 x 56.2 um
+   * - ``top-05``
+     - top
+     - two trial global routes (five iterations)
+     - not timed
+     - not timed
+     - not timed
+     - 19,799, then 1,653 after the floorplan change
      - not run
      - as ``top-03``
 
