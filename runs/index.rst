@@ -116,6 +116,15 @@ was routed and timed with extracted parasitics at both corners.
      - 19,799, then 1,653 after the floorplan change
      - not run
      - as ``top-03``
+   * - ``top-06``
+     - top
+     - placement, scan
+     - -397.0
+     - -5,113
+     - +20.4
+     - not run
+     - not run
+     - 77,025 cells, die 630.7 x 213.3 um
 
 Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
 and ``bench-02`` (depth macro hand-over).
