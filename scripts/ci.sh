@@ -1,26 +1,9 @@
 #!/bin/bash
 # Landing checks, each counted; a step that cannot run counts as failed
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ok   $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 40 "$log"
-  fi
-}
+step_logs=build/ci
+mkdir -p $step_logs
+source scripts/steps.sh
 
 # signoff verdict lines are the last line of each run
 verdict() {
@@ -42,8 +25,4 @@ step early_tile verdict early_tile signoff/lane_tile.toml --early build/flow/lan
 step top_synth make -s top-synth
 step early_top verdict early_top signoff/frame_extrapolator.toml --early build/flow/frame_extrapolator/synth.v
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
