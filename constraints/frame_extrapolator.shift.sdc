@@ -1,5 +1,6 @@
 # frame_extrapolator, scan shift
 set core_period 10000
+set scan_port_delay 470
 
 # Shift holds scan enable and test mode high, which selects the scan inputs
 # and opens every clock gate.

@@ -56,7 +56,12 @@ Findings on the plan
      - high
      - Configured bit cleared by a core reset and set by a commit; a copy
        still tentative when the ring side enters reset is discarded.
-     - ``reset_core``, ``reset_ring`` (ring reset in each cycle of a commit)
+     - ``reset_core``, ``reset_ring`` (ring reset in each core cycle of a
+       commit; every one leaves either the old or the new set whole). The
+       discard itself is not exercised: the core applies a copy about 7 core
+       cycles (6.6 ns) after the request, within one 10 ns ring cycle, so at
+       the product's clocks a ring reset comes either before the core sees
+       the request or after the copy is applied, never while it is tentative
    * - 6
      - The window ignores motion, so a global shift of 5 pixels leaves tile
        column 0 without splats.

@@ -988,18 +988,28 @@ texels 0 to 15 and then row ``v+1`` texels 0 to 15, so each slice of the
 texel select sits over its own 32 pins. At the top the AXI ports are on the
 north edge over the east end, ``core_clk`` on the north edge over the
 channel between tile columns 1 and 2, the ring, strobes and resets on the
-west edge beside the band, and the scan ports on the south edge on M7,
-off the tiles: the pairs that lead into the tiles of a column in the free
-stretch just west of that column, and the top's own pairs, with
-``scan_en`` and ``test_mode``, east of the tiles. After stitching, the scan
-stage moves each of the top's own pairs to the nearest free M7 track below
-its chain's first and last flop.
+west edge beside the band, and the scan ports on M7 off the tiles: the
+pairs that lead into the tiles of a column in the free stretch of the south
+edge just west of that column, and the top's own pairs, with ``scan_en`` and
+``test_mode``, east of the tiles. After stitching, the scan stage moves each
+pin of the top's own chains to the edge (south or north) nearer its chain's
+first or last flop, on the nearest free M7 track of the west or east end.
+The tile channels have no rows for the port buffers, so no own pin stands
+there.
 
 A chain holds one clock and at most 250 flops, and runs from a ``scan_in``
 bit to the ``scan_out`` bit of the same index that the RTL ties off. A
 clock's flops are cut into columns of equal count from west to east, and
 each chain climbs the west half of its column and comes back down the east
-half. Chains take their ports in the same west-to-east order. A
+half. At the top every second chain runs the other way, down and back up,
+so its ends lie near the north edge. Chains take their ports in the same
+west-to-east order.
+
+The scan ports have the tester's budget of 470 ps in shift mode. In
+functional mode nothing samples them, so they get the whole cycle there and
+in the flow. With 470 ps in functional mode the top's own chains missed
+setup by 397 ps after placement (run ``top-06``), on the wire from a chain
+end in the band to its pin in an end zone. A
 synchronizer's second stage follows its first stage. SDFH has only
 QN, so the data inverts at every flop; ``build/flow/<level>/scan_chains.txt``
 lists each chain in order for the shift simulation.

@@ -13,16 +13,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # M4 to M6 at about 19, so we estimate the tree on M5.
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-if {[info exists pre_cts_script]} {
-  source $pre_cts_script
+if {[file exists flow/$level/cts_before.tcl]} {
+  source flow/$level/cts_before.tcl
 }
 
 # Tree
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
-if {[info exists post_cts_script]} {
-  source $post_cts_script
+if {[file exists flow/$level/cts_after.tcl]} {
+  source flow/$level/cts_after.tcl
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -160,6 +160,7 @@ top_rtl := $(filter-out $(tile_rtl),$(sort $(wildcard rtl/*.sv))) rtl/fx_pkg.sv 
 # hashes, so a tile rerun that keeps its pins leaves the top's placement as
 # it is. From the clock tree on, the routed tile's corner models are inputs.
 top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl
+top_cts_inputs := flow/frame_extrapolator/cts_before.tcl flow/frame_extrapolator/cts_after.tcl
 
 top-synth: $(top)/synth.v
 top-place: $(top)/scan.odb
@@ -174,7 +175,7 @@ $(top)/synth.hash: $(top_rtl) flow/frame_extrapolator/config.mk flow/synth.tcl $
 $(top)/synth.v: $(top)/synth.hash
 	$(call run_synthesis,frame_extrapolator,TILE_VIEWS=$(tile))
 
-$(eval $(call level_stages,frame_extrapolator,$(top_inputs),$(tile)/lane_tile.lef,$(tile)/lane_tile_slow.lib $(tile)/lane_tile_fast.lib,$(tile)/final.gds,TILE_VIEWS=$(tile) ADDITIONAL_GDS=$(tile)/final.gds))
+$(eval $(call level_stages,frame_extrapolator,$(top_inputs),$(tile)/lane_tile.lef,$(tile)/lane_tile_slow.lib $(tile)/lane_tile_fast.lib $(top_cts_inputs),$(tile)/final.gds,TILE_VIEWS=$(tile) ADDITIONAL_GDS=$(tile)/final.gds))
 
 # Continuous integration: the tile through global placement, then its checks
 ci-flow: $(tile)/scan.odb $(tile)/report.func.txt

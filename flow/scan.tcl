@@ -216,14 +216,27 @@ foreach entry [lsort -integer -index 0 $placed_ports] {
   lappend chain_ports [lindex $entry 1]
 }
 
+# Where the level puts chain pins on both long edges (the top), every
+# second chain climbs down its west half and back up its east half, so that
+# its ends lie near the north edge and the pins of the chains split between
+# the two edges.
+proc chain_path {units index} {
+  global chain_pin_layer
+  set half [expr {[llength $units] / 2}]
+  set down [expr {[info exists chain_pin_layer] && $index % 2 == 1}]
+  set west [lsort -integer {*}[expr {$down ? "-decreasing" : ""}] -index 1 [lrange $units 0 [expr {$half - 1}]]]
+  set east [lsort -integer {*}[expr {$down ? "" : "-decreasing"}] -index 1 [lrange $units $half end]]
+  return [concat $west $east]
+}
+
 set report [open $build/scan_chains.txt w]
+set index 0
 foreach chain $chains port $chain_ports {
   lassign $chain clock units
-  set half [expr {[llength $units] / 2}]
-  set west [lsort -integer -index 1 [lrange $units 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 1 [lrange $units $half end]]
+  set path [chain_path $units $index]
+  incr index
   set order {}
-  foreach unit [concat $west $east] {
+  foreach unit $path {
     lappend order {*}[lindex $unit 2]
   }
 
@@ -258,23 +271,48 @@ puts "scan: [llength $flops] flops in [llength $chains] chains"
 
 # Chain pins beside the chain ends
 # At the top the level's own flops sit in the band and the east end, far
-# from their pins east of the tiles, so each chain's pins move below its
-# first and last flop, to the nearest free M7 track that is not under a
-# tile.
+# from the edges, so each chain's pins move to the nearest free M7 track
+# off the tiles, on whichever long edge gives the shorter path from the
+# chain's first or last flop. A track next to a taken one stays free, so
+# that every pin keeps an access track on either side.
+proc free_track {taken covered x} {
+  global chain_pin_offset chain_pin_pitch die_width
+  set track [expr {round(($x - $chain_pin_offset) / $chain_pin_pitch)}]
+  for {set step 0} {$step < 20000} {incr step} {
+    set candidate [expr {$track + (($step % 2) ? -($step + 1) / 2 : $step / 2)}]
+    set along [expr {$chain_pin_offset + $candidate * $chain_pin_pitch}]
+    set free [expr {$along > 0.5 && $along < $die_width - 0.5}]
+    foreach range $covered {
+      if {$along > [lindex $range 0] - 0.2 && $along < [lindex $range 1] + 0.2} {
+        set free 0
+      }
+    }
+    if {$free && ![dict exists $taken $candidate] && ![dict exists $taken [expr {$candidate - 1}]] && ![dict exists $taken [expr {$candidate + 1}]]} {
+      return $candidate
+    }
+  }
+  error "scan: no free track near x = $x"
+}
+
 if {[info exists chain_pin_layer]} {
   set dbu [$block getDbUnitsPerMicron]
+  set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+  set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
   set moved {}
   foreach port $chain_ports {
     lappend moved "scan_in\[$port\]" "scan_out\[$port\]"
   }
-  set taken {}
+  set taken {south {} north {}}
   foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $moved} {
       continue
     }
     set box [$bterm getBBox]
+    set track [expr {round((double([$box xMin] + [$box xMax]) / 2 / $dbu - $chain_pin_offset) / $chain_pin_pitch)}]
     if {[$box yMin] == 0} {
-      dict set taken [expr {round(double([$box xMin] + [$box xMax]) / 2 / $dbu / $chain_pin_pitch)}] 1
+      dict set taken south $track 1
+    } elseif {[$box yMax] == [[$block getDieArea] yMax]} {
+      dict set taken north $track 1
     }
   }
   set covered {}
@@ -283,36 +321,33 @@ if {[info exists chain_pin_layer]} {
       lappend covered [list [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] xMax]) / $dbu}]]
     }
   }
+  set pin_report [open $build/scan_pins.txt w]
+  set index 0
   foreach chain $chains port $chain_ports {
     lassign $chain clock units
-    set half [expr {[llength $units] / 2}]
-    set west [lsort -integer -index 1 [lrange $units 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 1 [lrange $units $half end]]
-    set ends [list "scan_in\[$port\]" [lindex [concat $west $east] 0 0] "scan_out\[$port\]" [lindex [concat $west $east] end 0]]
-    foreach {name x} $ends {
-      set track [expr {round(double($x) / $dbu / $chain_pin_pitch)}]
-      for {set step 0} {$step < 20000} {incr step} {
-        set candidate [expr {$track + (($step % 2) ? -($step + 1) / 2 : $step / 2)}]
+    set path [chain_path $units $index]
+    incr index
+    set ends [list "scan_in\[$port\]" [lindex $path 0] "scan_out\[$port\]" [lindex $path end]]
+    foreach {name unit} $ends {
+      set x [expr {double([lindex $unit 0]) / $dbu}]
+      set y [expr {double([lindex $unit 1]) / $dbu}]
+      set best ""
+      foreach edge {south north} across [list 0.096 [expr {$die_height - 0.096}]] {
+        set candidate [free_track [dict get $taken $edge] $covered $x]
         set along [expr {$chain_pin_offset + $candidate * $chain_pin_pitch}]
-        set free 1
-        foreach range $covered {
-          if {$along > [lindex $range 0] - 0.2 && $along < [lindex $range 1] + 0.2} {
-            set free 0
-          }
-        }
-        if {$free && ![dict exists $taken $candidate] && ![dict exists $taken [expr {$candidate - 1}]] && ![dict exists $taken [expr {$candidate + 1}]]} {
-          break
+        set distance [expr {abs($along - $x) + abs($across - $y)}]
+        if {$best eq "" || $distance < [lindex $best 4]} {
+          set best [list $edge $candidate $along $across $distance]
         }
       }
-      if {$step == 20000} {
-        error "scan: no free track for $name"
-      }
-      dict set taken $candidate 1
-      set along [expr {$chain_pin_offset + $candidate * $chain_pin_pitch}]
-      place_pin -pin_name $name -layer $chain_pin_layer -location [list $along 0.096] \
+      lassign $best edge candidate along across distance
+      dict set taken $edge $candidate 1
+      place_pin -pin_name $name -layer $chain_pin_layer -location [list $along $across] \
         -pin_size [list $chain_pin_width 0.192] -force_to_die_boundary
+      puts $pin_report [format "%s %s %.3f end flop %.3f %.3f distance %.1f" $name $edge $along $x $y $distance]
     }
   }
+  close $pin_report
 }
 
 # Ties left without a load
@@ -335,6 +370,35 @@ foreach inst [$block getInsts] {
 # behind a pin and the drive in front of it are the flow's, not the
 # neighbour's. The clock ports keep their trees.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# A chain pin in a tile channel, which has no rows, gets its buffer at the
+# nearest row, at the channel's mouth in the band.
+if {[info exists chain_pin_layer]} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach name $moved {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach row $rows {
+      lassign $row x0 y0 x1 y1
+      set x [expr {min(max($pin_x, $x0), $x1 - $dbu)}]
+      set y [expr {min(max($pin_y, $y0), $y1)}]
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $x $y $distance]
+      }
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      [$iterm getInst] setLocation [lindex $best 0] [lindex $best 1]
+    }
+  }
+}
 
 # Electrical and setup repair
 estimate_parasitics -placement

@@ -10,6 +10,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -congestion_iterations [expr {[info exists ::env(FX_TRIAL_ITERATIONS)] ? $::env(FX_TRIAL_ITERATIONS) : 5}] -allow_congestion -verbose \
   -congestion_report_file $build/trial_congestion.rpt
 

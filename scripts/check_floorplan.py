@@ -14,7 +14,7 @@ PIN_CHANNEL_UM = 5.0
 TOP_PIN_SIDES = [
     ("axi_rd_", "north"), ("axi_wr_", "north"), ("core_clk", "north"),
     ("dc_", "west"), ("ring_", "west"), ("core_rst_n", "west"),
-    ("scan_", "south"), ("test_mode", "south"),
+    ("scan_", "south north"), ("test_mode", "south"),
 ]
 SRAM_PREFIXES = ("fakeram", "fakeregfile")
 
@@ -204,7 +204,7 @@ def main():
             for box in bpin.getBoxes():
                 edges = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
                          "south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax()}
-                if side is None or not edges[side]:
+                if side is None or not any(edges[edge] for edge in side.split()):
                     wrong.append(f"{name} ({side})")
                 elif level == "lane_tile" and box.getTechLayer().getName() not in settings["pin_layers"].split():
                     wrong.append(f"{name} ({box.getTechLayer().getName()})")

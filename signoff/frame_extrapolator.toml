@@ -1,20 +1,32 @@
 include = "signoff/frame_extrapolator.limits.toml"
 design = "designs/frame_extrapolator.json"
 
+# Eight tiles and 22 SRAMs: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/frame_extrapolator/synth.v"
 odb = "build/flow/frame_extrapolator/final.odb"
 gds = "build/flow/frame_extrapolator/final.gds"
 
-# The project's own port budgets: the scan ports on the south edge in both
-# modes, and in shift mode the functional ports, which the SDC keeps at
-# their functional budgets. Clocks, resets, scan_en and test_mode take the
-# same driver as the other inputs.
+# The project's own port budgets: the scan ports, with the tester's budget
+# in shift and the whole cycle in func, where nothing samples them, and in
+# shift mode the functional ports, which the SDC keeps at their functional
+# budgets. Clocks, resets, scan_en and test_mode take the same driver as
+# the other inputs.
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
