@@ -2,7 +2,7 @@
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Fill and decap in each threshold flavour, so that every implant gap closes
 set fill_cells {}

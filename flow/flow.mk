@@ -8,7 +8,7 @@ flow_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(NUM_COR
 route_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(ROUTE_CORES)
 orfs_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: tile-synth tile-place tile-views tile-report tile-route tile-final top-synth top-place top-report top-cts top-grt top-route top-final ci-flow flow-force
+.PHONY: tile-synth tile-place tile-views tile-report tile-route tile-eco tile-final top-synth top-place top-report top-cts top-grt top-route top-eco top-final ci-flow flow-force
 flow-force:
 
 # Input hashes
@@ -100,7 +100,12 @@ $(flow_root)/$(1)/route.hash: $(flow_root)/$(1)/grt.odb flow/route.tcl $(2) flow
 $(flow_root)/$(1)/route.odb: $(flow_root)/$(1)/route.hash
 	$$(call run_route_stage,$(1),route,flow/route.tcl)
 
-$(flow_root)/$(1)/finish.hash: $(flow_root)/$(1)/route.odb flow/finish.tcl $(2) flow-force
+$(flow_root)/$(1)/eco.hash: $(flow_root)/$(1)/route.odb flow/eco.tcl flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
+	$$(hash_inputs)
+$(flow_root)/$(1)/eco.odb: $(flow_root)/$(1)/eco.hash
+	$$(call run_route_stage,$(1),eco,flow/eco.tcl)
+
+$(flow_root)/$(1)/finish.hash: $(flow_root)/$(1)/eco.odb flow/finish.tcl $(2) flow-force
 	$$(hash_inputs)
 $(flow_root)/$(1)/final.odb $(flow_root)/$(1)/final.def $(flow_root)/$(1)/final.v $(flow_root)/$(1)/final.spef &: $(flow_root)/$(1)/finish.hash
 	$$(call run_stage,$(1),finish,flow/finish.tcl)
@@ -130,6 +135,7 @@ tile-place: $(tile)/scan.odb
 tile-views: $(tile)/lane_tile.lef
 tile-report: $(tile)/report.func.txt
 tile-route: $(tile)/route.odb
+tile-eco: $(tile)/eco.odb
 tile-final: $(tile)/final.gds $(tile)/final.func.txt $(tile_corner_views)
 
 $(tile)/synth.hash: $(tile_rtl) flow/lane_tile/config.mk flow/synth.tcl flow-force
@@ -168,6 +174,7 @@ top-report: $(top)/report.func.txt
 top-cts: $(top)/cts.odb
 top-grt: $(top)/grt.odb
 top-route: $(top)/route.odb
+top-eco: $(top)/eco.odb
 top-final: $(top)/final.gds $(top)/final.func.txt
 
 $(top)/synth.hash: $(top_rtl) flow/frame_extrapolator/config.mk flow/synth.tcl $(tile)/lane_tile.lef flow-force

@@ -1,0 +1,64 @@
+# Timing ECO on the routed database
+# Setup is repaired against extracted parasitics at both corners by
+# threshold swaps alone, which keep every cell's footprint and pins, so the
+# routing stays as it is. On the routed tile a repair that also resized,
+# buffered and moved cells left the detailed router with hundreds of
+# broken nets after an incremental global route (checkConnectivity), so the
+# ECO stays within the footprint.
+set level $::env(FX_LEVEL)
+set build $::env(FX_BUILD)/$level
+source flow/$level/settings.tcl
+source flow/corners.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set_propagated_clock [all_clocks]
+
+# Extracted timing before the ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_before.spef
+}
+puts "before the ECO"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Cells as routed
+set block [ord::get_db_block]
+array set routed {}
+foreach inst [$block getInsts] {
+  set routed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getWidth]]
+}
+
+# Threshold swaps
+# The global router watches every change of master and crashes when it has
+# no routing of its own, so it routes once in incremental mode around the
+# swaps. Its guides are not used afterwards.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -congestion_iterations $grt_iterations
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+global_route -end_incremental -allow_congestion
+
+# Every cell must keep its place and width
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists routed($name)] || $routed($name) ne [list [$inst getLocation] [[$inst getMaster] getWidth]]} {
+    error "eco: $name was added, moved or resized"
+  }
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_before.spef
+}
+puts "after the ECO"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+write_db $build/eco.odb
