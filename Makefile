@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/scan/scan.mk
 include scripts/checks/checks.mk
+include scripts/power/power.mk
 
 .PHONY: all signoff ci model-check cases cases-check bench-tile bench-top bench place fourstate pictures
 

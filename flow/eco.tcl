@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
-# Setup is repaired against extracted parasitics at both corners by
-# threshold swaps alone, which keep every cell's footprint and pins, so the
+# Setup is repaired in functional mode, as sign-off times it, against
+# extracted parasitics at both corners by threshold swaps alone, which keep every cell's footprint and pins, so the
 # routing stays as it is. On the routed tile a repair that also resized,
 # buffered and moved cells left the detailed router with hundreds of
 # broken nets after an incremental global route (checkConnectivity), so the
@@ -11,7 +11,7 @@ source flow/$level/settings.tcl
 source flow/corners.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
+read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_propagated_clock [all_clocks]

@@ -100,7 +100,7 @@ $(flow_root)/$(1)/route.hash: $(flow_root)/$(1)/grt.odb flow/route.tcl $(2) flow
 $(flow_root)/$(1)/route.odb: $(flow_root)/$(1)/route.hash
 	$$(call run_route_stage,$(1),route,flow/route.tcl)
 
-$(flow_root)/$(1)/eco.hash: $(flow_root)/$(1)/route.odb flow/eco.tcl flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
+$(flow_root)/$(1)/eco.hash: $(flow_root)/$(1)/route.odb flow/eco.tcl flow/corners.tcl constraints/$(1).sdc constraints/$(1).func.sdc $(2) $(4) flow-force
 	$$(hash_inputs)
 $(flow_root)/$(1)/eco.odb: $(flow_root)/$(1)/eco.hash
 	$$(call run_route_stage,$(1),eco,flow/eco.tcl)
