@@ -31,7 +31,7 @@ report_worst_slack -min -digits 1
 set block [ord::get_db_block]
 array set routed {}
 foreach inst [$block getInsts] {
-  set routed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getWidth]]
+  set routed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getWidth] [[$inst getMaster] getName]]
 }
 
 # Threshold swaps
@@ -45,15 +45,19 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental -congestion_iterations $grt_iterations
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
-global_route -end_incremental -allow_congestion
 
 # Every cell must keep its place and width
+set swaps [open $build/eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists routed($name)] || $routed($name) ne [list [$inst getLocation] [[$inst getMaster] getWidth]]} {
+  if {![info exists routed($name)] || [lindex $routed($name) 0] ne [$inst getLocation] || [lindex $routed($name) 1] != [[$inst getMaster] getWidth]} {
     error "eco: $name was added, moved or resized"
   }
+  if {[lindex $routed($name) 2] ne [[$inst getMaster] getName]} {
+    puts $swaps [list $name [[$inst getMaster] getName]]
+  }
 }
+close $swaps
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_before.spef
 }
@@ -61,4 +65,3 @@ puts "after the ECO"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
-write_db $build/eco.odb

@@ -100,10 +100,11 @@ $(flow_root)/$(1)/route.hash: $(flow_root)/$(1)/grt.odb flow/route.tcl $(2) flow
 $(flow_root)/$(1)/route.odb: $(flow_root)/$(1)/route.hash
 	$$(call run_route_stage,$(1),route,flow/route.tcl)
 
-$(flow_root)/$(1)/eco.hash: $(flow_root)/$(1)/route.odb flow/eco.tcl flow/corners.tcl constraints/$(1).sdc constraints/$(1).func.sdc $(2) $(4) flow-force
+$(flow_root)/$(1)/eco.hash: $(flow_root)/$(1)/route.odb flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/$(1).sdc constraints/$(1).func.sdc $(2) $(4) flow-force
 	$$(hash_inputs)
 $(flow_root)/$(1)/eco.odb: $(flow_root)/$(1)/eco.hash
 	$$(call run_route_stage,$(1),eco,flow/eco.tcl)
+	$$(call run_route_stage,$(1),eco_apply,flow/eco_apply.tcl)
 
 $(flow_root)/$(1)/finish.hash: $(flow_root)/$(1)/eco.odb flow/finish.tcl $(2) flow-force
 	$$(hash_inputs)
@@ -166,7 +167,7 @@ top_rtl := $(filter-out $(tile_rtl),$(sort $(wildcard rtl/*.sv))) rtl/fx_pkg.sv 
 # hashes, so a tile rerun that keeps its pins leaves the top's placement as
 # it is. From the clock tree on, the routed tile's corner models are inputs.
 top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl
-top_cts_inputs := flow/frame_extrapolator/cts_before.tcl flow/frame_extrapolator/cts_after.tcl
+top_cts_inputs := flow/frame_extrapolator/cts_before.tcl flow/frame_extrapolator/grt_before.tcl
 
 top-synth: $(top)/synth.v
 top-place: $(top)/scan.odb

@@ -13,8 +13,8 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[info exists pre_grt_script]} {
-  source $pre_grt_script
+if {[file exists flow/$level/grt_before.tcl]} {
+  source flow/$level/grt_before.tcl
 }
 
 # Route

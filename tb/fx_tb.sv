@@ -1031,6 +1031,13 @@ module fx_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
+    // Both resets fall at the start, so that the synchronizers' asynchronous
+    // assertion acts in simulation whatever state the flops start in. With
+    // the pins merely low from time 0, a random start can leave a
+    // synchronizer released until the first clock edge.
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.001;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
 
