@@ -46,6 +46,28 @@ global_route -start_incremental -congestion_iterations $grt_iterations
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
+# Slew by threshold swaps of the drivers
+# A few high-fanout nets end just over the 320 ps limit. Their drivers go
+# to the SLVT twin, which has the same footprint and drives harder.
+for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL" && [regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        puts "eco: [$inst getName] to ${base}_ASAP7_75t_SL for slew"
+      }
+    }
+  }
+}
+puts "eco: [sta::max_slew_violation_count] slew violations left"
+
 # Every cell must keep its place and width
 set swaps [open $build/eco_swaps.txt w]
 foreach inst [$block getInsts] {

@@ -257,10 +257,35 @@ foreach chain $chains port $chain_ports {
   }
 
   # The chain's last flop takes over the pin that the tie drove
+  # At the top the last flop's output also feeds functional logic, and the
+  # repair of that tree left the port at the far end of a repeater chain, so
+  # a buffer beside the flop takes the chain out first.
   set scan_out [$block findBTerm "scan_out\[$port\]"]
   set pin [tied_pin $scan_out]
   $pin disconnect
-  $pin connect $net
+  if {[info exists chain_pin_layer]} {
+    set last [lindex $order end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_end_$port"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_end_$port"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  if {[info exists chain_pin_layer] && $pin ne $scan_out} {
+    # The tie's buffer stays where the tie was placed, far from the chain,
+    # so it goes, and the port buffer of the next step takes its place.
+    set tie_buffer [$pin getInst]
+    set old_net [$scan_out getNet]
+    odb::dbInst_destroy $tie_buffer
+    $scan_out disconnect
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+    $scan_out connect $net
+  } else {
+    $pin connect $net
+  }
   puts $report "chain scan_in\[$port\] to scan_out\[$port\] clock $clock flops [llength $order]"
   foreach flop $order {
     puts $report "  [$flop getName]"
