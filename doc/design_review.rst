@@ -102,7 +102,10 @@ Findings on the plan
        overflowed along them and at the south tiles' pins; with the buffer
        row moved to the middle of the band, overflow after five iterations
        fell from 19,799 to 1,653, nearly all around the buffers of columns
-       1 and 2. The full global route has not run yet, so this stays open
+       1 and 2. A trial with 30 iterations (run ``top-07``) left 42, each
+       one track short at the mouth of the channel between tile columns 1
+       and 2 or beside the splat buffers of column 1. The full global route
+       has not run yet, so this stays open
    * - 11
      - Mirrored depth SRAMs turn their pins away from the band, and a 2 x 2
        color block faces pins to backs.

@@ -865,6 +865,24 @@ placed tile's abstract (``lane_tile.lef``) and timing model
    * - report
      - ``report.func.txt``, ``report.shift.txt``
      - slack at SS in each mode, utilization, cell and flop counts
+   * - cts
+     - ``cts.odb``
+     - clock tree, then setup and hold repair at SS and FF; at the top each
+       SRAM first gets a clock buffer of its own
+   * - grt
+     - ``grt.odb``
+     - global route, repair against its parasitics, global route again
+   * - route
+     - ``route.odb``
+     - detailed route
+   * - eco
+     - ``eco.odb``
+     - setup and slew repair by threshold swaps on the routed database,
+       against extracted parasitics in the functional mode
+   * - finish
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - fill and decap, netlist, extraction; then GDS and the routed timing
+       reports
 
 The stages time with the constraints common to both modes
 (``constraints/<level>.sdc``), with ``scan_en`` and ``test_mode`` free, so
@@ -872,6 +890,14 @@ that repair buffers the scan enable and fixes hold on the shift paths. The
 reports and the checks read each mode's own file. In shift mode OpenSTA
 passes no edge through a clock gate whose SE is held at 1, so the check of
 unconstrained endpoints holds SE at 1 on the scan flops instead.
+
+The last setup misses are closed on the routed database by threshold
+swaps alone, which keep every cell's place, width and pins, so no wire is
+touched. The ECO extracts the routed database in one session and writes
+its list of swaps, and a second session makes them on ``route.odb``,
+because extraction drops the router's patches from the database in
+memory. Resizing or buffering in the ECO broke nets in the incremental
+route (run ``tile-07``).
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~
@@ -929,7 +955,12 @@ um from the core's west edge for a tile ``w`` wide. The depth SRAMs stand on
 the east core edge and the color SRAMs in two columns west of them, with
 10 um channels, and the floorplan stops when less than 10 um is left
 between the tiles and the color SRAMs. The current RTL gives a die of
-631.584 x 213.300 um.
+630.720 x 213.300 um.
+
+The RTL is not frozen yet, so these outlines are not final. The top's
+clock tree could not be built to the period with the unit clock gates as
+they are (run ``top-07``), and splitting them by band column would change
+the top's cell area.
 
 The tile grid was sized for about 40 mA (25 mW) in the tile: the rails
 between M5 columns drop about 0.4 mV and the M5 columns between M6 straps

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each run below has a record of what it showed and what followed. Timing is
-at SS with placement parasitics and ideal clocks, except ``tile-06``, which
-was routed and timed with extracted parasitics at both corners.
+at SS with placement parasitics and ideal clocks, except ``tile-06`` and
+``tile-07``, which were routed and timed with extracted parasitics at both
+corners.
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +127,30 @@ was routed and timed with extracted parasitics at both corners.
      - not run
      - 77,025 cells, die 630.7 x 213.3 um
 
+   * - ``tile-07``
+     - tile
+     - detailed route, ECO, fill, GDS, full sign-off
+     - +1.3 (SS, extracted, func)
+     - 0
+     - +5.1 (FF)
+     - 0 after the global route
+     - 0
+     - 29,792 cells, 68.0%, die 110.6 x 56.2 um
+   * - ``top-07``
+     - top
+     - placement, scan, trial global route (30 iterations), clock tree
+       trials
+     - -5.1
+     - -26.7
+     - +20.6
+     - 42 after 30 iterations
+     - not run
+     - 76,810 cells, die 630.7 x 213.3 um
+
 Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
 and ``bench-02`` (depth macro hand-over).
 
 The pictures ``lane_tile_place.png`` and ``frame_extrapolator_place.png``
-show ``tile-05`` and ``top-03``; ``make pictures`` draws them again from the
-placed databases.
+show ``tile-05`` and ``top-03``, and ``lane_tile_final.png`` the metal of
+the routed tile of ``tile-07``; ``make pictures`` draws them again from the
+placed databases and the tile's GDS.
