@@ -42,20 +42,23 @@ up to 0.71 ps.
 Sign-off
 --------
 
-``signoff run signoff/lane_tile.toml --record`` on this database passed 25
-checks, among them slack (+2.0 ps setup at SS, +5.1 ps hold), routing, DRC,
-LVS, IR drop, gate-level simulation, coverage and mutants, and failed one:
+``signoff run signoff/lane_tile.toml --record`` on the final database
+passed 25 checks, among them slack (+2.0 ps setup at SS, +5.1 ps hold),
+routing, DRC, LVS, IR drop, gate-level simulation, coverage, mutants and
+power (5.35 mW), and failed one:
 
 .. code-block:: text
 
    FAIL  electrical   11 of 13 items passed
-         fail slew/func/FF: 9 pins over; worst _39812_/A 0.3217 ns (at most 0.32)
+         fail slew/func/FF: 8 pins over; worst _39812_/A 0.3207 ns (at most 0.32)
+   SIGNOFF FAIL lane_tile (not signed off): 25 passed; failed: electrical
 
-That run was on the database before the slew swap. The run on the final
-database is in ``runs/signoff.csv`` (see the README for its verdict).
+The run before the slew swap had nine pins over, by up to 1.7 ps. The miss
+now stands in ``signoff/pending`` as ``lane_tile:electrical:slew/*``. Its
+figures are in ``runs/signoff.csv``.
 
 The project's own checks on ``final.odb``: 98.3% of 2,642 flops behind a
-clock gate, SLVT 14.5% of cells, utilization 68.0%, and clock skew 64.0 ps
+clock gate, SLVT 14.5% of cells, utilization 68.0%, and clock skew 63.9 ps
 at SS (39.0 ps at FF) against the project's own 60 ps, which fails.
 
 The first sign-off run of this database (before the testbench change) also

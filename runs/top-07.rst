@@ -68,7 +68,11 @@ misses (worst -612 ps). The stage was stopped. Each SRAM now gets a clock
 buffer of its own before the tree.
 
 The trials then built the tree alone on the placed top and read the clock
-arrival at every pin at SS with placement parasitics:
+arrival at every pin at SS with placement parasitics (``flow/cts_probe.tcl``
+with ``FX_CLONE_GATES`` and ``FX_CTS_OPTIONS``; the last two rows ran on the
+scan database after the chain-end buffers, the others before it, which
+moved the stock tree's figures by under 1 ps). ``-balance_levels`` changed
+nothing:
 
 .. list-table::
    :header-rows: 1
@@ -98,12 +102,27 @@ arrival at every pin at SS with placement parasitics:
      - 478
      - 401
      - 0
+   * - ``-balance_levels``
+     - 463, 663, 732, 823
+     - 724
+     - 379
+     - 301
+   * - ``-balance_levels -no_insertion_delay``
+     - 366, 611, 857, 884
+     - 475
+     - 382
+     - 0
 
-With the tiles' insertion delay (221 to 309 ps in their model) the tree
-builder balances the register tree against the tiles and puts a chain of
-26 delay buffers (650 ps) at the root of the register tree. Without it the
-registers still spread over 300 to 500 ps, because the top's unit clock
-gates each feed up to 515 registers across the band. Neither version gives
+The tree builder's source explains the numbers. It counts every clock
+gate's clock pin, like the tiles' pins, as a sink with its own latency (a
+"macro" sink), builds a separate tree under each gate, and then pads the
+tree of the remaining plain registers to the latency of the macro tree.
+With the tiles' insertion delay (221 to 309 ps in their model) that padding
+became a chain of 26 delay buffers (650 ps) at the root of the register
+tree. Without it the trees under the gates are not balanced against each
+other, and the top gates twice (a unit gate, then stage gates below it,
+each unit gate feeding up to 515 registers across the band), so the
+registers spread over 300 to 500 ps. Neither version gives
 a tree that the repair can close at 941 ps, so the top stops at placement
 in this pass. The likely fixes are to split the unit clock gates by band
 column in the RTL, which changes the clock-gating plan, and to give the

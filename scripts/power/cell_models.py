@@ -1,6 +1,5 @@
 """Zero-delay models of the kit cells in a netlist, traced at their pins only."""
 
-import glob
 import importlib.util
 import os
 import re
@@ -15,16 +14,7 @@ INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", re.M)
 
 
 def typical_libraries(flow_home):
-    libraries = []
-    for vt in scan_models.LIBERTY_VTS:
-        for group in scan_models.LIBERTY_GROUPS:
-            pattern = os.path.join(flow_home, "platforms", "asap7", "lib", "NLDM",
-                                   f"asap7sc7p5t_{group}_{vt}_TT_nldm_2*")
-            matches = sorted(glob.glob(pattern))
-            if not matches:
-                raise RuntimeError(f"no Liberty file matches {pattern}")
-            libraries.append(matches[0])
-    return libraries
+    return scan_models.corner_libraries(flow_home, "TT")
 
 
 def cells_in(netlists):

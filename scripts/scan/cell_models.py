@@ -11,11 +11,15 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 
 
 def slow_corner_libraries(flow_home):
+    return corner_libraries(flow_home, "SS")
+
+
+def corner_libraries(flow_home, corner):
     libraries = []
     for vt in LIBERTY_VTS:
         for group in LIBERTY_GROUPS:
             pattern = os.path.join(flow_home, "platforms", "asap7", "lib", "NLDM",
-                                   f"asap7sc7p5t_{group}_{vt}_SS_nldm_2*")
+                                   f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_2*")
             matches = sorted(glob.glob(pattern))
             if not matches:
                 raise RuntimeError(f"no Liberty file matches {pattern}")
