@@ -13,8 +13,8 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-if {[file exists flow/$level/cts_before.tcl]} {
-  source flow/$level/cts_before.tcl
+if {[file exists flow/$level/sram_clock_buffers.tcl]} {
+  source flow/$level/sram_clock_buffers.tcl
 }
 if {[info exists ::env(FX_CLONE_GATES)] && $::env(FX_CLONE_GATES)} {
   source flow/$level/clock_gate_clones.tcl
