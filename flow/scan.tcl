@@ -265,7 +265,7 @@ foreach chain $chains port $chain_ports {
   $pin disconnect
   if {[info exists chain_pin_layer]} {
     set last [lindex $order end]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_end_$port"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_end_${port}_buffer"]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "scan_end_$port"]
     [$buffer findITerm Y] connect $net
