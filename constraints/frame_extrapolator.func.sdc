@@ -1,5 +1,6 @@
 # frame_extrapolator, functional mode
 set core_period 941.176
+set scan_port_delay 100
 
 # Scan enable and test mode are low in functional operation. Every clock
 # gate then follows its own enable.

@@ -52,9 +52,9 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # Every scan port counts on the core clock. The few chains on the ring clock
 # then cross to it at their ends, under the bound of the clock crossings.
 # The tester's budget of 470 ps applies in shift only. In functional mode
-# nothing samples a scan port, so the flow and the functional mode give
-# them the whole cycle, which lets the top's own chains end far from
-# their pins.
+# nothing samples a scan port, so it keeps 100 ps outside the block, and
+# the placement and repair stages give it the whole cycle, which lets the
+# top's own chains end far from their pins.
 if {![info exists scan_port_delay]} {
   set scan_port_delay 0
 }

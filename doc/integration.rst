@@ -53,8 +53,8 @@ lower 128 of which are the lane tiles' own (16 per tile), passed straight
 through. No chain holds more than 250 flops, and each chain has one clock.
 ``scan_en`` and ``test_mode`` are held at 1 in shift mode, where both clocks
 run at 10 ns. Scan ports are timed against 470 ps outside the block in
-shift mode only. In functional mode they carry no data and have the whole
-cycle.
+shift mode. In functional mode they carry no data and keep 100 ps outside
+the block.
 
 What is delivered now
 ---------------------

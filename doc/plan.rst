@@ -1037,8 +1037,9 @@ so its ends lie near the north edge. Chains take their ports in the same
 west-to-east order.
 
 The scan ports have the tester's budget of 470 ps in shift mode. In
-functional mode nothing samples them, so they get the whole cycle there and
-in the flow. With 470 ps in functional mode the top's own chains missed
+functional mode nothing samples them, so they keep only 100 ps outside the
+block there, and the placement and repair stages give them the whole
+cycle. With 470 ps in functional mode the top's own chains missed
 setup by 397 ps after placement (run ``top-06``), on the wire from a chain
 end in the band to its pin in an end zone. A
 synchronizer's second stage follows its first stage. SDFH has only

@@ -19,14 +19,18 @@ fixed in turn:
      - worst func slack at SS, placed
    * - ``top-06``: 470 ps budget on scan ports in every mode
      - -397.0 ps
-   * - scan ports get the whole cycle in func mode (they carry no data
-       there); pins on the nearer long edge, chains alternating direction
+   * - scan ports get the whole cycle in the flow and in func mode (they
+       carry no data there); pins on the nearer long edge, chains
+       alternating direction
      - -149.2 ps
    * - a buffer beside each chain's last flop, and the tie's old buffer
        removed
      - -5.1 ps
 
 The last two rows come from the scan stage rerun on the same placement.
+Sign-off does not accept a zero budget, so the functional mode now keeps
+100 ps outside the block for scan ports, while the placement and repair
+stages still give them the whole cycle; the -5.1 ps was read with zero.
 The chain's last flop also drives functional logic, and the port hung at
 the far end of that net's repeater tree (seven ``BUFx16f`` stages), or
 behind the buffer that synthesis had put after the tie, which stayed where

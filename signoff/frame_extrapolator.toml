@@ -10,7 +10,7 @@ odb = "build/flow/frame_extrapolator/final.odb"
 gds = "build/flow/frame_extrapolator/final.gds"
 
 # The project's own port budgets: the scan ports, with the tester's budget
-# in shift and the whole cycle in func, where nothing samples them, and in
+# in shift and 100 ps in func, where nothing samples them, and in
 # shift mode the functional ports, which the SDC keeps at their functional
 # budgets. Clocks, resets, scan_en and test_mode take the same driver as
 # the other inputs.
@@ -25,8 +25,8 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
