@@ -147,6 +147,9 @@ corners.
      - not run
      - 76,810 cells, die 630.7 x 213.3 um
 
+The power of the placed netlists at idle, quarter and full load is in
+``power-01``.
+
 Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
 and ``bench-02`` (depth macro hand-over).
 

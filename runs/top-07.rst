@@ -133,6 +133,20 @@ column in the RTL, which changes the clock-gating plan, and to give the
 tiles' clock pins their latency by hand rather than through the tree
 builder's balancing.
 
+The clock tree stage then ran with the SRAM clock buffers, the 295 clock
+gate clones and ``-no_insertion_delay`` (``make top-grt``, 594 s for the
+tree and its repair at 4 threads):
+
+.. code-block:: text
+
+   before repair   422 setup misses, worst -199.6 ps
+   after repair    setup -46.8 ps, TNS -1,311.1 ps (SS)
+                   hold -246.5 ps (12,348 endpoints missed, 6,930 hold buffers)
+   core_clk period_min 987.9 ps
+
+The hold misses come from the spread of the trees under the clock gates,
+which the hold buffers cannot absorb.
+
 .. code-block:: text
 
    placed top (make top-report, SS, ideal clocks)
