@@ -156,3 +156,9 @@ which the hold buffers cannot absorb.
    17,642 flops, 99.5% behind clock gates
    LVT 43.1%, RVT 53.3%, SLVT 3.6%
    die 630.720 x 213.300 um
+
+On this scan database the floorplan check (``scripts/check_floorplan.py``)
+passes every item, with 17,638 scan flops on 80 own chains of at most 223
+flops, and the scan shift simulation (``make scan-top``, on a netlist
+written from ``scan.odb``) shifts through all 208 chains, 38,774 flops with
+the tiles', with no mismatch.
