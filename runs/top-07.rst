@@ -147,6 +147,14 @@ tree and its repair at 4 threads):
 The hold misses come from the spread of the trees under the clock gates,
 which the hold buffers cannot absorb.
 
+The global route stage then started on that database with the lighter cuts
+(0.3 on M2, 0.15 above). Its first route left overflow, and it was stopped
+after 32 extra iterations (about 55 minutes at 8 threads) without a final
+figure, since the router prints its overflow table only at the end. The
+6,930 hold buffers and 295 clones add cells to the crowded band, so the
+trial route's 42 overflow is no longer the measure; the route has to be
+judged again once the tree is fixed.
+
 .. code-block:: text
 
    placed top (make top-report, SS, ideal clocks)
