@@ -1,7 +1,8 @@
 # Clock tree trial on the scan database: the tree alone, without repair,
 # and the clock arrival at every register, SRAM and tile clock pin at SS
 # FX_CTS_OPTIONS adds options to clock_tree_synthesis, and FX_CLONE_GATES=1
-# clones the top's clock gates before the tree is built.
+# clones the top's clock gates before the tree is built. FX_BALANCE=1 runs
+# the level's own pass after the tree (cts_after.tcl).
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
@@ -24,6 +25,9 @@ set options [expr {[info exists ::env(FX_CTS_OPTIONS)] ? $::env(FX_CTS_OPTIONS) 
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$options
+if {[info exists ::env(FX_BALANCE)] && $::env(FX_BALANCE)} {
+  source flow/$level/cts_after.tcl
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -52,7 +52,8 @@ define run_synthesis
 endef
 
 # Stages after synthesis: level, inputs every stage shares, extra inputs of
-# the floorplan, extra inputs from the clock tree on, extra ORFS arguments
+# the floorplan, extra inputs from the clock tree on, extra inputs of the GDS,
+# extra ORFS arguments, extra inputs of the global route
 define level_stages
 $(flow_root)/$(1)/floorplan.hash: $(flow_root)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/scan_swap.tcl $(2) $(3) flow-force
 	$$(hash_inputs)
@@ -90,7 +91,7 @@ $(flow_root)/$(1)/cts.hash: $(flow_root)/$(1)/scan.odb flow/cts.tcl flow/corners
 $(flow_root)/$(1)/cts.odb: $(flow_root)/$(1)/cts.hash
 	$$(call run_stage,$(1),cts,flow/cts.tcl)
 
-$(flow_root)/$(1)/grt.hash: $(flow_root)/$(1)/cts.odb flow/grt.tcl flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
+$(flow_root)/$(1)/grt.hash: $(flow_root)/$(1)/cts.odb flow/grt.tcl flow/corners.tcl constraints/$(1).sdc $(2) $(4) $(7) flow-force
 	$$(hash_inputs)
 $(flow_root)/$(1)/grt.odb: $(flow_root)/$(1)/grt.hash
 	$$(call run_route_stage,$(1),grt,flow/grt.tcl)
@@ -167,7 +168,8 @@ top_rtl := $(filter-out $(tile_rtl),$(sort $(wildcard rtl/*.sv))) rtl/fx_pkg.sv 
 # hashes, so a tile rerun that keeps its pins leaves the top's placement as
 # it is. From the clock tree on, the routed tile's corner models are inputs.
 top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl
-top_cts_inputs := flow/frame_extrapolator/cts_before.tcl flow/frame_extrapolator/sram_clock_buffers.tcl flow/frame_extrapolator/clock_gate_clones.tcl flow/frame_extrapolator/grt_before.tcl
+top_cts_inputs := flow/frame_extrapolator/cts_before.tcl flow/frame_extrapolator/sram_clock_buffers.tcl flow/frame_extrapolator/clock_gate_clones.tcl flow/frame_extrapolator/cts_after.tcl flow/frame_extrapolator/clock_balance.tcl
+top_grt_inputs := flow/frame_extrapolator/grt_before.tcl
 
 top-synth: $(top)/synth.v
 top-place: $(top)/scan.odb
@@ -183,7 +185,7 @@ $(top)/synth.hash: $(top_rtl) flow/frame_extrapolator/config.mk flow/synth.tcl $
 $(top)/synth.v: $(top)/synth.hash
 	$(call run_synthesis,frame_extrapolator,TILE_VIEWS=$(tile))
 
-$(eval $(call level_stages,frame_extrapolator,$(top_inputs),$(tile)/lane_tile.lef,$(tile)/lane_tile_slow.lib $(tile)/lane_tile_fast.lib $(top_cts_inputs),$(tile)/final.gds,TILE_VIEWS=$(tile) ADDITIONAL_GDS=$(tile)/final.gds))
+$(eval $(call level_stages,frame_extrapolator,$(top_inputs),$(tile)/lane_tile.lef,$(tile)/lane_tile_slow.lib $(tile)/lane_tile_fast.lib $(top_cts_inputs),$(tile)/final.gds,TILE_VIEWS=$(tile) ADDITIONAL_GDS=$(tile)/final.gds,$(top_grt_inputs)))
 
 # Continuous integration: the tile through global placement, then its checks
 ci-flow: $(tile)/scan.odb $(tile)/report.func.txt

@@ -9,3 +9,9 @@ source flow/frame_extrapolator/sram_clock_buffers.tcl
 # trees (run top-07).
 source flow/frame_extrapolator/clock_gate_clones.tcl
 set cts_options {-no_insertion_delay}
+
+# The clones and the SRAM clock buffers are legalized before the tree is
+# built: left at their sinks' centres, a clone moved up to 50 um when the
+# tree's placement was legalized, and one then drove 20 fF at 260 ps of
+# slew, 230 ps after its sibling (run top-08).
+detailed_placement
