@@ -3,9 +3,11 @@ FX_BUILD ?= build/flow
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4
 ROUTE_CORES := 8
+# The top's routing stages have the machine to themselves
+TOP_ROUTE_CORES := 14
 flow_root := $(abspath $(FX_BUILD))
 flow_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(NUM_CORES)
-route_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(ROUTE_CORES)
+route_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(if $(filter frame_extrapolator,$(1)),$(TOP_ROUTE_CORES),$(ROUTE_CORES))
 orfs_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: tile-synth tile-place tile-views tile-report tile-route tile-eco tile-final top-synth top-place top-report top-cts top-grt top-route top-eco top-final ci-flow flow-force
@@ -29,10 +31,11 @@ define run_stage
 	  echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt
 endef
 
-# The routing stages run on more threads, pinned like the rest
+# The routing stages run on more threads, pinned like the rest: 8 for the
+# tile, 14 for the top
 define run_route_stage
 	@echo "$(1) $(2)"
-	@start=$$(date +%s); FX_LEVEL=$(1) $(4) $(route_openroad) $(3) > $(flow_root)/$(1)/$(2).log 2>&1 \
+	@start=$$(date +%s); FX_LEVEL=$(1) $(4) $(call route_openroad,$(1)) $(3) > $(flow_root)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(flow_root)/$(1)/$(2).log; exit 1; }; \
 	  echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt
 endef

@@ -105,6 +105,7 @@ proc balance_net {net arrivals cap depth {gated 0}} {
         set arrival [expr {$arrival + $::balance_tile_latency}]
       }
       lappend sinks $arrival
+      lappend ::balance_late [list $key $arrival]
     } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
       set out [[$inst findITerm GCLK] getNet]
       if {$out eq "NULL"} {
@@ -137,6 +138,7 @@ proc balance_net {net arrivals cap depth {gated 0}} {
       }
       set arrival [dict get $arrivals $key]
       lappend sinks $arrival
+      lappend ::balance_late [list $key $arrival]
     }
     lappend branches [list $iterm $arrival]
   }
@@ -202,6 +204,7 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   set pads {}
   set sinks {}
   set missing {}
+  set ::balance_late {}
   balance_net $clock_net $arrivals 1e9 0
   if {[llength $missing] > 0} {
     error "clock balance: no arrival at [llength $missing] clock pins, first [lindex $missing 0]"
@@ -215,6 +218,9 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     puts [format "clock balance: target %.1f ps" $cap]
   }
   if {$pass > $balance_passes - 1 && $pass > 1} {
+    foreach sink [lrange [lsort -real -decreasing -index 1 $::balance_late] 0 4] {
+      puts [format "clock balance: late sink %s at %.1f ps" {*}$sink]
+    }
     break
   }
 

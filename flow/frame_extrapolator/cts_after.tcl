@@ -18,4 +18,43 @@ set balance_max_chain 16
 # ungated register early instead broke 14,145 hold checks on the scan
 # chains that mix them with gated ones (run top-08).
 set balance_early_registers {u_core_reset.* u_ring_reset.*}
+
+
 source flow/frame_extrapolator/clock_balance.tcl
+
+# Clock gates far from their tree
+# A gate drives its tree's first buffer, which the tree builder puts at the
+# centre of the gate's sinks. One clone whose sinks lay north and south of
+# a color SRAM was pushed 112 um from that buffer when the balancing chains
+# were legalized, and drove 20 fF at 260 ps of slew, 230 ps after its
+# sibling (run top-08). After balancing, a gate whose farthest load is more
+# than 20 um away takes the x4 cell, and the cells are legalized again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set upsized 0
+foreach gate [$block getInsts] {
+  set master_name [[$gate getMaster] getName]
+  if {![regexp {^ICGx1_ASAP7_75t_(.*)$} $master_name -> flavour]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  if {$farthest > 20 * $dbu} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+    incr upsized
+  }
+}
+puts "clock gates: $upsized far from their tree take the x4 cell"
+if {$upsized > 0} {
+  detailed_placement
+}

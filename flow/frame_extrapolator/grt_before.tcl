@@ -52,23 +52,20 @@ foreach net_name {VDD VSS} {
 }
 puts "global route set-up: $removed supply vias from M5 to M8 over the splat buffers removed"
 
-# Overflow left in GCells of zero capacity
+# Overflow left in GCells of zero capacity, and incremental reroutes
 # The router's rip-up cannot clear a GCell without capacity, so the top's
 # routes keep what is left after the iterations, and the detailed router
 # settles those GCells. Every route writes its overflow to the log, and
-# the stage fails when more than a few GCells are left.
-set grt_iterations 30
+# the stage fails when more than a few GCells are left. After the clock
+# tree's 12,144 hold buffers an overflow iteration took two minutes (run
+# top-08), so only the first route is a full one: the stage's later routes
+# reroute the nets that the repairs changed, in the router's incremental
+# mode.
+set grt_iterations 20
 set grt_overflow_limit 40
+set grt_calls 0
 rename global_route global_route_stock
-proc global_route {args} {
-  set index [lsearch -exact $args -congestion_report_file]
-  if {$index < 0} {
-    error "global route: no congestion report file"
-  }
-  # The router writes the report only when overflow is left
-  set path [lindex $args [expr {$index + 1}]]
-  file delete -force $path
-  global_route_stock {*}$args -allow_congestion
+proc grt_overflow {path} {
   set report ""
   if {[file exists $path]} {
     set file [open $path]
@@ -80,5 +77,24 @@ proc global_route {args} {
   puts "global route: $cells GCells over capacity, $zero of them with zero capacity"
   if {$cells > $::grt_overflow_limit} {
     error "global route: $cells GCells over capacity, more than $::grt_overflow_limit"
+  }
+}
+proc global_route {args} {
+  incr ::grt_calls
+  set index [lsearch -exact $args -congestion_report_file]
+  if {$index < 0} {
+    error "global route: no congestion report file"
+  }
+  # The router writes the report only when overflow is left
+  set path [lindex $args [expr {$index + 1}]]
+  file delete -force $path
+  if {$::grt_calls == 1} {
+    global_route_stock {*}$args -allow_congestion
+  } else {
+    global_route_stock -end_incremental -congestion_report_file $path -allow_congestion
+  }
+  grt_overflow $path
+  if {$::grt_calls < 3} {
+    global_route_stock -start_incremental
   }
 }

@@ -1,0 +1,121 @@
+top-08: the top's clock tree balanced by hand
+==============================================
+
+The clock tree stage of ``top-07`` left the top's register clocks spread
+over 300 to 500 ps at SS, because the tree builder builds a separate tree
+under each clock gate and does not balance them. This run adds a pass after
+the tree builder (``flow/frame_extrapolator/cts_after.tcl`` and
+``clock_balance.tcl``) and reruns ``make top-cts`` four times as the causes
+below were found. The placement was rerun first, since the common SDC had
+changed since the last clock tree stage; it came out the same (the tree
+builder's arrivals matched the earlier trial to 0.1 ps).
+
+The balancing pass
+------------------
+
+The pass walks the built tree from ``core_clk`` and, bottom up, gives every
+branch that is early against its latest sibling a chain of ``BUFx2`` cells
+at its input, estimated at 22 ps each. A tile's clock pin counts with
+290 ps added, the middle of the tile's own insertion of 252 to 322 ps at SS
+(``tile-06``), so that the tiles' registers and the top's are clocked
+together. Sinks later than the 99th percentile set no target. Each pass
+reads the arrivals at SS with placement parasitics, inserts, and legalizes,
+and the next pass mends what is left.
+
+Arrivals of the core clock at the gated sinks (registers, SRAMs, tiles with
+their insertion) at SS, from the stage log:
+
+.. code-block:: text
+
+   tree builder alone       min 341.6   1% 452.6   99% 665.2   max 747.2 ps
+   after five passes        min 622.5   1% 637.3   99% 694.1   max 815.8 ps
+   2,445 chain buffers
+
+The five latest sinks (792 to 816 ps) sit under one clone of a clock gate,
+see below.
+
+Four stage runs
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``make top-cts``
+     - setup before and after repair (SS)
+     - hold before and after repair
+     - hold buffers
+   * - A: balancing, clones placed at their sinks' centre and not legalized
+       before the tree
+     - -440.6, then -74.8 ps (a unit gate's enable)
+     - -202.4, then -142.6 ps
+     - 9,084
+   * - B: as A, clones legalized before the tree, every register outside
+       the clock gates left early
+     - -237.3, then -119.2 ps
+     - -282.6 ps, 14,145 endpoints (stopped)
+     - not reached
+   * - C: clones legalized, only the reset stages left early, chains
+       rounded down
+     - -239.0, then -25.1 ps
+     - -170.2, then -115.6 ps
+     - 12,139
+   * - D: as C, and a clock gate far from its tree takes the x4 cell
+     - -239.0, then -24.4 ps (SRAM ``wen_in``), TNS -271.2 ps
+     - -143.4, then -115.7 ps
+     - 12,144
+
+In A the worst setup path ran from the core reset stage, padded by 13
+chain buffers to 742 ps, through the reset fanout to a unit clock gate's
+enable, which is clocked at the root's latency (about 330 ps). The reset
+stages (``u_core_reset.*``, ``u_ring_reset.*``) now keep the root's clock.
+Leaving every ungated register early instead (B) broke the scan chains
+that mix them with gated registers.
+
+The worst hold path in A and C ran to a register under one clone of a stage
+clock gate at the east end. Its sinks lay north and south of a color SRAM,
+so the clone's centre fell beside the SRAM; legalizing the balancing chains
+pushed it 112 um from its tree's first buffer, and it drove 20.5 fF at
+260.9 ps of slew, 230 ps after its sibling clone. D gives any clock gate
+whose farthest load is more than 20 um away the x4 cell (one gate); its
+branch was still the latest during balancing.
+
+After D, a count of the hold misses on ``cts.odb`` (placement parasitics)
+found 360 at SS and 833 at FF, most of them between -20 and 0 ps. The worst
+are in the register ring (``ring_clk``, whose tree is not balanced: an
+ungated synchronizer at 163 ps feeds a gated register at 291 ps at FF,
+-76.5 ps) and at the tiles' inputs at FF (16 below -50 ps).
+
+Trial global route
+------------------
+
+A trial route of the placed top with the lighter cuts of the global route
+stage (0.3 on M2, 0.15 on M3 to M7; ``global_route -congestion_iterations
+40 -allow_congestion``, 26 minutes at 8 threads, no clock tree) left 22
+overflow in 9 GCells, all of zero capacity:
+
+.. code-block:: text
+
+   Layer   Usage    Overflow
+   M2      34.73%   0
+   M3      40.65%   7
+   M4      37.85%   0
+   M5      32.52%   1
+   M6      28.24%   14
+   M7       7.94%   0
+
+Eight GCells lie over the splat buffers of banks 3 and 4 (M6, 14
+overflow), where M6 is the only horizontal layer. At the three over bank 3
+set 1 the stacked vias from an M5 supply column up to the M8 straps block
+M6; at the other five no supply shape was found at the probed point, so
+their zero capacity is not explained. The ninth (M3 and M5, 8 overflow) is
+at the north-east corner of tile 3, where the tile's abstract leaves a
+1.08 um strip without obstruction beside the pins, and eight broadcast
+nets to tiles 3 and 5 pass through it. Rip-up cannot clear a GCell without
+capacity, which would explain why the route of ``top-07`` did not
+converge. The global route stage now removes
+the supply via stacks over the splat buffers (336 vias; each M5 column
+still reaches M8 at two crossings outside them), keeps what is left after
+30 iterations, and fails above 40 GCells over capacity. The router's
+resource table then showed 300 more tracks on M7 and the same on M6 as
+before, so the via stacks do not explain the M6 GCells either; the removal
+stays in the committed stage, since the stage ran with it.
