@@ -63,5 +63,6 @@ The lane tile is routed and has a GDS, a final netlist, its SPEF and timing
 models at SS, FF and TT (``build/flow/lane_tile``). Its sign-off run misses
 only the slew limit, by at most 0.7 ps on one net. The tile's abstract LEF
 is written from the placed tile, whose pins and outline are those of the
-routed one. The top is placed and scan-stitched but has no clock tree yet,
-so it has no GDS, SPEF or final netlist, and the RTL is not frozen.
+routed one. The top is placed, scan-stitched and has its clock tree, but
+it is not routed, so it has no GDS, SPEF or final netlist, and the RTL is
+not frozen.

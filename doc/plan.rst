@@ -832,8 +832,9 @@ Yosys script and then built by the project's OpenROAD stages. Every stage
 reads the database of the stage before it and writes its own under
 ``build/flow/<level>/``. A stage runs again only when the hash of its inputs
 changes (the database before it, its scripts, the level's settings and,
-from placement on, the constraints). Every tool runs on four threads, so a
-rebuild repeats exactly. The tile is built first, and the top reads the
+from placement on, the constraints). Every stage runs on a fixed number of
+threads, so a rebuild repeats exactly: four, and for the global route,
+detailed route and ECO stages eight at the tile and 14 at the top. The tile is built first, and the top reads the
 placed tile's abstract (``lane_tile.lef``) and timing model
 (``lane_tile.lib``).
 
@@ -867,8 +868,8 @@ placed tile's abstract (``lane_tile.lef``) and timing model
      - slack at SS in each mode, utilization, cell and flop counts
    * - cts
      - ``cts.odb``
-     - clock tree, then setup and hold repair at SS and FF; at the top each
-       SRAM first gets a clock buffer of its own
+     - clock tree, then setup and hold repair at SS and FF; at the top the
+       tree is balanced by hand after the tree builder (below)
    * - grt
      - ``grt.odb``
      - global route, repair against its parasitics, global route again
@@ -932,6 +933,17 @@ Settings by stage
    * - scan
      - at most 250 flops a chain, SLVT at most 25% after recovery
      - as the tile
+   * - cts
+     - the tree builder's tree on M4 to M6, estimated on M5
+     - a clock buffer per SRAM and clock gate clones of at most 48 sinks
+       before the tree; the tree builder's tree without insertion-delay
+       balancing, then buffer chains that balance it by hand (below)
+   * - grt
+     - cuts of 0.4 on M2 and 0.25 above, full routes after each repair
+     - cuts of 0.3 on M2 and 0.15 above, one full route of 20 overflow
+       iterations, then incremental routes after each repair; overflow left
+       in GCells of zero capacity is kept, and more than 40 such GCells
+       stop the stage
 
 Synthesis flattens each level. Kept as modules, the constant columns of the
 truncated products stopped at the carry-save trees and left over 2,000 tie
@@ -957,10 +969,41 @@ the east core edge and the color SRAMs in two columns west of them, with
 between the tiles and the color SRAMs. The current RTL gives a die of
 630.720 x 213.300 um.
 
-The RTL is not frozen yet, so these outlines are not final. The top's
-clock tree could not be built to the period with the unit clock gates as
-they are (run ``top-07``), and splitting them by band column would change
-the top's cell area.
+The RTL is not frozen yet, so these outlines are not final. In run
+``top-07`` the top's clock tree could not be built to the period with the
+unit clock gates as they are; the balancing below (run ``top-08``) did
+it without an RTL change, and the freeze waits for the routed top.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The tree builder builds a separate tree under each clock gate and does not
+balance them against each other; with the two levels of clock gates at the
+top, the registers' clocks spread over 300 to 500 ps at SS. Balancing
+against the tiles' insertion delay made it pad the plain registers' tree
+with 650 ps of delay buffers (run ``top-07``). The clock tree stage
+therefore
+
+- gives each SRAM a clock buffer of its own, so that the SRAMs leave the
+  tree builder's macro tree;
+- clones every clock gate with more than 48 sinks, each clone at its
+  sinks' centre (or at the nearest sink when that centre falls on a
+  macro), and legalizes the clones before the tree;
+- builds the tree without insertion-delay balancing;
+- walks the built tree from ``core_clk`` and, bottom up, puts a chain of
+  ``BUFx2`` cells on every branch that is early against its latest
+  sibling, in five passes that each read the arrivals at SS, insert and
+  legalize (``flow/frame_extrapolator/clock_balance.tcl``). A tile's clock
+  pin counts with 290 ps added, the middle of the tile's own insertion, so
+  that the tiles' registers and the top's are clocked together. The core
+  and ring reset stages keep the root's early clock, since their outputs
+  reach the unit gates' enables, which are clocked near the root;
+- gives any clock gate whose farthest load is more than 20 um away the x4
+  cell.
+
+In run ``top-08`` this put the gated sinks between 637 and 694 ps (1st to
+99th percentile) with 2,445 chain buffers. The register ring's clock is
+not balanced this way yet.
 
 The tile grid was sized for about 40 mA (25 mW) in the tile: the rails
 between M5 columns drop about 0.4 mV and the M5 columns between M6 straps

@@ -119,3 +119,43 @@ still reaches M8 at two crossings outside them), keeps what is left after
 resource table then showed 300 more tracks on M7 and the same on M6 as
 before, so the via stacks do not explain the M6 GCells either; the removal
 stays in the committed stage, since the stage ran with it.
+
+Global route stage
+------------------
+
+The stage then ran on the clock tree of D with 20 overflow iterations and
+the supply via stacks removed (``make top-grt``, 14 threads for pin
+access, the router itself on one). Pin access and the first route took 17
+minutes, and each overflow iteration about two and a half. After 19
+iterations the router took the non-default rule off one clock net and
+started 20 iterations again, and after those it did the same with another
+net:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 19/20
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__056600__clone_6
+   [INFO GRT-0102] Start extra iteration 1/20
+   ...
+   [INFO GRT-0102] Start extra iteration 19/20
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__056469_
+   [INFO GRT-0102] Start extra iteration 1/20
+
+The run was stopped after 90 minutes, with no overflow figure, since the
+router prints its table only at the end. The top's tree is now built
+without non-default rules (``-apply_ndr none``), so that the router ends
+after its iterations, and the register ring's clock is balanced as well.
+
+Clock tree stage E
+------------------
+
+With the ring clock balanced as well (721 sinks from 237.7 to 436.0 ps at
+SS before, 309 chain buffers) and no non-default rule, the stage ends at:
+
+.. code-block:: text
+
+   setup   -238.4 ps before repair, -24.4 ps after (TNS -271.6 ps, SS)
+   hold    -142.9 ps before repair, -66.1 ps after, 11,656 hold buffers
+           (worst at a tile's scan input)
+
+The core clock's arrivals did not change with the rule.

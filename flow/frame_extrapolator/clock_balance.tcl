@@ -12,7 +12,7 @@
 # arrivals, since a chain's delay is only estimated when it is inserted.
 #
 # Variables (from the caller):
-#   balance_clock         clock port to balance
+#   balance_clocks        clock ports to balance, one after the other
 #   balance_tile_latency  tile clock insertion at SS (ps)
 #   balance_quantile      sinks later than this quantile are not padded to
 #   balance_tolerance     a branch this much early or less is left (ps)
@@ -193,59 +193,61 @@ proc balance_quantile_of {values quantile} {
   return [lindex $values [expr {int(floor($quantile * ([llength $values] - 1)))}]]
 }
 
-set clock_net [[$balance_block findBTerm $balance_clock] getNet]
-set cap ""
-for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set arrivals [balance_arrivals]
+foreach balance_clock $balance_clocks {
+  set clock_net [[$balance_block findBTerm $balance_clock] getNet]
+  set cap ""
+  for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrivals [balance_arrivals]
 
-  # The first walk finds the cap from the sinks' arrivals
-  set pads {}
-  set sinks {}
-  set missing {}
-  set ::balance_late {}
-  balance_net $clock_net $arrivals 1e9 0
-  if {[llength $missing] > 0} {
-    error "clock balance: no arrival at [llength $missing] clock pins, first [lindex $missing 0]"
-  }
-  set sorted [lsort -real $sinks]
-  puts [format "clock balance pass %d: %d sinks, min %.1f, 1%% %.1f, 99%% %.1f, max %.1f ps" \
-    $pass [llength $sorted] [lindex $sorted 0] [balance_quantile_of $sorted 0.01] \
-    [balance_quantile_of $sorted 0.99] [lindex $sorted end]]
-  if {$cap eq ""} {
-    set cap [balance_quantile_of $sorted $balance_quantile]
-    puts [format "clock balance: target %.1f ps" $cap]
-  }
-  if {$pass > $balance_passes - 1 && $pass > 1} {
-    foreach sink [lrange [lsort -real -decreasing -index 1 $::balance_late] 0 4] {
-      puts [format "clock balance: late sink %s at %.1f ps" {*}$sink]
+    # The first walk finds the cap from the sinks' arrivals
+    set pads {}
+    set sinks {}
+    set missing {}
+    set ::balance_late {}
+    balance_net $clock_net $arrivals 1e9 0
+    if {[llength $missing] > 0} {
+      error "clock balance: no arrival at [llength $missing] clock pins, first [lindex $missing 0]"
     }
-    break
-  }
-
-  set pads {}
-  set sinks {}
-  balance_net $clock_net $arrivals $cap 0
-  set inserted 0
-  foreach pad $pads {
-    lassign $pad iterm early
-    # Rounded down, since no buffer is taken out again: legalizing the
-    # chains adds wire, and rounding up in the first pass left the 99th
-    # percentile 48 ps over the target (run top-08).
-    set count [expr {min($::balance_max_chain, int(floor($early / $balance_unit_delay)))}]
-    if {$count > 0} {
-      balance_insert $iterm $count
-      incr inserted $count
+    set sorted [lsort -real $sinks]
+    puts [format "clock balance %s pass %d: %d sinks, min %.1f, 1%% %.1f, 99%% %.1f, max %.1f ps" \
+      $balance_clock $pass [llength $sorted] [lindex $sorted 0] [balance_quantile_of $sorted 0.01] \
+      [balance_quantile_of $sorted 0.99] [lindex $sorted end]]
+    if {$cap eq ""} {
+      set cap [balance_quantile_of $sorted $balance_quantile]
+      puts [format "clock balance %s: target %.1f ps" $balance_clock $cap]
     }
-  }
-  puts "clock balance pass $pass: [llength $pads] branches early, $inserted buffers"
-  if {$inserted == 0} {
-    break
-  }
+    if {$pass > $balance_passes - 1 && $pass > 1} {
+      foreach sink [lrange [lsort -real -decreasing -index 1 $::balance_late] 0 4] {
+        puts [format "clock balance: late sink %s at %.1f ps" {*}$sink]
+      }
+      break
+    }
 
-  # The chains are legalized before the next pass reads their delay
-  detailed_placement
+    set pads {}
+    set sinks {}
+    balance_net $clock_net $arrivals $cap 0
+    set inserted 0
+    foreach pad $pads {
+      lassign $pad iterm early
+      # Rounded down, since no buffer is taken out again: legalizing the
+      # chains adds wire, and rounding up in the first pass left the 99th
+      # percentile 48 ps over the target (run top-08).
+      set count [expr {min($::balance_max_chain, int(floor($early / $balance_unit_delay)))}]
+      if {$count > 0} {
+        balance_insert $iterm $count
+        incr inserted $count
+      }
+    }
+    puts "clock balance $balance_clock pass $pass: [llength $pads] branches early, $inserted buffers"
+    if {$inserted == 0} {
+      break
+    }
+
+    # The chains are legalized before the next pass reads their delay
+    detailed_placement
+  }
 }
 global_connect
 puts "clock balance: $::balance_count buffers in all"

@@ -1,7 +1,10 @@
 # Top clock tree after the tree builder: balance the gated trees by hand
 # The tiles' registers sit 252 to 322 ps behind their clock pin at SS
 # (run tile-06), so a tile pin counts with 290 ps added.
-set balance_clock core_clk
+# The register ring's clock is balanced too: its ungated synchronizers
+# clocked 128 ps before the ring's gated registers at FF left hold misses of
+# up to 77 ps on the scan chains (run top-08).
+set balance_clocks {core_clk ring_clk}
 set balance_tile_latency 290.0
 set balance_quantile 0.99
 set balance_tolerance 10.0

@@ -61,7 +61,7 @@ puts "global route set-up: $removed supply vias from M5 to M8 over the splat buf
 # top-08), so only the first route is a full one: the stage's later routes
 # reroute the nets that the repairs changed, in the router's incremental
 # mode.
-set grt_iterations 20
+set grt_iterations 30
 set grt_overflow_limit 40
 set grt_calls 0
 rename global_route global_route_stock
@@ -89,7 +89,7 @@ proc global_route {args} {
   set path [lindex $args [expr {$index + 1}]]
   file delete -force $path
   if {$::grt_calls == 1} {
-    global_route_stock {*}$args -allow_congestion
+    global_route_stock {*}$args -allow_congestion -congestion_report_iter_step 5
   } else {
     global_route_stock -end_incremental -congestion_report_file $path -allow_congestion
   }
