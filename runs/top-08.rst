@@ -104,21 +104,59 @@ overflow in 9 GCells, all of zero capacity:
    M7       7.94%   0
 
 Eight GCells lie over the splat buffers of banks 3 and 4 (M6, 14
-overflow), where M6 is the only horizontal layer. At the three over bank 3
-set 1 the stacked vias from an M5 supply column up to the M8 straps block
-M6; at the other five no supply shape was found at the probed point, so
-their zero capacity is not explained. The ninth (M3 and M5, 8 overflow) is
-at the north-east corner of tile 3, where the tile's abstract leaves a
-1.08 um strip without obstruction beside the pins, and eight broadcast
-nets to tiles 3 and 5 pass through it. Rip-up cannot clear a GCell without
-capacity, which would explain why the route of ``top-07`` did not
-converge. The global route stage now removes
-the supply via stacks over the splat buffers (336 vias; each M5 column
-still reaches M8 at two crossings outside them), keeps what is left after
-30 iterations, and fails above 40 GCells over capacity. The router's
-resource table then showed 300 more tracks on M7 and the same on M6 as
-before, so the via stacks do not explain the M6 GCells either; the removal
-stays in the committed stage, since the stage ran with it.
+overflow), where M6 is the only horizontal layer. The ninth (M3 and M5, 8
+overflow) is at the north-east corner of tile 3. Rip-up cannot clear a
+GCell without capacity, which would explain why the route of ``top-07``
+did not converge.
+
+Reading the router's capacity from the block's GCell grid after a route of
+two nets, and four trial routes of the placed top at 2 threads, found both
+causes:
+
+- Where an M5 supply column meets an M8 strap over a splat buffer, the
+  stacked vias and the M6 fill shape (``DRCFILL``, 0.054 x 1.536 um) that
+  the grid generator adds beside each stack close M6 across the GCell
+  edge. Removing only the vias, as the first version of the stage did,
+  left M6 at 1,802,939 tracks; removing vias and fill gave 1,804,835 and 7
+  free M6 tracks in the reported GCell.
+- The tile's obstruction ends 0.456 um into a GCell column. That column
+  has no vertical capacity beside the tile but stays open to the east, and
+  eight broadcast nets detoured down it into the row under the tile's top
+  edge, over the closed edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change before the trial route (placed top, 40 iterations)
+     - overflow left
+     - iterations
+     - time (2 threads)
+   * - none
+     - 22 in 9 GCells
+     - 40
+     - 27 min
+   * - stacks over the splat buffers removed with their fill
+     - 8 in 1 GCell (tile corner)
+     - 40
+     - 24 min
+   * - as above, and blockages on M2, M4 and M6 over the tile-blocked part
+       of each tile's last GCell column
+     - 0
+     - 17
+     - 13 min
+   * - the blockages only
+     - 0
+     - 32
+     - 22 min
+
+The global route stage now does both: it removes the 96 stacks over the
+splat buffers (288 vias and 96 fill shapes; each M5 column still reaches
+M8 at the two crossings outside the buffers, and no drop analysis has run
+on the change), closes the 8 pockets with 24 blockages that it deletes
+after its last route, keeps what is left after 25 iterations, and fails
+above 40 GCells over capacity. The router also gives M7 zero capacity over
+every tile, since it blocks the top routing layer wherever the layer below
+is blocked, although the abstract leaves M7 open.
 
 Global route stage
 ------------------
@@ -159,3 +197,7 @@ SS before, 309 chain buffers) and no non-default rule, the stage ends at:
            (worst at a tile's scan input)
 
 The core clock's arrivals did not change with the rule.
+
+A global route stage on the tree of E with the first, via-only removal was
+stopped during pin access once the causes above were found, and the stage
+was started again with both changes.

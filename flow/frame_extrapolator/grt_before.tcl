@@ -13,44 +13,127 @@ foreach {layer adjustment} {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
 
 # Supply via stacks over the splat buffers
 # A splat buffer blocks M1 to M4, so M6 is the only horizontal layer over
-# it, and the stacked vias from the M5 columns up to the M8 straps block M6
-# where they cross. Those GCells held 14 of the 22 overflow. The M5 columns
-# reach M8 outside the buffers at two crossings each, so the stacks over the
-# buffers go.
+# it. Where an M5 supply column meets an M8 strap, the stacked vias and the
+# M6 fill that the grid generator adds beside them close M6 across the
+# router's GCell edge, which left GCells of zero capacity that rip-up cannot
+# clear (run top-08). The stacks over the buffers go, vias and fill; each M5
+# column still reaches M8 at the two crossings outside the buffers.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set buffer_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
     lappend buffer_boxes [$inst getBBox]
   }
 }
-set removed 0
+proc over_buffer {x y} {
+  foreach buffer $::buffer_boxes {
+    if {$x > [$buffer xMin] && $x < [$buffer xMax] && $y > [$buffer yMin] && $y < [$buffer yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stacks start at an M5 to M6 via
+set stacks {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      set bottom [[$via getBottomLayer] getName]
-      if {$bottom ni {M5 M6 M7}} {
-        continue
-      }
-      lassign [$box getViaXY] x y
-      foreach buffer $buffer_boxes {
-        if {$x > [$buffer xMin] && $x < [$buffer xMax] && $y > [$buffer yMin] && $y < [$buffer yMax]} {
-          odb::dbSBox_destroy $box
-          incr removed
-          break
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        if {[[$via getBottomLayer] getName] eq "M5" && [over_buffer $x $y]} {
+          lappend stacks [list $x $y]
         }
       }
     }
   }
 }
-puts "global route set-up: $removed supply vias from M5 to M8 over the splat buffers removed"
+proc in_stack {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach stack $::stacks {
+    if {abs($x - [lindex $stack 0]) < 0.1 * $dbu && abs($y - [lindex $stack 1]) < 1.0 * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_vias 0
+set removed_fill 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        if {[[$via getBottomLayer] getName] in {M5 M6 M7} && [in_stack $x $y]} {
+          odb::dbSBox_destroy $box
+          incr removed_vias
+        }
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[in_stack $x $y]} {
+          odb::dbSBox_destroy $box
+          incr removed_fill
+        }
+      }
+    }
+  }
+}
+puts "global route set-up: [llength $stacks] supply stacks over the splat buffers, $removed_vias vias and $removed_fill fill shapes removed"
+
+# Pockets at the tiles' east ends
+# A tile's obstruction ends 0.456 um into a GCell column of the router's
+# 0.57 um grid. That column then has no vertical capacity beside the tile
+# but stays open to the east, and eight broadcast nets detoured through it
+# and overflowed there (run top-08). Blockages on the horizontal layers
+# over the part of that column which the tile already blocks close the
+# pocket; they remove no real track and go again after the last route.
+set tech [ord::get_db_tech]
+set gcell 570
+set pockets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "lane_tile"} {
+    continue
+  }
+  foreach master_box [$master getObstructions] {
+    if {[[$master_box getTechLayer] getName] eq "M2"} {
+      set obstruction $master_box
+    }
+  }
+  set box [$inst getBBox]
+  set east [expr {[$box xMin] + [$obstruction xMax]}]
+  switch [$inst getOrient] {
+    R0 {
+      set bottom [expr {[$box yMin] + [$obstruction yMin]}]
+      set top [expr {[$box yMin] + [$obstruction yMax]}]
+    }
+    MX {
+      set bottom [expr {[$box yMax] - [$obstruction yMax]}]
+      set top [expr {[$box yMax] - [$obstruction yMin]}]
+    }
+    default {
+      error "global route set-up: tile [$inst getName] in [$inst getOrient]"
+    }
+  }
+  set left [expr {($east / $gcell) * $gcell}]
+  if {$left == $east} {
+    continue
+  }
+  foreach layer {M2 M4 M6} {
+    lappend pockets [odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $east $top]
+  }
+}
+puts "global route set-up: [llength $pockets] blockages close the pockets at the tiles' east ends"
 
 # Overflow left in GCells of zero capacity, and incremental reroutes
 # The router's rip-up cannot clear a GCell without capacity, so the top's
@@ -61,7 +144,7 @@ puts "global route set-up: $removed supply vias from M5 to M8 over the splat buf
 # top-08), so only the first route is a full one: the stage's later routes
 # reroute the nets that the repairs changed, in the router's incremental
 # mode.
-set grt_iterations 30
+set grt_iterations 25
 set grt_overflow_limit 40
 set grt_calls 0
 rename global_route global_route_stock
@@ -96,5 +179,9 @@ proc global_route {args} {
   grt_overflow $path
   if {$::grt_calls < 3} {
     global_route_stock -start_incremental
+  } else {
+    foreach pocket $::pockets {
+      odb::dbObstruction_destroy $pocket
+    }
   }
 }
