@@ -201,3 +201,41 @@ The core clock's arrivals did not change with the rule.
 A global route stage on the tree of E with the first, via-only removal was
 stopped during pin access once the causes above were found, and the stage
 was started again with both changes.
+
+Global route stage with both changes
+------------------------------------
+
+On the tree of E, with the stacks removed and the pockets closed
+(``make top-grt``), the first route took 55 minutes and ended after all 25
+iterations with 12 overflow in 7 GCells:
+
+.. code-block:: text
+
+   Layer   Usage    Overflow
+   M2      37.08%   3
+   M3      42.18%   0
+   M4      39.30%   5
+   M5      34.42%   0
+   M6      28.36%   4
+   M7       6.73%   0
+   global route: 7 GCells over capacity, 2 of them with zero capacity
+
+Five GCells, one to three tracks short, lie in the band at the mouth of the
+channel between tile columns 1 and 2 (x 241.7 to 242.8 um, y 58.1 to
+75.8 um), beside the corner of tile 3 where the pocket was closed. The two
+of zero capacity sit on the south edges of tiles 4 and 6, in the GCell
+column where their obstruction begins (x 251.9 and 370.5 um). None lies
+over a splat buffer any more.
+
+The stage then stopped, because the router's incremental mode had been
+started right after the route, which drops the routes that the parasitic
+estimate reads:
+
+.. code-block:: text
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+   Error: grt.tcl, 25 EST-0005
+
+The incremental mode now starts after each estimate, as in the stock flow,
+and the stage has to run again. The tiles' west ends and the channel mouth
+at tile 3 are the next places to look.

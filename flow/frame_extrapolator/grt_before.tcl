@@ -140,14 +140,16 @@ puts "global route set-up: [llength $pockets] blockages close the pockets at the
 # routes keep what is left after the iterations, and the detailed router
 # settles those GCells. Every route writes its overflow to the log, and
 # the stage fails when more than a few GCells are left. After the clock
-# tree's 12,144 hold buffers an overflow iteration took two minutes (run
+# tree's hold buffers an overflow iteration took two and a half minutes (run
 # top-08), so only the first route is a full one: the stage's later routes
 # reroute the nets that the repairs changed, in the router's incremental
-# mode.
+# mode. That mode starts after the parasitics are read from a route, since
+# starting it drops the routes that the estimate needs (run top-08).
 set grt_iterations 25
 set grt_overflow_limit 40
 set grt_calls 0
 rename global_route global_route_stock
+rename estimate_parasitics estimate_parasitics_stock
 proc grt_overflow {path} {
   set report ""
   if {[file exists $path]} {
@@ -177,11 +179,15 @@ proc global_route {args} {
     global_route_stock -end_incremental -congestion_report_file $path -allow_congestion
   }
   grt_overflow $path
-  if {$::grt_calls < 3} {
-    global_route_stock -start_incremental
-  } else {
+  if {$::grt_calls == 3} {
     foreach pocket $::pockets {
       odb::dbObstruction_destroy $pocket
     }
+  }
+}
+proc estimate_parasitics {args} {
+  estimate_parasitics_stock {*}$args
+  if {"-global_routing" in $args && $::grt_calls < 3} {
+    global_route_stock -start_incremental
   }
 }
