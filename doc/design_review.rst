@@ -104,8 +104,12 @@ Findings on the plan
        fell from 19,799 to 1,653, nearly all around the buffers of columns
        1 and 2. A trial with 30 iterations (run ``top-07``) left 42, each
        one track short at the mouth of the channel between tile columns 1
-       and 2 or beside the splat buffers of column 1. The full global route
-       has not run yet, so this stays open
+       and 2 or beside the splat buffers of column 1. In run ``top-08``
+       the GCells that never cleared were traced to supply stacks whose M6
+       fill closes the only horizontal layer over the splat buffers, and
+       to pockets at the tiles' east ends; with both removed, the global
+       route stage's first route left 12 overflow in 7 GCells, none over a
+       buffer. The stage has not finished, so this stays open
    * - 11
      - Mirrored depth SRAMs turn their pins away from the band, and a 2 x 2
        color block faces pins to backs.

@@ -4,7 +4,8 @@ Runs
 Each run below has a record of what it showed and what followed. Timing is
 at SS with placement parasitics and ideal clocks, except ``tile-06`` and
 ``tile-07``, which were routed and timed with extracted parasitics at both
-corners.
+corners, and ``top-08``, timed after the clock tree with propagated clocks
+and placement parasitics (hold at SS and FF).
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,15 @@ corners.
      - 42 after 30 iterations
      - not run
      - 76,810 cells, die 630.7 x 213.3 um
+   * - ``top-08``
+     - top
+     - clock tree balanced by hand, first route of the global route stage
+     - -24.4 (propagated clocks)
+     - -271.6
+     - -66.1
+     - 12 after 25 iterations
+     - not run
+     - 76,810 placed cells, 2,755 chain and 11,656 hold buffers added
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
