@@ -66,3 +66,17 @@ failed ``gatesim``: a walker assertion in the top's RTL fired at the first
 clock edge of random starts, because a reset pin that is merely low from
 time 0 gives the synchronizer no falling edge in simulation. The testbench
 now drives both reset pins high and then low at time 0.
+
+Sign-off run with the pending row
+---------------------------------
+
+``signoff run signoff/lane_tile.toml --record`` on the same build, with the
+slew miss listed in ``signoff/pending``, ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lane_tile (not signed off): 25 passed; open: electrical;
+   not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The figures it wrote to ``runs/signoff.csv`` are those of the first run
+(setup +2.0 ps, hold +5.1 ps, 5.35 mW).
