@@ -185,6 +185,10 @@ proc global_route {args} {
     global_route_stock -end_incremental -congestion_report_file $path -allow_congestion
   }
   grt_overflow $path
+  if {$::grt_calls == 1} {
+    # The first route, kept for reading the routes of the worst paths
+    write_db $::build/grt_first.odb
+  }
   if {$::grt_calls == 3} {
     foreach pocket $::pockets {
       odb::dbObstruction_destroy $pocket
@@ -206,4 +210,24 @@ proc detailed_placement {args} {
     global_route_stock -start_incremental
   }
   detailed_placement_stock -max_displacement {120 60} {*}$args
+}
+
+# Bounded timing repair
+# On the route's parasitics every repair move reroutes the nets it changes,
+# and setup repair on the whole top printed no progress row in 37 minutes
+# (run top-09, start 2). The stage therefore makes a bounded number of
+# repair iterations, printing each, so that it ends in a known time; the
+# setup misses left here go to the post-route ECO and stand in the pending
+# list with their figures.
+set grt_setup_iterations 10
+set grt_hold_iterations 100
+rename repair_timing repair_timing_stock
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    repair_timing_stock {*}$args -max_iterations $::grt_setup_iterations -verbose
+  } elseif {"-hold" in $args} {
+    repair_timing_stock {*}$args -max_iterations $::grt_hold_iterations -verbose
+  } else {
+    error "repair_timing: neither -setup nor -hold in $args"
+  }
 }
