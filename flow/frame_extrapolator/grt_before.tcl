@@ -154,6 +154,19 @@ puts "global route set-up: [llength $pockets] blockages close the pockets at the
 # below zero (GRT-0229, usage 65535, run top-09).
 set grt_iterations 25
 set grt_overflow_limit 40
+
+# No repair on the route's parasitics at the top
+# Every repair move that adds or removes a buffer reroutes the changed nets,
+# and the router's incremental run negotiates over the whole congested grid
+# each time. At the top repair_design took 60 to 70 minutes, setup repair 20
+# more, and hold repair, on 3,347 endpoints, had not printed its first
+# iteration after 30 minutes, spent in FastRouteCore::run under
+# updateParasitics for each hold buffer (run top-10). The top's stage
+# therefore ends with its first route: the repairs of the clock tree stage
+# (placement estimate) stand, the post-route ECO swaps thresholds on the
+# extracted parasitics, and the misses go to the pending list with their
+# figures. The tile's stage, which shares the script, repairs as before.
+set grt_repair 0
 set grt_calls 0
 rename global_route global_route_stock
 proc grt_overflow {path} {
@@ -181,15 +194,18 @@ proc global_route {args} {
   file delete -force $path
   if {$::grt_calls == 1} {
     global_route_stock {*}$args -allow_congestion -congestion_report_iter_step 5
-  } else {
+  } elseif {$::grt_repair} {
     global_route_stock -end_incremental -congestion_report_file $path -allow_congestion
+  } else {
+    puts "global route: call $::grt_calls skipped, the stage makes no repair at the top"
+    return
   }
   grt_overflow $path
   if {$::grt_calls == 1} {
     # The first route, kept for reading the routes of the worst paths
     write_db $::build/grt_first.odb
   }
-  if {$::grt_calls == 3} {
+  if {$::grt_calls == 3 || ($::grt_calls == 1 && !$::grt_repair)} {
     foreach pocket $::pockets {
       odb::dbObstruction_destroy $pocket
     }
@@ -206,28 +222,28 @@ proc global_route {args} {
 # and 60 um across them.
 rename detailed_placement detailed_placement_stock
 proc detailed_placement {args} {
+  if {!$::grt_repair} {
+    puts "detailed_placement: skipped, the stage makes no repair at the top"
+    return
+  }
   if {$::grt_calls < 3} {
     global_route_stock -start_incremental
   }
   detailed_placement_stock -max_displacement {120 60} {*}$args
 }
 
-# Bounded timing repair
-# On the route's parasitics every repair move reroutes the nets it changes,
-# and setup repair on the whole top printed no progress row in 37 minutes
-# (run top-09, start 2). The stage therefore makes a bounded number of
-# repair iterations, printing each, so that it ends in a known time; the
-# setup misses left here go to the post-route ECO and stand in the pending
-# list with their figures.
-set grt_setup_iterations 10
-set grt_hold_iterations 100
+# The repair commands, skipped (see "No repair on the route's parasitics")
+rename repair_design repair_design_stock
+proc repair_design {args} {
+  if {$::grt_repair} {
+    return [repair_design_stock {*}$args]
+  }
+  puts "repair_design: skipped, the stage makes no repair at the top"
+}
 rename repair_timing repair_timing_stock
 proc repair_timing {args} {
-  if {"-setup" in $args} {
-    repair_timing_stock {*}$args -max_iterations $::grt_setup_iterations -verbose
-  } elseif {"-hold" in $args} {
-    repair_timing_stock {*}$args -max_iterations $::grt_hold_iterations -verbose
-  } else {
-    error "repair_timing: neither -setup nor -hold in $args"
+  if {$::grt_repair} {
+    return [repair_timing_stock {*}$args]
   }
+  puts "repair_timing $args: skipped, the stage makes no repair at the top"
 }
