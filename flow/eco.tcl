@@ -43,8 +43,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -congestion_iterations $grt_iterations
+# The last gasp phase sizes cells up even with the threshold swap as the only
+# move (42 cells at the top, run top-10), so it is skipped.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+  -skip_last_gasp
 
 # Slew by threshold swaps of the drivers
 # A few high-fanout nets end just over the 320 ps limit. Their drivers go
