@@ -76,5 +76,59 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after global placement"
 
+# Fixed AXI fields
+[[allow]]
+what = "constant_output"
+names = ["axi_rd_arlen", "axi_rd_arsize", "axi_rd_arburst", "axi_wr_awlen", "axi_wr_awsize", "axi_wr_awburst", "axi_wr_wstrb"]
+reason = "single-beat 64-byte INCR reads, four-beat 32-byte INCR writes with every strobe set"
+
+# Inputs the block does not use
+[[allow]]
+what = "unread_input"
+names = ["axi_rd_rlast", "test_mode"]
+reason = "every read is one beat, so rlast carries nothing; test_mode is for the tester, and the clock gates take scan_en as their test enable"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each pin clears its own domain's two-stage reset synchronizer, which releases on the second clock edge"
+
+# Commit handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request", "u_config_core.commit_acknowledge"]
+reason = "the commit request and acknowledge are levels, each through a two-stage synchronizer"
+
+# Synthesis merged core_alive into the write path's bready flop, which is
+# also high from the first cycle after the core reset, so the core's flag
+# goes by that name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_alive", "u_write_path.axi_wr_bready"]
+reason = "each domain's out-of-reset flag, through a two-stage synchronizer in the other domain"
+
+# Status flags to the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_core.configured", "u_frame_ctrl.frame_active", "u_config_core.latched_valid", "u_config_core.status_start_ignored", "u_config_core.status_read_error", "u_config_core.status_write_error"]
+reason = "STATUS bits kept in the core, one synchronizer each"
+
+# The SDC times every scan port on core_clk, so the chains on ring_clk
+# cross to it at their last flop. Nothing samples scan_out outside shift
+# mode, where both clocks run in phase.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+reason = "ring_clk scan chain ends at scan_out, which is only read in shift mode"
+
+# Shadow copy
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.*"]
+to = ["u_config_core.tentative_*"]
+reason = "ring writes to the shadow are refused while a commit is pending, and the copy's clock gate opens on the synchronized request and ring-alive flag"
+
 [power]
 workload = "test=workload"
