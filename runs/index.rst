@@ -5,8 +5,9 @@ Each run below has a record of what it showed and what followed. Timing is
 at SS with placement parasitics and ideal clocks, except ``tile-06`` and
 ``tile-07``, which were routed and timed with extracted parasitics at both
 corners, and ``top-08``, timed after the clock tree with propagated clocks
-and placement parasitics (hold at SS and FF), and ``top-09``, timed on the
-global route's parasitics.
+and placement parasitics (hold at SS and FF), ``top-09``, timed on the
+global route's parasitics, and ``top-10``, routed and timed with extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,16 @@ global route's parasitics.
      - 12 after 25 iterations; 0 after the design repair's reroute
      - not run
      - 1,347 repair buffers added
+   * - ``top-10``
+     - top
+     - global route (first route only), detailed route, threshold-swap
+       ECO, fill, GDS, full sign-off
+     - -541.3 (extracted, SS)
+     - -295,633
+     - -144.0 (SS), -117.3 (FF)
+     - 12 after 25 iterations; 0 route violations
+     - 418 markers in 5 rules on 282 of 1,408 windows; 17 LVS shorts
+     - 99,986 cells, 58.8%, die 630.7 x 213.3 um
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
