@@ -110,8 +110,11 @@ Findings on the plan
        to pockets at the tiles' east ends; with both removed, the global
        route stage's first route left 12 overflow in 7 GCells, none over a
        buffer, and in run ``top-09`` the reroute after the design repair
-       left none. The stage has not run to its end and nothing is detailed
-       routed, so this stays open
+       left none. In run ``top-10`` the top was detailed routed with no
+       violation left, but the cut is still short: the segment broadcast's
+       buffered nets detour around the tile rows on M2 and M3 (setup
+       -541.3 ps), and removing the supply stacks over the buffers costs a
+       23.5% IR drop and 401 DRC markers, so this stays open
    * - 11
      - Mirrored depth SRAMs turn their pins away from the band, and a 2 x 2
        color block faces pins to backs.
