@@ -234,3 +234,13 @@ The project's own scripts on the final databases and netlists:
    clock skew    core_clk 443.1 ps at SS (tile 63.9 ps)            FAIL (60 ps)
    power (TT)    idle 5.56 mW 4.2%, quarter 49.46 mW 37.6%,
                  full 131.55 mW, standard cells                    PASS
+   flat timing   both levels' final netlists and SPEF in one session FAIL (0 ps)
+                 mode   corner  setup WNS    setup TNS   hold WNS     hold TNS   ps
+                 func   slow       -564.7    -246657.5     -123.4     -12848.1
+                 func   fast       -219.2     -15064.6     -117.3     -30214.1
+                 shift  slow       5464.7          0.0      -18.1        -37.4
+                 shift  fast       5610.4          0.0      -52.2       -169.6
+
+Across the hierarchy the worst setup path is again the broadcast, from
+``u_gather_seq.seg_texels[291]`` to a texel register of tile 0's filter
+(-564.7 ps).
