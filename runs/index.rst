@@ -186,6 +186,7 @@ Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
 and ``bench-02`` (depth macro hand-over).
 
 The pictures ``lane_tile_place.png`` and ``frame_extrapolator_place.png``
-show ``tile-05`` and ``top-03``, and ``lane_tile_final.png`` the metal of
-the routed tile of ``tile-07``; ``make pictures`` draws them again from the
-placed databases and the tile's GDS.
+show ``tile-05`` and ``top-03``, ``lane_tile_final.png`` the metal of
+the routed tile of ``tile-07``, and ``frame_extrapolator_final.png`` the
+metal of the routed top of ``top-10``; ``make pictures`` draws them again
+from the placed databases and both levels' GDS.
