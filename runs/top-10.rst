@@ -189,7 +189,7 @@ top with the tile's GDS a few minutes. The flow's own routed report
 Sign-off
 --------
 
-``signoff run signoff/frame_extrapolator.toml --record`` took 35 minutes.
+``signoff run signoff/frame_extrapolator.toml --record`` took 35 to 40 minutes.
 The first run found the crossings and the fixed AXI fields unlisted in the
 top's configuration, which had never reached a final netlist before; the
 entries were written from the RTL and the final netlist and checked with
@@ -210,9 +210,12 @@ second full run is the one recorded in ``runs/signoff.csv``.
    FAIL  clocks       port_skew/func/SS/core_clk: 0.12957 ns (at most 0.047059)
                       slew/func/TT: 149.32 ps (at most 60), 100 of 17642 pins over
    FAIL  electrical   slew/func/SS: 2582 pins over, worst 1.313 ns; capacitance: 10 pins over
-   PASS  lock, placement, bench, design, equiv, coverage, gatesim, grid,
-         parasitics, macros, corners, power, mutants, exceptions, constrained,
-         sdc, routing, goals
+   PASS  lock, placement, bench, design, structure, equiv, crossings,
+         coverage, gatesim, grid, parasitics, macros, corners, power, mutants,
+         exceptions, constrained, sdc, routing, goals
+   OPEN  levels       lane_tile: build/signoff/lane_tile/report.json says OPEN
+   SIGNOFF FAIL frame_extrapolator (not signed off): 20 passed; failed: size, rtl,
+         ir, drc, lvs, slack, clocks, electrical; open: levels
 
 The DRC markers fall where the stage's known weak spots are: the M4
 markers at the two zero-capacity GCells at tile inputs, and the M6 and V7
