@@ -47,9 +47,9 @@ about 120 um each. The worst path:
      place28972 BUFx6f  236.2
    g_lane[0].u_lane_tile/seg_texels[96] at 1865.4 ps, slack -608.5 ps
 
-The guides of the buffered nets (``build/scratch`` script
-``net_layers.tcl``, guide boxes summed by layer, an over-count of a few
-GCells per via) show the detours:
+The guides of the buffered nets, read with a scratch script that is not
+committed (guide boxes summed by layer, an over-count of a few GCells per
+via), show the detours:
 
 .. code-block:: text
 
@@ -132,7 +132,8 @@ Where this run's stage database comes from
 
 To leave time for the detailed route in the same session, the stage was
 not run again through make with the new hook. Its database was written by
-a scratch script from ``grt_first.odb`` of the stopped start with the steps
+a script kept with this record (``runs/top-10-grt_from_first.tcl``) from
+``grt_first.odb`` of the stopped start with the steps
 that the new hook takes after the first route: the 24 pocket blockages
 removed, ``check_placement`` (passed), ``global_connect``, the stage's
 reports and ``write_db``; the stage's input hash was then set to the new
