@@ -1,15 +1,9 @@
 # Global route set-up at the top
 
 # Layer adjustments
-# With 0.25 on M3 to M7 the trial route of the placed top left 42 overflow
-# after 30 extra iterations of nearly three minutes each, in single GCells
-# at the mouth of the tile channel between columns 1 and 2 and beside the
-# splat buffers, while no layer was more than 49% used. With the lighter
-# cut below, 22 overflow were left after 40 iterations (run top-08), all
-# in GCells of zero capacity, which rip-up cannot change.
-foreach {layer adjustment} {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# The stage takes the shares of the level's settings (grt.tcl). Runs top-08
+# to top-13 set 0.3 on M2 and 0.15 above here; the revised RTL overflowed
+# with them (run top-13).
 
 # Supply via stacks over the splat buffers
 # The stacks where the M5 supply columns meet the M8 straps over the splat

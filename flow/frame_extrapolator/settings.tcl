@@ -30,7 +30,17 @@ set supply_top_layer M9
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.70
+# The standard cells take 21.6% of the free core, and at a target density
+# of 0.70 the placer packed the crossbar and the band register's
+# neighbourhood into the band's middle, where every horizontal wire of the
+# band must cross the splat buffers' column: the revised RTL's trial route of
+# the placed top (five iterations, the global route's adjustments) left 435
+# GCells over capacity, 358 at 0.40 and 372 at 0.50, and with the lighter
+# layer adjustments below 55 at 0.70 and 5 at 0.40. Setup after the scan
+# stage's repair, on the gather sequencer's carried candidate compare, was
+# +0.4 ps at 0.70, -32.9 ps at 0.50 and -45.4 ps at 0.40, so the target is
+# set between.
+set place_density 0.55
 
 # Scan
 set scan_chain_limit 250
@@ -72,7 +82,16 @@ set setup_margin 5
 set hold_margin 10
 
 # Global and detailed route
-set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Share of each layer's tracks that the global route keeps back for the
+# detailed router. At 0.3 on M2 and 0.15 above, the revised top's band was
+# over capacity at its cuts through the splat buffers, where only M6 crosses
+# a buffer: the trial route of the placed top left 358 GCells over capacity
+# after five iterations at a target density of 0.40, 5 with 0.2 on M2 and
+# 0.1 above, and 31 with 0.3 on M2 and 0.05 above; with the clock tree and
+# its hold buffers (top-13's tree stage), 727 and 196. M2 keeps the larger
+# share for the cells' pin access. The global route's repairs and the routed
+# repair's incremental routes use the same shares.
+set layer_adjustments {M2 0.2 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set grt_iterations 100
 set route_iterations 64
 
