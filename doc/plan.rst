@@ -934,6 +934,12 @@ Scan
 Full scan, with chains of at most 250 flops and one clock per chain. The flow
 swaps flops for scan flops and stitches them by placement. The tile has its
 own chains and ports; the top connects them to its ports on the south edge.
+At the top, once the clock tree is built, each chain takes its flops again
+leaf net by leaf net (the leaf nets in the order in which the chain first
+reached them, the flops of one leaf in their old order), so that most shift
+paths start and end on one leaf buffer and need no hold buffer; a flop fed
+from the flop before it stays behind it, so no chain ends on a
+synchronizer's first stage. Chains keep their flops, ports and lengths.
 In ``shift`` mode both clocks run at 10 ns and case analysis holds
 ``scan_en`` and ``test_mode`` at 1.
 
@@ -1354,7 +1360,7 @@ Settings by stage
        splat buffer, no horizontal strap below M8
    * - place
      - signals on M2 to M6, clocks on M4 to M6, density 0.70
-     - signals on M2 to M7, clocks on M4 to M7, density 0.70
+     - signals on M2 to M7, clocks on M4 to M7, density 0.55
    * - scan
      - at most 250 flops a chain, SLVT at most 25% after recovery
      - as the tile
@@ -1364,15 +1370,15 @@ Settings by stage
        buffer chains that balance it (below)
      - a clock buffer per SRAM and tile and a clock gate clone per leaf
        cluster before the tree; the tree as at the tile, without a
-       non-default rule, then buffer chains on both clocks
+       non-default rule, then buffer chains on both clocks; scan chains
+       reordered by leaf net
    * - grt
      - cuts of 0.4 on M2 and 0.25 above, full routes after each repair
-     - cuts of 0.3 on M2 and 0.15 above, one full route of 25 overflow
-       iterations, then incremental routes after each repair; the supply
-       stacks over the splat buffers removed and the pockets at the tiles'
-       east ends closed; overflow left after the iterations is kept, and
-       more than 40 GCells over capacity stop the stage; legalization may
-       move a repair buffer up to 120 um along the rows and 60 um across
+     - cuts of 0.2 on M2 and 0.1 above, one full route of 25 overflow
+       iterations and no repair on its parasitics (the tree stage's repairs
+       stand); the supply stacks over the splat buffers kept, the pockets at
+       the tiles' east ends closed; overflow left after the iterations is
+       kept, and more than 40 GCells over capacity stop the stage
 
 Synthesis flattens each level. Kept as modules, the constant columns of the
 truncated products stopped at the carry-save trees and left over 2,000 tie
