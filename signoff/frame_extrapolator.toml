@@ -100,12 +100,13 @@ scheme = "synchroniser"
 from = ["u_ring_node.commit_request", "u_config_core.commit_acknowledge"]
 reason = "the commit request and acknowledge are levels, each through a two-stage synchronizer"
 
-# Synthesis merged core_alive into the write path's bready flop, which is
-# also high from the first cycle after the core reset, so the core's flag
-# goes by that name.
+# Out-of-reset flags. Since the RTL revision the ring's flag is the ring
+# reset synchronizer's output itself, and the core's is its own register
+# (run top-14: the entry for the frozen RTL's flag registers matched
+# nothing).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.ring_alive", "u_write_path.axi_wr_bready"]
+from = ["u_config_core.core_alive", "u_ring_reset.rst_n_sync"]
 reason = "each domain's out-of-reset flag, through a two-stage synchronizer in the other domain"
 
 # Status flags to the ring
