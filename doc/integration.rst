@@ -12,10 +12,11 @@ extrapolator specification). These notes give what the SoC needs around the
 block.
 
 Unless a figure names another run, the layout figures below are those of
-run ``top-12`` with its tile ``tile-08``, the last rebuild of both levels
-from a clean checkout. The RTL revision after the freeze (specification,
-RTL freeze) keeps both outlines and the tile's pin edge, and the release
-run will restate the timing and power figures for it.
+run ``top-12`` with its tile ``tile-08``. The RTL revision after the freeze
+(specification, RTL freeze) keeps both outlines and the tile's pin edge;
+run ``top-14`` (with ``tile-11``) is the first rebuild of both levels of the
+revised RTL from a clean checkout, and the open items below give its
+figures.
 
 Outline and pins
 ----------------
@@ -86,9 +87,10 @@ The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add: 1% inside a tile and 2% at the top, counted from the M9
 pins, which the analysis takes as ideal sources. The SoC's own drop to the
 M9 pins comes on top of these 3%. The analysis counts each SRAM at 3 mW
-(256x128), 2 mW (64x256) or 1 mW (64x64). In ``top-12`` the top misses its
-share at the splat buffer ``g_bank[0].g_set[1]``, with 3.92% on VDD and
-4.06% on VSS, and the tile meets its own.
+(256x128), 2 mW (64x256) or 1 mW (64x64). The routed top of ``top-14``
+meets its share with 1.83% on VDD and 1.88% on VSS (``top-12``, on the
+earlier grid, read 3.92% and 4.06% at the splat buffer
+``g_bank[0].g_set[1]``), and the tile meets its own.
 
 Clocks
 ------
@@ -317,9 +319,8 @@ Open items
 ----------
 
 These stand in the project's pending list with the figures of their runs.
-The RTL revision answers the reset path, the pose broadcast, the depth
-compare and review cases 12 and 13, and the release run will show which of
-the layout items remain.
+Run ``top-14`` is ``make signoff`` from a clean checkout of the revised
+RTL (commit ``f22c095``): the tile signs off, the top does not.
 
 .. list-table::
    :header-rows: 1
@@ -328,50 +329,38 @@ the layout items remain.
      - figure
      - run
    * - top setup and hold, func
-     - setup -112.0 ps at SS (144 of 50,277 endpoints, TNS -2.99 ns), the
-       worst from the core reset stage to the gather's root clock gate
-       enable, then the splat banks' read-modify-write paths (-65.2 ps);
-       hold -14.4 ps at SS, -4.5 ps at TT and -10.2 ps at FF
-     - ``top-12``
+     - setup -163.7 ps at SS (398 of 53,438 endpoints, TNS -28.0 ns), the
+       worst inside the gather sequencer (the carried candidate and the
+       lanes' candidate chain in one cycle across the band); hold -65.4 ps
+       at SS, -51.4 ps at TT and -49.0 ps at FF, at scan input ports
+     - ``top-14``
    * - flat timing of both levels
-     - setup -217.8 ps and hold -14.5 ps in func at SS, hold -21.4 ps in
-       func at FF and -7.5 ps in shift at FF; the worst setup path runs from
-       frame control's pose register into lane 2
-     - ``top-12``
+     - setup -163.7 ps and hold -50.2 ps in func at SS, hold -34.3 ps in
+       func at FF; shift passes
+     - ``top-14``
    * - top slew
-     - 199 pins over the 320 ps limit at SS (worst 636 ps), 178 at TT, 219
-       at FF
-     - ``top-12``
+     - 122 pins over the 320 ps limit at SS (worst 397.5 ps, on the scan
+       enable's tree), 104 at TT, 117 at FF
+     - ``top-14``
    * - top clocks
-     - port-register skew of ``core_clk`` 60.3 ps at SS (at most 47.1 ps);
-       clock slew 173.5 ps at TT (at most 60 ps) at 189 of 18,804 pins
-     - ``top-12``
+     - port-register skew and clock slew: see ``top-14`` (``top-12``: 60.3
+       ps against 47.1 ps, and 173.5 ps of slew at TT)
+     - ``top-14``
    * - top clock skew (the project's own limit of 60 ps)
-     - 387.6 ps at SS, about 200 ps of it from the reset stages
-     - ``top-12``
-   * - top IR drop
-     - 3.92% on VDD and 4.06% on VSS, at most 2% at the top
-     - ``top-12``
+     - 138.9 ps at SS on the final database
+     - ``top-14``
    * - top DRC
-     - 406 M6.W.2 markers on the landings of the supply stacks from M5 to
-       M8, and 31 V7.M7.EN.1 over the east end
-     - ``top-12``
+     - see ``top-14`` (``top-12``: 406 M6.W.2 and 31 V7.M7.EN.1)
+     - ``top-14``
    * - top global route
-     - the stage makes no repair on the route's parasitics; the repair on
-       the routed top judges its new buffers by wire load and missed its
-       own setup estimate by 200 ps
-     - ``top-10``, ``top-12``
-   * - tile slew
-     - 8 pins of one 98-load net over the 320 ps limit at FF by at most
-       0.7 ps
-     - ``tile-08``
+     - the first route converges (none over capacity after 13
+       iterations), but the stage still makes no repair on the route's
+       parasitics
+     - ``top-14``
    * - tile clock skew (the project's own limit of 60 ps)
-     - 63.9 ps at SS
-     - ``tile-08``
+     - 62.9 ps at SS
+     - ``tile-11``
    * - review case 12
      - rounding the window origin to 8 pixels can use up the 4-pixel
        parallax margin
-     - design review
-   * - review case 13
-     - holes at a tile's left edge are not filled from the previous tile
      - design review

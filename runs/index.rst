@@ -7,9 +7,9 @@ at SS with placement parasitics and ideal clocks, except ``tile-06`` and
 corners, and ``top-08``, timed after the clock tree with propagated clocks
 and placement parasitics (hold at SS and FF), ``top-09``, timed on the
 global route's parasitics, ``top-10`` to ``top-12``, ``tile-08`` and
-``tile-09``, routed and timed with extracted parasitics, and ``top-13``,
-timed after the clock tree with propagated clocks and placement
-parasitics.
+``tile-09``, ``tile-11`` and ``top-14``, routed and timed with extracted
+parasitics, and ``top-13``, timed after the clock tree with propagated
+clocks and placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +241,26 @@ parasitics.
      - 133 after 25 iterations
      - not run
      - 109,083 cells after the tree, 60.0%, die 632.9 x 213.8 um
+   * - ``tile-11``
+     - tile
+     - routed, sign-off (clean checkout of ``f22c095``, ``make signoff``):
+       SIGNOFF PASS, 27 checks
+     - +10.3
+     - 0
+     - +4.1
+     - none
+     - none beyond a stock block's
+     - 27,428 cells synthesized, 69.0% routed, die 110.6 x 56.2 um
+   * - ``top-14``
+     - top
+     - routed, sign-off (clean checkout of ``f22c095``, ``make signoff``):
+       SIGNOFF OPEN
+     - -163.7
+     - -28,025
+     - -65.4 (SS), -49.0 (FF)
+     - 0 after 13 iterations
+     - see ``top-14``
+     - 110,715 cells final, 60.1%, die 632.9 x 213.8 um
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -249,8 +269,12 @@ Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
 and ``bench-02`` (depth macro hand-over).
 
 The pictures ``lane_tile_place.png`` and ``frame_extrapolator_place.png``
-show ``tile-05`` and ``top-11`` (``top-12`` placed the same),
-``lane_tile_final.png`` the metal of the routed tile of ``tile-07`` (the same
-in ``tile-08``), and ``frame_extrapolator_final.png`` the metal of the
-routed top of ``top-12``; ``make pictures`` draws them again
-from the placed databases and both levels' GDS.
+show ``tile-05`` and ``top-14``, ``lane_tile_final.png`` the metal of the
+routed tile of ``tile-07`` (the same in ``tile-08``), and
+``frame_extrapolator_final.png`` the metal of the routed top of
+``top-14``; ``make pictures`` draws them again from the placed databases
+and both levels' GDS (the top's two from ``top-14``'s build with the
+target's own commands, into a folder outside the checkout).
+
+``tile-11`` and ``top-14`` are one ``make signoff`` from a clean checkout;
+``top-14`` records both.

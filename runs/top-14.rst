@@ -1,0 +1,225 @@
+top-14: the revised top routed, from a clean checkout
+=====================================================
+
+``make signoff`` from a clean clone of commit ``f22c095`` beside the
+project's lock, with the build folder empty, started at 08:34 and run on
+the machine's 15 cores beside a few trial routes. Both levels were built
+from their sources; the tile of this run is ``tile-11``. The run is the
+candidate for release 1.0 (``doc/release.rst``).
+
+What changed since ``top-13``
+-----------------------------
+
+Three changes, each judged on a trial route of the placed top (five
+overflow iterations with the stage's layer shares) before the run:
+
+- Placement density. The standard cells take 21.6% of the free core,
+  and at a target density of 0.70 the placer packed the crossbar and the
+  band register's neighbourhood into the middle of the band. The revised
+  RTL's placement left 435 GCells over capacity in the trial (the frozen
+  RTL's 77), at 0.50 372 and at 0.40 358. Setup after the scan stage's
+  repair was +0.4 ps at 0.70, -32.9 ps at 0.50 and -45.4 ps at 0.40, all on
+  the gather sequencer's carried candidate compare, so the target is
+  0.55.
+- Layer shares held back for the detailed router. The trial routes that
+  traced the congestion (cuts across the band at x 160 to 320 um) showed
+  the revision adding about 10 to 30% to the horizontal demand across the
+  band's middle: the crossbar's own logic crossing x = 200 um in 379 nets
+  against 153 on the frozen RTL, the gather sequencer's carried
+  candidates, the pose chain and the column resets. At every cut through
+  a splat buffer only M6 crosses the buffer. With 0.2 of M2 and 0.1 of M3
+  to M7 held back (0.3 and 0.15 before) the trial left 5 GCells at 0.40
+  and 55 at 0.70, and 196 on top-13's tree stage (727 before).
+- Scan chains reordered by leaf net after the clock tree (plan, Scan).
+
+The run
+-------
+
+.. code-block:: text
+
+   lane_tile           synthesis 86 s, place 117 s, scan 23 s, cts 169 s,
+                       grt 369 s, route 1,536 s, repair 13 s, eco 61 s,
+                       finish 9 s, views 145 s
+   frame_extrapolator  synthesis 95 s, place 803 s, scan 79 s, cts 893 s,
+                       grt 1,023 s, route 2,919 s, repair_extract 80 s,
+                       repair 502 s, repair_route 3,982 s (every net), eco
+                       538 s, eco_apply 22 s, finish 112 s, final_func
+                       169 s, ...
+   make -j2 tile-final top-final: 12,922 s
+
+The tile came out as ``tile-09`` to the figure (setup +10.3 ps, hold
++4.1 ps in the flow's final report; 1,270 hold endpoints and 1,504 hold
+buffers at its tree stage).
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup after the scan stage's repair was +2.7 ps (placement parasitics). A
+trial route of the placed top left 4 GCells over capacity after five
+iterations.
+
+.. code-block:: text
+
+   macro clocks: 30 SRAMs and tiles behind a clock buffer of their own
+   clock gates: 1281 clones
+   clock balance core_clk pass 1: 19159 sinks, min 298.1, 1% 384.8, 99% 559.1, max 697.5 ps
+   clock balance core_clk pass 1: 633 branches early, 2229 buffers
+   clock balance core_clk pass 6: 19159 sinks, min 670.0, 1% 678.8, 99% 711.0, max 715.0 ps
+   scan reorder: 80 chains, shift links on one leaf net 5077 before, 13688 after;
+     655 flops kept behind their source, 14 buffers left without a load removed
+   [INFO RSZ-0046] Found 6642 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 13348 hold buffers.
+   worst slack max -49.4, tns max -591.8, worst slack min 4.7
+
+.. list-table:: Clock tree stage (placement parasitics, SS for setup)
+   :header-rows: 1
+
+   * - figure
+     - ``top-13``
+     - ``top-14``
+   * - hold endpoints found, hold buffers inserted
+     - 13,059, 16,668 (the 20% limit)
+     - 6,642, 13,348
+   * - hold after the stage
+     - -37.9 ps
+     - +4.7 ps
+   * - setup after the stage
+     - -27.4 ps (TNS -241.7 ps)
+     - -49.4 ps (TNS -591.8 ps)
+
+Reordering the chains halved the hold endpoints and let the hold repair
+finish within its limit, but the repair still put in thousands of
+buffers, two for each endpoint on average: the balancing pads every
+top-level branch with its own buffer chain up to the tiles' insertion
+(the target is the latest macro, 697.5 ps, against 559.1 ps for the 99th
+percentile of the registers), and the 5% on-chip variation on those
+unshared chains is what the remaining shift and functional paths between
+leaves, and the input ports, lose.
+
+The worst setup path at the stage runs from the ``axi_wr_wready`` port
+(470 ps of input delay, the AXI budget) through the write path's enable
+logic to the 14 clones of a second-level clock gate
+(``_114223__clone_12``). The logic sits at x 503 um beside the
+``axi_wr_wvalid`` register, while the port is at x 626 um and the clones
+at x 550 to 600 um, and the clones' clock arrives 166 ps before the
+registers' mean, which the port budget counts from.
+
+Global and detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   congestion after 5, 10 iterations: 85, 6 GCells; none after 13
+   M2   2057244   686162   33.35%   0 / 0 / 0
+   M4   2169717   854120   39.37%   0 / 0 / 0
+   M6   2033833   676391   33.26%   0 / 0 / 0
+   Total           3855399  28.89%   0 / 0 / 0
+   global route: 0 GCells over capacity, 0 of them with zero capacity
+   worst slack max -153.8, tns max -123518.0, worst slack min -79.7 (global route parasitics)
+
+The detailed route took 2,919 s at 14 threads and left no violation.
+
+Repair, ECO and final timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   as routed: slew violations 590, capacitance violations 0
+   worst slack max -212.0, tns max -152932.7, worst slack min -64.9, tns min -18713.3
+   [INFO RSZ-0046] Found 1875 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4280 hold buffers.
+   after repair (routed parasitics, estimates on changed nets): slew violations 130
+   worst slack max -148.8, tns max -15315.7, worst slack min 10.0
+   repair route (changed): [ERROR DRT-1231] Pin u_read_feeder.skid_data\[167\]$_DFFE_PP_/SE
+     does not have access point (40% into the first iteration)
+   repair route (all): wires taken off 99863 of 113599 nets, 0 violations left, 3,982 s
+   before the ECO: worst slack max -304.3, tns max -68874.1, worst slack min -4.2
+   eco: 1,325 threshold swaps (VTSwapSpeed), 66 cells resized for slew, 141 slew violations left
+   after the ECO: worst slack max -163.7, tns max -32223.9, worst slack min -4.2
+   final report (func, each corner's SPEF): setup -163.7 ps (TNS -28,024.8 ps),
+     hold -64.4 ps (TNS -1,361.6 ps); design area 79,114 um2, 60% utilization
+
+The changed nets' route stopped on a pin that no repair had touched
+(DRT-1231), as the stage's comment expects, and every net was routed
+again. The next step for the stage is to add the reported pin's net to
+the changed ones and run the changed nets again before falling back to
+every net.
+
+The worst setup path after routing runs inside the gather sequencer, from
+``group_address[2]`` to ``running_left[1]``: the row's carried candidate
+(a 16-way choice by ``group_row``, fanout 59 on the address bit) and then
+the eight lanes' candidate chain, whose cells follow the lanes' entries
+along the band. At the route stage three of its nets alone cost 170.7,
+178.6 and 158.1 ps, one of them 162.7 um long (HPWL) into an ``AO21x1``.
+The placement estimate had passed this path (+2.7 ps after the scan stage,
+and the tree stage's worst was elsewhere). It is a one-cycle path across
+the band that the revision lengthened at its start; pipelining it is an
+RTL change, not made here.
+
+Sign-off and the project's own scripts
+--------------------------------------
+
+``tile-11``: SIGNOFF PASS, 27 checks passed (setup +10.3 ps, hold +4.1 ps,
+5.55 mW on the workload; not applicable: frozen, macros, antenna, rebuilt,
+levels, faults, record), as ``tile-09``.
+
+``top-14`` (``signoff run signoff/frame_extrapolator.toml --record``):
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, bench, structure, equiv, grid,
+         coverage, mutants, macros, parasitics, corners, power, gatesim,
+         lvs, rtl
+   FAIL  crossings    6 of 8 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        35 of 42 items passed
+   FAIL  ir           2 of 3 items passed (only the pending row: nothing fails under it)
+   FILL_SIGNOFF
+
+- Crossings: two unlisted crossings, the out-of-reset flags of the revised
+  RTL (``u_config_core.core_alive`` into the ring's synchronizer and
+  ``u_ring_reset.rst_n_sync`` into the core's), and the entry written for
+  the frozen RTL's flag registers matched nothing. The top's sign-off had
+  not run on the revised RTL before (``top-13`` stopped at global route,
+  and CI runs only the function checks). The entry now names the revised
+  sources (commit ``526ed77``); ``signoff run ... --only crossings`` on this
+  build with it: ``PASS crossings 8 of 8 items passed``.
+- Slack: setup -163.7 ps at SS in func (398 of 53,438 endpoints, 28.04 ns
+  in all), the gather sequencer path above; hold -65.4 ps at SS (34
+  endpoints), -51.4 ps at TT (52) and -49.0 ps at FF (68), in both modes,
+  from ``scan_in[136]`` into a crossbar FIFO flop's SI and from
+  ``scan_in[94]`` into lane 5's scan input.
+- Electrical: 122 pins over the 320 ps slew limit at SS (worst 397.5 ps at
+  ``u_gather_seq.u_gate.u_icg_clone_44/SE``, on the scan enable's tree),
+  104 at TT and 117 at FF (worst 415 ps at ``clone52449/A``); no
+  capacitance miss.
+- Static IR drop: 1.83% on VDD and 1.88% on VSS (at most 2%), from the
+  check's ``VDD.log`` and ``VSS.log``; ``top-12`` read 3.92% and 4.06% on
+  the old grid. The check fails only because the pending row for it was
+  still listed; the row goes.
+
+.. code-block:: text
+
+   PASS clock gates: frame_extrapolator final.odb, 99.5% of 19835 flops behind a clock gate
+   PASS SLVT share: frame_extrapolator final.odb, 8.6% of 110715 cells SLVT
+   PASS utilization: frame_extrapolator final.odb, 60.1% (start 56%), at most 70%
+   FAIL clock skew: lane_tile final.odb, core_clk 62.9 ps at slow, at most 60 ps
+   FAIL clock skew: frame_extrapolator final.odb, core_clk 138.9 ps at slow, at most 60 ps
+     core_clk slow 19113 registers, 672.5 to 811.5 ps, mean 726.9 ps; fast 400.4 to 512.4 ps
+   FAIL flat timing: worst slack -163.7 ps (setup func slow)
+     func slow setup -163.7 (TNS -29249.8), hold -50.2; func fast hold -34.3;
+     shift slow and fast pass
+     across a tile, setup func slow: -98.11 ps from u_gather_seq.gather_valid to
+       g_lane[0].u_lane_tile/u_root_gate.u_icg
+     across a tile, hold func fast: -34.3 ps from scan_in[94] to
+       g_lane[5].u_lane_tile/u_filter.texel10[22]
+
+The scan shift simulation passed on both levels' final netlists
+(``make scan``), with the top's chains in their new order, and so did the
+four-state check. FILL_OWN
+
+The top's own clock skew was 44.1 ps at the tree stage of ``top-13`` and
+is 138.9 ps after routing here: the balancing reads placement estimates,
+and the routed tree spreads the arrivals by about three times that. The
+five worst boundary paths were not compared between the flat and the
+hierarchical report in this run.
