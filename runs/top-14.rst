@@ -169,12 +169,19 @@ levels, faults, record), as ``tile-09``.
 
    PASS  lock, size, placement, design, bench, structure, equiv, grid,
          coverage, mutants, macros, parasitics, corners, power, gatesim,
-         lvs, rtl
+         lvs, rtl, routing, exceptions, constrained, sdc, levels, goals
    FAIL  crossings    6 of 8 items passed
    OPEN  electrical   7 of 13 items passed
    OPEN  slack        35 of 42 items passed
    FAIL  ir           2 of 3 items passed (only the pending row: nothing fails under it)
-   FILL_SIGNOFF
+   OPEN  clocks       13 of 16 items passed
+   FAIL  drc          3 of 4 items passed (only the pending row: nothing fails under it)
+   SIGNOFF FAIL frame_extrapolator (not signed off): 23 passed; failed: crossings, ir, drc;
+     open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The recorded figures (``runs/signoff.csv``): 73,489 synthesized cells,
+cell area 16,366.1 um2, wire length 2.244 m, 108,050 timed endpoints, and
+233.2 mW of workload power (``top-12``: 219.8 mW).
 
 - Crossings: two unlisted crossings, the out-of-reset flags of the revised
   RTL (``u_config_core.core_alive`` into the ring's synchronizer and
@@ -197,6 +204,16 @@ levels, faults, record), as ``tile-09``.
   check's ``VDD.log`` and ``VSS.log``; ``top-12`` read 3.92% and 4.06% on
   the old grid. The check fails only because the pending row for it was
   still listed; the row goes.
+- DRC: no marker outside the classes that stock blocks break too, on the
+  282 of 1,408 windows that the deck ran on (``top-12``: 406 M6.W.2 on the
+  supply stacks' M6 landings and 31 V7.M7.EN.1 over the east end). The
+  check fails only on its stale pending row, which goes.
+- Clocks: port-register skew of ``core_clk`` 83.8 ps at SS (at most
+  47.1 ps; 62 of 1,549 port registers over, the worst a crossbar FIFO flop
+  at 810.8 ps against the mean of 726.9 ps), 71.3 ps at TT and 62.6 ps at
+  FF (17 over each). Clock slew passes at every corner (``top-12``: 173.5
+  ps at TT on 189 pins).
+- Routing, levels (both levels' limits), size and the die-area goal pass.
 
 .. code-block:: text
 
@@ -216,7 +233,11 @@ levels, faults, record), as ``tile-09``.
 
 The scan shift simulation passed on both levels' final netlists
 (``make scan``), with the top's chains in their new order, and so did the
-four-state check. FILL_OWN
+four-state check. The power step (idle, quarter and full load from the
+testbench on the final netlists) and the views and their read-back had
+not finished when this record was written, and the session ended with
+them running, so neither has a figure from this run; the power figures in
+the README stay those of ``top-12``.
 
 The top's own clock skew was 44.1 ps at the tree stage of ``top-13`` and
 is 138.9 ps after routing here: the balancing reads placement estimates,
