@@ -44,7 +44,7 @@ The run
                        grt 1,023 s, route 2,919 s, repair_extract 80 s,
                        repair 502 s, repair_route 3,982 s (every net), eco
                        538 s, eco_apply 22 s, finish 112 s, final_func
-                       169 s, ...
+                       169 s, final_shift 127 s
    make -j2 tile-final top-final: 12,922 s
 
 The tile came out as ``tile-09`` to the figure (setup +10.3 ps, hold
