@@ -216,8 +216,9 @@ Candidate run
 ``make signoff`` ran once from a clean checkout of commit ``f22c095``
 (runs ``tile-11`` and ``top-14``, 26 December 2026). The flow of both
 levels took 12,922 s. The tile gave SIGNOFF PASS with 27 checks; the top
-gave SIGNOFF OPEN, with setup -163.7 ps and hold -65.4 ps at SS, 122 slew
-pins, and a crossings entry that still named the frozen RTL's flags (now
+gave SIGNOFF FAIL with 23 checks passed: setup -163.7 ps and hold -65.4 ps
+at SS, 122 slew pins, port-register skew 83.8 ps, two pending rows that no
+longer failed (static IR drop and DRC now pass), and a crossings entry that still named the frozen RTL's flags (now
 corrected, ``526ed77``). Of the project's own scripts the four-state check
 and the scan shift simulation passed, and clock skew (both levels) and
 flat timing failed; the run records the rest. Release 1.0 was therefore

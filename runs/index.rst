@@ -254,7 +254,7 @@ clocks and placement parasitics.
    * - ``top-14``
      - top
      - routed, sign-off (clean checkout of ``f22c095``, ``make signoff``):
-       SIGNOFF OPEN
+       SIGNOFF FAIL, 23 checks passed
      - -163.7
      - -28,025
      - -65.4 (SS), -49.0 (FF)
