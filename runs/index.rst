@@ -259,7 +259,7 @@ clocks and placement parasitics.
      - -28,025
      - -65.4 (SS), -49.0 (FF)
      - 0 after 13 iterations
-     - see ``top-14``
+     - none beyond a stock block's (282 windows)
      - 110,715 cells final, 60.1%, die 632.9 x 213.8 um
 
 The power of the placed netlists at idle, quarter and full load is in
