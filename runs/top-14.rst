@@ -234,10 +234,22 @@ cell area 16,366.1 um2, wire length 2.244 m, 108,050 timed endpoints, and
 The scan shift simulation passed on both levels' final netlists
 (``make scan``), with the top's chains in their new order, and so did the
 four-state check. The power step (idle, quarter and full load from the
-testbench on the final netlists) and the views and their read-back had
-not finished when this record was written, and the session ended with
-them running, so neither has a figure from this run; the power figures in
-the README stay those of ``top-12``.
+testbench on the final netlists) failed: the benches passed on the
+netlists (idle, quarter and workload windows), but OpenSTA's ``read_saif``
+stopped at the first name holding a '/' (``POWER FAIL``, ``power: sta
+failed``). The splat banks' key compare is kept as a module, and its 704
+nets and their cells keep names such as ``u_key_compare/_088_`` in the
+flattened netlist. The power script now leaves such nets and cells out of
+the activity (commit after ``f22c095``; escaping the '/' did not help).
+With that filter the idle run's activity of this build was read: 1,169,143
+pins annotated, 2,400 not, and OpenSTA's total for the idle window came to
+122.1 mW (115.2 mW internal). That is one run of the report, not the power
+check's figure: the check's idle and quarter-load ratios need the full-load
+run as well, which was not repeated before the session ended. Against
+sign-off's own workload power of 233.2 mW it would be far over the 15%
+limit, which points at the clock network (the balancing's 2,229 chain
+buffers and the gate clones run at every edge); this is not yet shown.
+The views step did not start before the session ended.
 
 The top's own clock skew was 44.1 ps at the tree stage of ``top-13`` and
 is 138.9 ps after routing here: the balancing reads placement estimates,

@@ -281,9 +281,38 @@ def window_activity(before, after, output, window_ps, macros):
                 lines.append(line_after)
     if stack or in_net:
         raise PowerError(f"{after} ends inside a scope")
+    lines = without_slashed_names(lines)
     with open(output, "w") as result:
         result.writelines(lines)
     return clock_toggles, sram_high
+
+
+def without_slashed_names(lines):
+    """The activity lines less every net and instance whose name holds a '/'.
+
+    A module kept in the netlist (the splat banks' key compare) leaves names
+    such as u_key_compare/_088_ in the flattened netlist, and OpenSTA's
+    read_saif stops at the first of them (run top-14), escaped or not. Such
+    nets and cells go unannotated, and the annotated share counts them.
+    """
+    kept = []
+    skip_depth = 0
+    for line in lines:
+        depth_change = line.count("(") - line.count(")")
+        if skip_depth:
+            skip_depth += depth_change
+            continue
+        instance = INSTANCE.match(line)
+        net = NET.match(line.rstrip("\n"))
+        if instance and "/" in instance.group(2):
+            skip_depth = depth_change
+            continue
+        if net and "/" in net.group(2):
+            continue
+        kept.append(line)
+    if skip_depth:
+        raise PowerError("activity ends inside a left-out instance")
+    return kept
 
 
 def activity_runs(binary, period, work, macros, only=None):
