@@ -220,7 +220,8 @@ gave SIGNOFF FAIL with 23 checks passed: setup -163.7 ps and hold -65.4 ps
 at SS, 122 slew pins, port-register skew 83.8 ps, two pending rows that no
 longer failed (static IR drop and DRC now pass), and a crossings entry that still named the frozen RTL's flags (now
 corrected, ``526ed77``). Of the project's own scripts the four-state check
-and the scan shift simulation passed, and clock skew (both levels) and
-flat timing failed; the run records the rest. Release 1.0 was therefore
+and the scan shift simulation passed, and clock skew (both levels), flat
+timing and power failed (the power script could not read names with a '/',
+fixed since); the views step did not finish. Release 1.0 was therefore
 not made: no ``signoff run --release`` was run, no commit is named 1.0,
 and the placeholders above stay open.
