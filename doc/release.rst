@@ -222,6 +222,8 @@ longer failed (static IR drop and DRC now pass), and a crossings entry that stil
 corrected, ``526ed77``). Of the project's own scripts the four-state check
 and the scan shift simulation passed, and clock skew (both levels), flat
 timing and power failed (the power script could not read names with a '/',
-fixed since); the views step did not finish. Release 1.0 was therefore
+fixed since), and the views of both levels were written and read back
+within 0.0 ps of the flow's figures; ``make signoff`` counted 5 steps
+passed and 3 failed. Release 1.0 was therefore
 not made: no ``signoff run --release`` was run, no commit is named 1.0,
 and the placeholders above stay open.

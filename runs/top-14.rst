@@ -249,7 +249,27 @@ run as well, which was not repeated before the session ended. Against
 sign-off's own workload power of 233.2 mW it would be far over the 15%
 limit, which points at the clock network (the balancing's 2,229 chain
 buffers and the gate clones run at every edge); this is not yet shown.
-The views step did not start before the session ended.
+
+The views step then wrote and read back the hand-off views of both levels
+(999 s): ``VIEWS CHECK PASS``, every figure within 0.0 ps of the flow's.
+
+.. code-block:: text
+
+   frame_extrapolator abstract: 632.880 x 213.840 um, 1412 signal pins
+   frame_extrapolator physical netlist: 337600 cells, 226855 of them fill, decap and taps,
+     110745 in the logical netlist; VDD on 337600 pins, VSS on 337600
+   level               mode   check    views ps   flow ps   apart
+   lane_tile           func   setup        10.3      10.3    +0.0
+   lane_tile           func   hold          4.1       4.1    +0.0
+   lane_tile           shift  setup      9060.8    9060.8    +0.0
+   lane_tile           shift  hold         14.0      14.0    +0.0
+   frame_extrapolator  func   setup      -163.7    -163.7    +0.0
+   frame_extrapolator  func   hold        -64.4     -64.4    +0.0
+   frame_extrapolator  shift  setup      5433.6    5433.6    +0.0
+   frame_extrapolator  shift  hold        -52.3     -52.3    +0.0
+
+``make signoff`` ended with ``5 passed, 3 failed`` (failed: checks, power,
+signoff_top; passed: flow, signoff_tile, fourstate, scan, views).
 
 The top's own clock skew was 44.1 ps at the tree stage of ``top-13`` and
 is 138.9 ps after routing here: the balancing reads placement estimates,
