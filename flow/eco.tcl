@@ -13,18 +13,21 @@ set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
 source flow/corners.tcl
 read_db $build/repair.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set_propagated_clock [all_clocks]
 
 # Extracted timing before the ECO
+# The constraints are read after the parasitics, since their port budgets
+# pick the register nearest the mean clock arrival when they are read
+# (flow/repair.tcl).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_before.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 puts "before the ECO"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

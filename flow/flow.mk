@@ -104,22 +104,13 @@ $(flow_root)/$(1)/route.hash: $(flow_root)/$(1)/grt.odb flow/route.tcl $(2) flow
 $(flow_root)/$(1)/route.odb: $(flow_root)/$(1)/route.hash
 	$$(call run_route_stage,$(1),route,flow/route.tcl)
 
-$(flow_root)/$(1)/repair.hash: $(flow_root)/$(1)/route.odb flow/repair_extract.tcl flow/repair.tcl flow/repair_route.tcl flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
+$(flow_root)/$(1)/repair.hash: $(flow_root)/$(1)/route.odb flow/repair_extract.tcl flow/repair.tcl flow/repair_route.tcl flow/repair_route.sh flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
 	$$(hash_inputs)
 $(flow_root)/$(1)/repair.odb: $(flow_root)/$(1)/repair.hash
 	$$(call run_route_stage,$(1),repair_extract,flow/repair_extract.tcl)
 	$$(call run_route_stage,$(1),repair,flow/repair.tcl)
 	@echo "$(1) repair_route"
-	@start=$$$$(date +%s); \
-	if FX_LEVEL=$(1) FX_ROUTE_NETS=changed $$(call route_openroad,$(1)) flow/repair_route.tcl > $(flow_root)/$(1)/repair_route.log 2>&1; then \
-	  echo "$(1) repair_route (changed nets): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt; \
-	else \
-	  tail -5 $(flow_root)/$(1)/repair_route.log; echo "$(1) repair_route: the changed nets failed, every net is routed again"; \
-	  mv $(flow_root)/$(1)/repair_route.log $(flow_root)/$(1)/repair_route_changed.log; \
-	  FX_LEVEL=$(1) FX_ROUTE_NETS=all $$(call route_openroad,$(1)) flow/repair_route.tcl > $(flow_root)/$(1)/repair_route.log 2>&1 \
-	    || { tail -30 $(flow_root)/$(1)/repair_route.log; exit 1; }; \
-	  echo "$(1) repair_route (every net): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt; \
-	fi
+	@FX_LEVEL=$(1) FX_BUILD=$(flow_root) ROUTE_THREADS=$(if $(filter frame_extrapolator,$(1)),$(TOP_ROUTE_CORES),$(ROUTE_CORES)) sh flow/repair_route.sh
 
 $(flow_root)/$(1)/eco.hash: $(flow_root)/$(1)/repair.odb flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/$(1).sdc constraints/$(1).func.sdc $(2) $(4) flow-force
 	$$(hash_inputs)

@@ -4,12 +4,9 @@ set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
 source flow/corners.tcl
 read_db $build/cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set_propagated_clock [all_clocks]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -22,6 +19,13 @@ if {[file exists flow/$level/grt_before.tcl]} {
 # gave up on a few crowded GCells (GRT-0232) that a full route clears.
 pin_access
 global_route -congestion_iterations $grt_iterations -congestion_report_file $build/congestion_first.rpt -verbose
+
+# The constraints are read on the route's parasitics, since their port
+# budgets pick the register nearest the mean clock arrival when they are
+# read (flow/repair.tcl).
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Repair

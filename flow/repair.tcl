@@ -23,15 +23,21 @@ if {!$repair_on_route} {
   write_db $build/repair.odb
   exit
 }
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
+# The port budgets name the register nearest the mean clock arrival, which
+# the constraints pick when they are read, so they are read once the
+# extracted parasitics are in. Read before them, the pick came from a tree
+# without wires: the ECO stage of run top-14 read -4.2 ps of hold where the
+# final report, which reads the parasitics first, read -64.4 ps on the same
+# database, at scan input ports whose budget counts from that register.
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
 proc repair_report {when} {
   puts "$when: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
   report_worst_slack -max -digits 1

@@ -1,9 +1,11 @@
 # Detailed route of the nets that the repair changed
 # FX_ROUTE_NETS=changed takes the wires off the changed nets only and keeps
 # every other wire. A detailed route of a routed block can stop with
-# DRT-1231 on a pin that no change touched (run tile-07's trial), so the
-# stage then runs again with FX_ROUTE_NETS=all, which routes every net from
-# the guides (31 minutes at the top, run top-12).
+# DRT-1231 on a pin that no change touched (run tile-07's trial; run top-14
+# at u_read_feeder.skid_data[167]/SE), so make then names each such pin in
+# repair_route_pins.txt and runs the stage again, which takes the wires off
+# those pins' nets as well, up to three times, before FX_ROUTE_NETS=all
+# routes every net from the guides (66 minutes at the top, run top-14).
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
@@ -20,6 +22,21 @@ if {$scope eq "changed"} {
   set file [open $build/repair_nets.txt]
   set names [split [string trim [read $file]] "\n"]
   close $file
+  if {[file exists $build/repair_route_pins.txt]} {
+    set file [open $build/repair_route_pins.txt]
+    foreach pin_name [split [string trim [read $file]] "\n"] {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"} {
+        error "repair route: no pin $pin_name"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+        puts "repair route: the net of $pin_name is routed again too"
+      }
+    }
+    close $file
+  }
 } else {
   set names {}
   foreach net [$block getNets] {

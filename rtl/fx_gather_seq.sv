@@ -87,6 +87,9 @@ module fx_gather_seq (
   logic [5:0]  group_address;
   logic        group_set;
   logic        load_out;
+  logic        group_valid_next;
+  logic [3:0]  open_groups_next;
+  logic        segment_done_next;
   logic [3:0]  open_groups;
   logic        segment_done;
   logic [2:0]  out_tag;
@@ -104,6 +107,20 @@ module fx_gather_seq (
   logic [15:0][15:0] carry_depth;
   logic [15:0][31:0] carry_color;
   logic [49:0] row_carried;
+  logic        group_first;
+  logic        group_top;
+  logic        here_valid;
+  logic [15:0] here_depth;
+  logic [31:0] here_color;
+  logic        above_valid;
+  logic [15:0] above_depth;
+  logic        carry_write;
+  logic        color_write;
+  logic [3:0]  data_row;
+  logic [3:0]  data_above;
+  logic [3:0]  group_above;
+  logic [3:0]  color_row;
+  logic [7:0]  lane_valid;
   logic        last_above_valid;
   logic        last_valid;
   logic [15:0] last_depth;
@@ -263,7 +280,7 @@ module fx_gather_seq (
       group_valid <= 1'b0;
     end else begin
       data_valid <= bank_read || (data_valid && !capture);
-      group_valid <= capture || (group_valid && !load_out);
+      group_valid <= group_valid_next;
     end
   end
 
@@ -281,6 +298,8 @@ module fx_gather_seq (
       end
       group_address <= data_address;
       group_set <= data_set;
+      group_first <= data_address == 6'd0;
+      group_top <= data_address[5:2] == 4'd0;
     end
   end
 
@@ -299,15 +318,25 @@ module fx_gather_seq (
   end
 
   // Open groups
+  // A group leaves the group register when fewer than 8 groups stay open.
+  // The load is a register of its own, loaded with the value that the next
+  // cycle's state gives, since it enables the lanes' entry and left
+  // candidate registers across the band through the clock gate clones at
+  // their leaf clusters (768 registers), and the choice behind it took a
+  // fifth of the cycle ahead of that wire (run top-14).
   assign segment_done = seg_valid && seg_last;
-  assign load_out = group_valid
-                 && (open_groups - {3'd0, segment_done}) < 4'(MAX_OPEN_GROUPS);
+  assign group_valid_next = capture || (group_valid && !load_out);
+  assign open_groups_next = open_groups + {3'd0, load_out} - {3'd0, segment_done};
+  assign segment_done_next = fetch_valid && fetch_last;
 
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
       open_groups <= '0;
+      load_out <= 1'b0;
     end else begin
-      open_groups <= open_groups + {3'd0, load_out} - {3'd0, segment_done};
+      open_groups <= open_groups_next;
+      load_out <= group_valid_next
+               && (open_groups_next - {3'd0, segment_done_next}) < 4'(MAX_OPEN_GROUPS);
     end
   end
 
@@ -318,7 +347,7 @@ module fx_gather_seq (
 
   always_comb begin
     tile_column_next = tile_column;
-    if (group_address == 6'd0) begin
+    if (group_first) begin
       if (frame_first || tile_column == tiles_x - 8'd1) begin
         tile_column_next = 8'd0;
       end else begin
@@ -343,25 +372,92 @@ module fx_gather_seq (
     end
   end
 
+  // Carried candidates of the group's row and of the row above
+  // The row's own entry (read in group k = 0) and the entry of the row above
+  // (read in group k = 3) are held in registers beside the group register,
+  // loaded when the group is captured and written through on every write to
+  // the same row while the group waits. They always equal the arrays' entries
+  // for the group register's rows, so the choices below read a register in
+  // place of a 16-way choice behind the group address.
+  assign data_row = data_address[5:2];
+  assign data_above = data_address[5:2] - 4'd1;
+  assign group_above = group_row - 4'd1;
+  assign carry_write = load_out && group_address[1:0] == 2'd3;
+  assign color_row = pixel_group[5:2];
+  assign color_write = pix_valid[0] && pixel_group[1:0] == 2'd3;
+
+  always_ff @(posedge gated_clk) begin
+    if (capture) begin
+      if (carry_write && group_row == data_row) begin
+        here_valid <= last_valid;
+        here_depth <= last_depth;
+      end else begin
+        here_valid <= carry_valid[data_row];
+        here_depth <= carry_depth[data_row];
+      end
+      if (carry_write && group_row == data_above) begin
+        above_valid <= last_valid;
+        above_depth <= last_depth;
+      end else begin
+        above_valid <= carry_valid[data_above];
+        above_depth <= carry_depth[data_above];
+      end
+      if (color_write && color_row == data_row) begin
+        here_color <= pix_rgba[255:224];
+      end else begin
+        here_color <= carry_color[data_row];
+      end
+    end else begin
+      if (carry_write) begin
+        here_valid <= last_valid;
+        here_depth <= last_depth;
+      end
+      if (color_write && color_row == group_row) begin
+        here_color <= pix_rgba[255:224];
+      end
+    end
+  end
+
   // Left candidate
   // Lane format: valid, carried, depth and either the carried color or the
-  // filter point. A row starts from its carried candidate.
-  assign row_carried = {carry_valid[group_row] && tile_column_next != 8'd0, 1'b1,
-                        carry_depth[group_row], carry_color[group_row]};
+  // filter point. A row starts from its carried candidate. Each lane's left
+  // candidate is the last valid entry of the lanes before it, or the running
+  // candidate where none is, chosen for all lanes at once from the lanes'
+  // valid bits rather than lane after lane.
+  assign row_carried = {here_valid && tile_column_next != 8'd0, 1'b1, here_depth, here_color};
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_candidate
     assign group_candidate[lane] = {group_entry[lane][48], 1'b0, group_entry[lane][47:32],
                                     11'd0, group_entry[lane][20:0]};
+    assign lane_valid[lane] = group_entry[lane][48];
   end
 
+  logic [49:0] running_start;
+  assign running_start = group_address[1:0] == 2'd0 ? row_carried : running_left;
+
   always_comb begin
-    running_next = group_address[1:0] == 2'd0 ? row_carried : running_left;
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [49:0] lane_candidate;
-      lane_candidate = group_candidate[lane];
-      left[lane] = running_next;
-      if (lane_candidate[49]) begin
-        running_next = lane_candidate;
+    for (int lane = 0; lane <= 8; lane++) begin
+      logic [49:0] pick;
+      logic        found;
+      pick = '0;
+      found = 1'b0;
+      for (int source = 0; source < lane; source++) begin
+        // The source is the last valid lane before this one when no lane
+        // between them is valid.
+        logic [7:0] between;
+        between = 8'((9'h1FF << (source + 1)) & ~(9'h1FF << lane));
+        if (lane_valid[source] && (lane_valid & between) == 8'd0) begin
+          pick = pick | group_candidate[source];
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        pick = running_start;
+      end
+      if (lane < 8) begin
+        left[lane] = pick;
+      end else begin
+        running_next = pick;
       end
     end
   end
@@ -369,31 +465,31 @@ module fx_gather_seq (
   // Carried candidate for the next tile
   // Pixel 31 is lane 7 of group k = 3, and we repeat the lane's choice for
   // its depth. Its row above is the row's candidate just written.
-  assign last_above_valid = group_row != 4'd0 && carry_valid[group_row - 4'd1];
+  assign last_above_valid = !group_top && above_valid;
 
   always_comb begin
     if (group_entry[7][48]) begin
       last_valid = 1'b1;
       last_depth = group_entry[7][47:32];
-    end else if (left[7][49] && (!last_above_valid || left[7][47:32] >= carry_depth[group_row - 4'd1])) begin
+    end else if (left[7][49] && (!last_above_valid || left[7][47:32] >= above_depth)) begin
       last_valid = 1'b1;
       last_depth = left[7][47:32];
     end else begin
       last_valid = last_above_valid;
-      last_depth = carry_depth[group_row - 4'd1];
+      last_depth = above_depth;
     end
   end
 
   for (genvar row = 0; row < 16; row++) begin : g_carry
     always_ff @(posedge gated_clk) begin
-      if (load_out && group_address == {4'(row), 2'd3}) begin
+      if (carry_write && group_row == 4'(row)) begin
         carry_valid[row] <= last_valid;
         carry_depth[row] <= last_depth;
       end
     end
 
     always_ff @(posedge gated_clk) begin
-      if (pix_valid[0] && pixel_group == {4'(row), 2'd3}) begin
+      if (color_write && color_row == 4'(row)) begin
         carry_color[row] <= pix_rgba[255:224];
       end
     end
@@ -420,7 +516,7 @@ module fx_gather_seq (
       end
       gather_group <= out_tag;
       gather_k <= group_address[1:0];
-      gather_top <= group_address[5:2] == 4'd0;
+      gather_top <= group_top;
       running_left <= running_next;
       slot_by_tag[out_tag] <= group_set;
     end
@@ -757,6 +853,50 @@ module fx_gather_seq (
       assert (!(bank_read && data_valid && !capture));
       assert (!(fp_arrive && queue_count == 3'(QUEUE_SLOTS)));
       assert (!(beat_credit_return && credits == BEAT_SLOTS));
+    end
+  end
+
+  // The registered reads equal the arrays' entries for the group register's
+  // rows, and the choice for all lanes at once equals the choice lane after
+  // lane, once a group has been captured.
+  logic group_seen = 1'b0;
+  logic [49:0] chain_running;
+  logic [49:0] chain_left [8];
+
+  always_ff @(posedge gated_clk) begin
+    if (capture)
+      group_seen <= 1'b1;
+  end
+
+  always_comb begin
+    chain_running = group_address[1:0] == 2'd0
+                  ? {carry_valid[group_row] && tile_column_next != 8'd0, 1'b1,
+                     carry_depth[group_row], carry_color[group_row]}
+                  : running_left;
+    for (int lane = 0; lane < 8; lane++) begin
+      chain_left[lane] = chain_running;
+      if (group_candidate[lane][49]) begin
+        chain_running = group_candidate[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (core_rst_n && reset_seen && group_seen) begin
+      assert (here_valid === carry_valid[group_row]);
+      assert (here_depth === carry_depth[group_row]);
+      assert (here_color === carry_color[group_row]);
+      assert (above_valid === carry_valid[group_above]);
+      assert (above_depth === carry_depth[group_above]);
+      assert (load_out === (group_valid
+                            && (open_groups - {3'd0, segment_done}) < 4'(MAX_OPEN_GROUPS)));
+      assert (group_first === (group_address == 6'd0));
+      assert (group_top === (group_row == 4'd0));
+      if (group_valid) begin
+        assert (running_next === chain_running);
+        for (int lane = 0; lane < 8; lane++)
+          assert (left[lane] === chain_left[lane]);
+      end
     end
   end
 `endif
