@@ -249,8 +249,10 @@ mode. In functional mode nothing samples them and they keep 100 ps.
 Power
 -----
 
-The figures below are standard cells at TT from the testbench's activity,
-on the final netlists of ``top-12``. The release run will replace them.
+The figures below are standard cells of both levels at TT, with the
+testbench's activity on the final netlists and extracted parasitics of
+``top-14`` and ``tile-11`` (the revised RTL). The release run will replace
+them.
 
 .. list-table::
    :header-rows: 1
@@ -260,24 +262,25 @@ on the final netlists of ``top-12``. The release run will replace them.
      - of full load
      - target
    * - idle (configured, clocks running, no work)
-     - 5.48 mW
-     - 4.2%
+     - 10.61 mW
+     - 7.3%
      - at most 15%
    * - quarter load
-     - 48.85 mW
-     - 37.6%
-     - at most 40%
+     - 59.83 mW
+     - 41.4%
+     - at most 40%, missed
    * - full load (sustained workload)
-     - 129.95 mW
+     - 144.49 mW
      - 100%
      -
 
-Sign-off's own workload power of the top is 219.8 mW (``top-12``). It adds
-to the top's cells each SRAM at its stated figure, 30 mW in all, and each
-tile at its own run's 5.35 mW (``tile-08``), and it takes the activity of
-the whole workload run. The power check sets the two figures side by side,
-part by part, in its output. For grid design the block can be taken at
-220 mW until the release run restates it.
+The top's clock network takes 20.5 mW of the quarter-load figure and
+26.4 mW of full load. Sign-off's own workload power of the top is
+233.2 mW (``top-14``). It adds to the top's cells each SRAM at its stated
+figure, 30 mW in all, and each tile at its own run's 5.55 mW, and it takes
+the activity of the whole workload run. The power check sets the two
+figures side by side, part by part, in its output. For grid design the
+block can be taken at 235 mW until the release run restates it.
 
 Hand-off views
 --------------

@@ -234,21 +234,44 @@ cell area 16,366.1 um2, wire length 2.244 m, 108,050 timed endpoints, and
 The scan shift simulation passed on both levels' final netlists
 (``make scan``), with the top's chains in their new order, and so did the
 four-state check. The power step (idle, quarter and full load from the
-testbench on the final netlists) failed: the benches passed on the
-netlists (idle, quarter and workload windows), but OpenSTA's ``read_saif``
-stopped at the first name holding a '/' (``POWER FAIL``, ``power: sta
-failed``). The splat banks' key compare is kept as a module, and its 704
-nets and their cells keep names such as ``u_key_compare/_088_`` in the
-flattened netlist. The power script now leaves such nets and cells out of
-the activity (commit after ``f22c095``; escaping the '/' did not help).
-With that filter the idle run's activity of this build was read: 1,169,143
-pins annotated, 2,400 not, and OpenSTA's total for the idle window came to
-122.1 mW (115.2 mW internal). That is one run of the report, not the power
-check's figure: the check's idle and quarter-load ratios need the full-load
-run as well, which was not repeated before the session ended. Against
-sign-off's own workload power of 233.2 mW it would be far over the 15%
-limit, which points at the clock network (the balancing's 2,229 chain
-buffers and the gate clones run at every edge); this is not yet shown.
+testbench on the final netlists) failed in the run itself: the benches
+passed on the netlists, but OpenSTA's ``read_saif`` stopped at the first
+name holding a '/' (``POWER FAIL``, ``power: sta failed``). The splat
+banks' key compare is kept as a module, and its 704 nets and their cells
+keep names such as ``u_key_compare/_088_`` in the flattened netlist. The
+power script now leaves such nets and cells out of the activity (commit
+``96a9848``; escaping the '/' did not help).
+
+``make power`` was then run again on this build's final netlists and
+parasitics with that script (commit ``7b1ad29``, 394 s). All three benches
+passed on the netlists, 99.80% of pins were annotated in each run, and the
+check failed on quarter load alone:
+
+.. code-block:: text
+
+   run        window ns  cycles  cells mW  in tiles  internal  switching  leakage   clock  of full  annotated
+   idle          3767.2    4000    10.612     2.403     6.590      3.050    0.971   9.088     7.3%     99.80%
+   quarter       5878.0    6240    59.834    24.260    36.302     22.801    0.732  27.406    41.4%     99.80%
+   workload      1772.0    1881   144.488    73.582    83.213     60.570    0.706  44.704   100.0%     99.80%
+   FAIL quarter load at 41.4% of full load, limit 40%
+
+   unit                               quarter mW   share   full mW
+   clock network, top                     20.499   34.3%    26.371
+   lane tiles, other cells                17.354   29.0%    55.249
+   clock network, in the tiles             6.907   11.5%    18.332
+   into the tiles                          3.086    5.2%    10.221
+   u_read_feeder                           2.708    4.5%     6.278
+   u_gather_seq                            2.601    4.3%     8.183
+
+Idle is 7.3% of full load (limit 15%), so the earlier single report of
+122.1 mW was not the idle figure: it was OpenSTA's total with the SRAM
+views' clock-pin power (111.4 mW at idle), which the check leaves out,
+since those views charge it on every edge whatever the enables. Quarter load is 41.4%
+against 40% (``top-12``: 37.6%). The top's clock network takes 20.5 mW of
+the 59.8 mW at quarter load and 26.4 mW at full load, so it hardly
+follows the load: the revised tree's 2,229 balance buffers, its gate
+clones and its trunk run at every edge, and only the registers' own gates
+stop with the traffic. Full load is 144.5 mW (``top-12``: 130.0 mW).
 
 The views step then wrote and read back the hand-off views of both levels
 (999 s): ``VIEWS CHECK PASS``, every figure within 0.0 ps of the flow's.
