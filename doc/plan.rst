@@ -620,6 +620,21 @@ color is ready at least 48 cycles early. The depth of row ``y`` is replaced
 when group ``(y, 3)`` enters, after group ``(y, 0)`` of the same tile has read
 the previous tile's value.
 
+In the logic, the carried candidates of the group's row and of the row above
+sit in registers beside the group register. They are loaded from the store
+when a group is captured and written through whenever the store's entry of
+the same row is written while the group waits, so they always equal the
+store's entries and the pick reads no 16-way choice behind the group
+address. The left candidates of all eight lanes are picked at once from the
+lanes' valid bits, not lane after lane, and the group register's load is a
+register of its own, loaded with the value that the next cycle's state
+gives, since it enables the lanes' entry and left candidate registers across
+the band. The three changes keep every cycle as it was: the testbench
+asserts each register against the expression it replaces on every edge.
+Before them, the routed top missed setup by 163.7 ps through the 16-way
+choice and the lane-after-lane pick, and by 125.7 ps on the load's enable
+(run ``top-14``).
+
 The lane returns a footprint request: the first texel row ``v = min(v0, 22)``
 and column ``u0``, both from the clamped values, or none. A segment is rows
 ``v, v+1`` and blocks ``b, b+1``, one word from each color bank, 16x2 texels
