@@ -269,9 +269,28 @@ views' clock-pin power (111.4 mW at idle), which the check leaves out,
 since those views charge it on every edge whatever the enables. Quarter load is 41.4%
 against 40% (``top-12``: 37.6%). The top's clock network takes 20.5 mW of
 the 59.8 mW at quarter load and 26.4 mW at full load, so it hardly
-follows the load: the revised tree's 2,229 balance buffers, its gate
-clones and its trunk run at every edge, and only the registers' own gates
-stop with the traffic. Full load is 144.5 mW (``top-12``: 130.0 mW).
+follows the load. The check now also sums the top's clock cells by kind,
+from the names that the flow gives them; run again on this build (433 s,
+the same figures), it printed:
+
+.. code-block:: text
+
+   Clock network of the top by kind of cell (mW)
+     kind                        cells      idle   quarter  workload
+     gated subtree buffers        4317     0.768     9.878    14.877
+     balance chains               2837     4.777     6.913     6.998
+     leaf buffers                   52     1.067     1.067     1.067
+     gate clones                  1281     0.130     1.037     1.478
+     tree dummy loads             1167     0.484     0.867     1.154
+     trunk buffers                  16     0.261     0.261     0.261
+     macro clock buffers            30     0.226     0.226     0.226
+
+The balance chains sit on the ungated branches, above the clock gates, and
+take 6.9 mW at quarter load as at full load. The trees that the tree
+builder puts under every gate and gate clone (a root buffer and a level
+below it, for at most 20 registers each) run whenever their gate is open,
+which at quarter load gives two thirds of full load's figure. Full load is
+144.5 mW (``top-12``: 130.0 mW).
 
 The views step then wrote and read back the hand-off views of both levels
 (999 s): ``VIEWS CHECK PASS``, every figure within 0.0 ps of the flow's.

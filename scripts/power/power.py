@@ -595,6 +595,41 @@ def breakdown_lines(results, graph, root_mw):
     return lines, failures
 
 
+CLOCK_KINDS = (
+    ("balance chains", r"^clock_balance_\d+_buffer$"),
+    ("tile clock repeaters", r"^tile_clock_\d+_buffer$"),
+    ("macro clock buffers", r"^macro_clock_\d+_buffer$"),
+    ("leaf buffers", r"^clkbuf_leaf_"),
+    ("trunk buffers", r"^clkbuf_.*_(core|ring)_clk$"),
+    ("gated subtree buffers", r"^clkbuf_"),
+    ("gate clones", r"_clone_\d+$"),
+    ("tree dummy loads", r"^clkload"),
+)
+
+
+def clock_kind_lines(results):
+    """The top's clock network by kind of cell, from the cell names that the flow gives."""
+    rows = {}
+    for name in RUNS:
+        for cell, (kind, clock, power) in results[name]["cell_power"].items():
+            if not clock:
+                continue
+            label = next((label for label, pattern in CLOCK_KINDS if re.search(pattern, cell)),
+                         "clock gates" if kind.startswith("ICG") else "other cells")
+            if label == "gate clones" and not kind.startswith("ICG"):
+                label = "other cells"
+            counts, powers = rows.setdefault(label, ({}, {}))
+            counts[name] = counts.get(name, 0) + 1
+            powers[name] = powers.get(name, 0.0) + power
+    lines = ["Clock network of the top by kind of cell (mW)",
+             f"  {'kind':26}{'cells':>7}" + "".join(f"{name:>10}" for name in RUNS)]
+    for label in sorted(rows, key=lambda label: -rows[label][1].get("quarter", 0.0)):
+        counts, powers = rows[label]
+        lines.append(f"  {label:26}{max(counts.values()):>7}" +
+                     "".join(f"{powers.get(name, 0.0):10.3f}" for name in RUNS))
+    return lines
+
+
 def signoff_power(record):
     """Sign-off's own workload power of each level (mW), from its recorded runs."""
     figures = {}
@@ -795,6 +830,8 @@ def main():
                      "left out.")
     lines.append("")
     lines.extend(units)
+    lines.append("")
+    lines.extend(clock_kind_lines(results))
     lines.append("")
     lines.extend(reconciliation_lines(results, activity, macros, macro_mw, sram, signoff, clocks, views_used))
     lines.append("")
