@@ -6,6 +6,7 @@ include scripts/scan/scan.mk
 include scripts/checks/checks.mk
 include scripts/power/power.mk
 include flow/views/views.mk
+include scripts/formal/formal.mk
 
 .PHONY: all signoff ci model-check cases cases-check bench-tile bench-top bench place fourstate pictures views
 
@@ -43,12 +44,16 @@ ci:
 
 # Four-state check in Icarus
 fourstate_build := build/fourstate
+# A compile that fails leaves no simulation behind, so an old one never runs.
 fourstate:
 	mkdir -p $(fourstate_build)
+	rm -f $(fourstate_build)/fourstate.vvp
 	iverilog -g2012 -o $(fourstate_build)/fourstate.vvp -s fx_fourstate_tb \
 	  rtl/fx_pkg.sv $(filter-out rtl/fx_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-	  macros/*.v tb/cells/ICGx1_ASAP7_75t_L.v tests/fourstate/fx_fourstate_tb.v 2>&1 \
-	  | grep -v "sorry: constant selects" || true
+	  macros/*.v tb/cells/ICGx1_ASAP7_75t_L.v tests/fourstate/fx_fourstate_tb.v \
+	  > $(fourstate_build)/compile.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(fourstate_build)/compile.log; exit 1; }
+	grep -v "sorry: constant selects" $(fourstate_build)/compile.log || true
 	vvp -n $(fourstate_build)/fourstate.vvp | tee $(fourstate_build)/fourstate.log
 	grep -q "^FOURSTATE PASS" $(fourstate_build)/fourstate.log
 

@@ -874,9 +874,11 @@ module fx_gather_seq (
                      carry_depth[group_row], carry_color[group_row]}
                   : running_left;
     for (int lane = 0; lane < 8; lane++) begin
+      logic [49:0] candidate;
+      candidate = group_candidate[lane];
       chain_left[lane] = chain_running;
-      if (group_candidate[lane][49]) begin
-        chain_running = group_candidate[lane];
+      if (candidate[49]) begin
+        chain_running = candidate;
       end
     end
   end

@@ -17,6 +17,8 @@ verdict() {
 
 step model_selftest python3 model/fx_model.py selftest
 step fourstate make -s fourstate
+step formal make -s formal
+step formal_selftest make -s formal-selftest
 step cases_current make -s cases-check
 step signoff_tile_function verdict tile_function signoff/lane_tile.toml --only lock,design,bench,coverage,mutants
 # The goals are left to the full runs of make signoff: one of them is the

@@ -1,0 +1,49 @@
+// The checks of the gather sequencer are sampled on gated clock edges out of
+// reset, so an induction trace that holds the clock or the reset for its
+// first steps starts from any state. These state the same equalities on
+// every step, which the checks' own step then inherits.
+module fx_gather_seq_invariants (
+  input logic              reset_seen,
+  input logic              group_seen,
+  input logic              here_valid,
+  input logic [15:0]       here_depth,
+  input logic [31:0]       here_color,
+  input logic              above_valid,
+  input logic [15:0]       above_depth,
+  input logic [15:0]       carry_valid,
+  input logic [15:0][15:0] carry_depth,
+  input logic [15:0][31:0] carry_color,
+  input logic [5:0]        group_address,
+  input logic [3:0]        group_row,
+  input logic [3:0]        group_above,
+  input logic              group_first,
+  input logic              group_top,
+  input logic              load_out,
+  input logic              group_valid,
+  input logic [3:0]        open_groups,
+  input logic              segment_done
+);
+
+  // Registered reads of the group register's rows
+  always_comb begin
+    if (group_seen) begin
+      assert (here_valid == carry_valid[group_row]);
+      assert (here_depth == carry_depth[group_row]);
+      assert (here_color == carry_color[group_row]);
+      assert (above_valid == carry_valid[group_above]);
+      assert (above_depth == carry_depth[group_above]);
+      assert (group_first == (group_address == 6'd0));
+      assert (group_top == (group_row == 4'd0));
+    end
+  end
+
+  // Registered load
+  always_comb begin
+    if (reset_seen) begin
+      assert (load_out == (group_valid && (open_groups - {3'd0, segment_done}) < 4'd8));
+    end
+  end
+
+endmodule
+
+bind fx_gather_seq fx_gather_seq_invariants invariants (.*);
