@@ -323,3 +323,48 @@ compare tree and the carried candidate was reviewed in the same way.
      - low
      - The integration notes quote the interface figure.
      - none, a document rule
+
+Review of the gather sequencer's retiming
+-----------------------------------------
+
+The retiming of the gather sequencer (Gather) was read against the RTL
+before it. Its three registers are proven equal to the expressions they
+replace by ``make formal`` (k-induction from any start, no assumption), and
+a one-off miter of the two versions, not kept in the repository, held all
+55 shared registers and every output equal for any inputs from a common
+start state (15 minutes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - In four-state simulation a lane's valid bit at X is resolved
+       differently: with lane 0 valid and lane 1 at X, the lane-after-lane
+       chain gave lanes 2 to 7 lane 0's candidate and the all-lanes pick
+       gives them the running candidate. Neither passes the X on, and
+       two-valued logic is the same.
+     - low
+     - None, since the logic is two-valued in silicon.
+     - the four-state check (``make fourstate``) passes on the revised RTL,
+       and the bench's ``===`` checks of every lane's left candidate fire
+       on any difference in simulation
+   * - 29
+     - The registered reads can disagree with the store after a scan shift
+       or before the first group after a reset, since the store itself is
+       not reset.
+     - low
+     - None. The first capture loads them from the store, before any pick
+       reads them.
+     - ``make formal``, whose checks hold from the first capture on
+   * - 30
+     - From power-up the footprint queue's read pointer can hold 7 and read
+       past the 7 entries, in both versions, until the reset.
+     - low
+     - None. The reset clears the pointer before any footprint arrives.
+     - none
