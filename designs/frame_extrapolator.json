@@ -75,7 +75,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=conflict_free",
+      "+test=conflict_free +then=black_rows",
       "+test=idle +then=scan",
       "+test=quarter",
       "+test=holes +then=left_edge",

@@ -600,7 +600,8 @@ the tile lies in tile column 0, which the sequencer follows with a column
 count against ``TILES_X``. A carried candidate reaches a lane as its left
 candidate with a carried flag and the color in place of the filter point.
 Row ``y``'s candidate for the next tile is written in two parts. Its valid bit
-and depth are formed when group ``(y, 3)`` enters the group register, by the
+and depth are formed while group ``(y, 3)`` is in the group register, and
+written as it leaves, by the
 lane's own choice for pixel 31: its entry, its left candidate and, as ``A``,
 the candidate of row ``y - 1`` that the same tile has just written, or none
 in row 0, since the store's row 15 then still holds the previous tile's
@@ -617,7 +618,7 @@ group ``(y, 3)``. The pixels of a group reach the sequencer 4 cycles after
 its last segment (the band register, or the east lanes' pixel register, and
 the lane's three stages), and the color is written on the next edge, so the
 color is ready at least 48 cycles early. The depth of row ``y`` is replaced
-when group ``(y, 3)`` enters, after group ``(y, 0)`` of the same tile has read
+when group ``(y, 3)`` leaves, after group ``(y, 0)`` of the same tile has read
 the previous tile's value.
 
 In the logic, the carried candidates of the group's row and of the row above
@@ -1126,9 +1127,9 @@ tile, so a step costs about 1,500 core cycles.
      - The sustained workload against the model. Prints ``FIGURE
        cycles_per_tile`` and fails above 150 or on an ``rready`` stall.
      - 1, 6, 8, 9
-   * - ``conflict_free``
+   * - ``conflict_free +then=black_rows``
      - Identity pose against the model, at most 120 cycles per tile, no
-       ``rready`` stall.
+       ``rready`` stall. Then the ``black_rows`` case against the model.
      - 1
    * - ``idle +then=scan``
      - Configured and latched, 4,000 cycles with no read or write, printing
@@ -1233,7 +1234,13 @@ the next row as ``A``. It also has tiles whose pixel (31, 0) is a hole after
 a tile whose pixel (31, 15) is valid, followed by a tile with black pixels
 in row 0, which a candidate taken from the store's row 15 would fill.
 ``holes`` has rows whose pixel 31 holds a carried candidate that the next
-tile uses, and an all-hole tile between two splatted tiles.
+tile uses, and an all-hole tile between two splatted tiles. ``black_rows``
+has rows that carry nothing into the next tile, whose holes in rows 1 to 15
+have no left candidate and must take the pixel above at depth 0, which a
+candidate wrongly marked valid would beat whatever its depth. It also has a
+row 1 whose holes take a carried candidate at depth 0 under a black row 0,
+where a row 0 candidate wrongly marked valid would give them a farther
+pixel above.
 
 Findings 10, 11, 20 and 24 are checked in the flow, and finding 12 stays
 open. Findings 19, 26 and 27 have no bench test.

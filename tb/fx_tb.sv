@@ -713,6 +713,17 @@ module fx_tb;
     tile_alone_segments();
   endtask
 
+  // Carried candidates of black rows (black_rows case): tile (0, 0) is
+  // black, so tile (1, 0) carries nothing in, and the holes at pixels 0 to 2
+  // of its rows 1 to 15 must take the pixel above, at depth 0. A carried
+  // candidate wrongly marked valid would beat it whatever its depth and
+  // write black. In tile (1, 1) row 0 carries nothing and row 1 carries
+  // depth 0, which its holes must take under the black row 0.
+  task automatic run_black_rows();
+    configure();
+    run_frame("black_rows", 1'b1);
+  endtask
+
   // Tile (0, 0) as a frame of its own: its color window is written before
   // the gather starts and the write channel never stalls, so the gather
   // issues one segment a cycle in group order, and the lanes answer a fixed
@@ -1475,6 +1486,7 @@ module fx_tb;
       "far":                         return "far";
       "left_edge":                   return "left_edge";
       "arbitration":                 return "arbitration";
+      "black_rows":                  return "black_rows";
       default:                       return "small";
     endcase
   endfunction
@@ -1517,6 +1529,7 @@ module fx_tb;
       "reset_both":    run_reset_both();
       "left_edge":     run_left_edge();
       "arbitration":   run_arbitration();
+      "black_rows":    run_black_rows();
       "scan":          run_scan();
       default:         fail({"unknown test ", name});
     endcase

@@ -323,7 +323,7 @@ def measure(results):
         'far_left': 0, 'nearest_origin': None, 'last_row': 0, 'carried': 0,
         'carried_left_edge': 0, 'first_row_lanes': set(), 'extra_segments': 0,
         'carried_above': 0, 'carried_passed': 0, 'hole_tiles_between': 0,
-        'row_zero_holes': 0,
+        'row_zero_holes': 0, 'uncarried_above_rows': set(), 'carried_below_black': 0,
     }
     for result in results:
         origin = min(abs(result.tile.ox), abs(result.tile.oy))
@@ -409,6 +409,12 @@ def has_splat(result):
 # Carried candidates across tiles. A hole at pixel (31, 0) after a tile whose
 # pixel (31, 15) is valid counts only where the next tile's row 0 has black
 # pixels, which a candidate wrongly taken from the store's row 15 would fill.
+# A hole past tile column 0 with no left candidate counts where the pixel
+# above is at depth 0: a carried candidate wrongly marked valid would win
+# there whatever its depth, and write the black of the pixel 31 it came from.
+# A hole in row 1 that takes a carried candidate at depth 0 under a black
+# pixel counts too: a row 0 candidate wrongly marked valid would give it a
+# pixel above, which wins unless it is at depth 0 as well.
 def carry_statistics(results, statistics):
     for index, result in enumerate(results):
         pixels = result.pixels
@@ -416,6 +422,14 @@ def carry_statistics(results, statistics):
             if (not model.entry_valid(pixel.entry) and model.entry_carried(pixel.above)
                     and pixel.output == pixel.above and pixel.output != pixel.left):
                 statistics['carried_above'] += 1
+            if result.tile.tx == 0 or model.entry_valid(pixel.entry):
+                continue
+            if (not model.entry_valid(pixel.left) and model.entry_valid(pixel.above)
+                    and model.entry_depth(pixel.above) == 0 and pixel.rgba != 0):
+                statistics['uncarried_above_rows'].add(pixel.y)
+            if (pixel.y == 1 and model.entry_carried(pixel.output) and pixel.output == pixel.left
+                    and model.entry_depth(pixel.left) == 0 and not model.entry_valid(pixel.above)):
+                statistics['carried_below_black'] += 1
 
         following = None
         if index + 1 < len(results) and results[index + 1].tile.ty == result.tile.ty:
@@ -652,6 +666,34 @@ def left_edge():
     return case
 
 
+def black_rows():
+    # The background at depth 0x1000 stays in place, depth 0 moves 3 pixels
+    # right and the far depth 45 pixels left, out of every window, so far
+    # areas of the source are black in the target. Tile (0, 0) is far all
+    # over and carries nothing into tile (1, 0), whose row 0 has depth 0 at
+    # pixels 0 to 2 and whose rows 1 to 15 have holes there. These holes have
+    # no left candidate and take the pixel above, at depth 0, which a carried
+    # candidate wrongly marked valid would beat whatever its depth, writing
+    # black. In tile row 1, row 0 of tile (0, 1) is far and its row 1 ends in
+    # depth 0 at pixel 31, so row 0 of tile (1, 1) carries nothing and row 1
+    # carries depth 0. Pixels 0 to 2 of both rows are holes: row 1 takes the
+    # carried candidate under a black row 0, where a candidate of row 0
+    # wrongly marked valid would give row 1 a farther pixel above.
+    case = Case('black_rows', 2, 2)
+    pose = moving_pose(tan_half=0, scale=1, shift_x=-45, shift_y=0, centre=(0, 0),
+                       parallax_x=48)
+    case.set_pose(pose, {name: 0 for name in model.FIELD_NAMES})
+    case.set_clamps(*case.natural_clamps())
+
+    scene = Scene(seed=20, background_depth=0x1000)
+    scene.add('rect', (-8, -8, 32, 17), FAR, None)
+    scene.add('rect', (32, 1, 35, 18), FAR, None)
+    scene.add('rect', (29, 0, 32, 1), 0x0000, (240, 220, 40, 255))
+    scene.add('rect', (28, 17, 29, 18), 0x0000, (40, 220, 240, 255))
+    case.build_memory(scene)
+    return case
+
+
 def arbitration():
     # x comes from the depth alone, so each lane's sample can be sent to any
     # bank. In each word of the tile's 16 rows, lanes 0 and 1 go to one bank,
@@ -690,7 +732,8 @@ def arbitration():
     return case
 
 
-CASES = [workload, conflict_free, holes, conflicts, small, far, edges, left_edge, arbitration]
+CASES = [workload, conflict_free, holes, conflicts, small, far, edges, left_edge, arbitration,
+         black_rows]
 
 
 def require(condition, message):
@@ -728,6 +771,10 @@ def check_coverage(cases):
             'no all-hole tile between two splatted tiles')
     require(by_name['left_edge']['row_zero_holes'] >= 1,
             'no hole at pixel (31, 0) after a valid pixel (31, 15)')
+    require(by_name['black_rows']['uncarried_above_rows'] == set(range(1, model.TILE_HEIGHT)),
+            'rows 1 to 15 not each with a hole without a carried candidate under depth 0')
+    require(by_name['black_rows']['carried_below_black'] >= 3,
+            'few holes in row 1 take a carried candidate at depth 0 under a black pixel')
     require(len(by_name['left_edge']['first_row_lanes']) >= 56,
             'few lanes and queue slots with a footprint on the first window row only')
     require(by_name['left_edge']['extra_segments'] >= 16 * model.LANES,
@@ -757,6 +804,9 @@ def report(case):
           'row 0 holes after a valid row 15 %d' % (
               statistics['carried_above'], statistics['carried_passed'],
               statistics['hole_tiles_between'], statistics['row_zero_holes']))
+    print('  rows with holes without a carried candidate under a pixel at depth 0 %d, '
+          'holes taking one at depth 0 under a black pixel %d' % (
+              len(statistics['uncarried_above_rows']), statistics['carried_below_black']))
     print('  equal-depth pixels %d, one-bank words %d, fx %d fy %d fu %d fv %d values' % (
         statistics['equal_depth_pixels'], statistics['one_bank_words'],
         len(statistics['fx']), len(statistics['fy']), len(statistics['fu']),
