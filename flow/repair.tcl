@@ -10,19 +10,13 @@
 # The changed nets are then routed again from new guides, which the
 # incremental global route lays for them (flow/repair_route.tcl).
 #
-# The tile's stage passes the routed database on unchanged (repair_on_route
-# 0 in its settings): its only routed miss was 0.7 ps of slew on eight pins
-# (run tile-07), which the repair margins before routing now cover.
+# The tile (repair_on_route 0 in its settings) gets no timing repair here,
+# and its database passes on unchanged unless slew or capacitance misses.
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
 source flow/corners.tcl
 read_db $build/route.odb
-if {!$repair_on_route} {
-  puts "repair: none at this level, the routed database passes on unchanged"
-  write_db $build/repair.odb
-  exit
-}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
@@ -46,6 +40,16 @@ proc repair_report {when} {
   report_tns -min -digits 1
 }
 repair_report "as routed"
+
+# A level without timing repair here still mends slew and capacitance,
+# which the ECO's threshold swaps alone cannot: the routed tile of run
+# tile-12 had a BUFx10 net of 22 loads at 330 ps of slew at FF.
+if {!$repair_on_route && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  puts "repair: none at this level, the routed database passes on unchanged"
+  file delete -force $build/repair_nets.txt
+  write_db $build/repair.odb
+  exit
+}
 
 # Cells and nets as routed
 set block [ord::get_db_block]
@@ -76,8 +80,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental -congestion_iterations $grt_iterations
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+if {$repair_on_route} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+}
 repair_report "after repair (routed parasitics, estimates on changed nets)"
 
 # Only new and changed cells move in legalization

@@ -9,8 +9,8 @@
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
-if {!$repair_on_route} {
-  puts "repair route: none at this level"
+if {![file exists $build/repair_nets.txt]} {
+  puts "repair route: nothing to route at this level"
   exit
 }
 read_db $build/repair_unrouted.odb
