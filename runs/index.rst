@@ -7,8 +7,8 @@ at SS with placement parasitics and ideal clocks, except ``tile-06`` and
 corners, and ``top-08``, timed after the clock tree with propagated clocks
 and placement parasitics (hold at SS and FF), ``top-09``, timed on the
 global route's parasitics, ``top-10`` to ``top-12``, ``tile-08`` and
-``tile-09``, ``tile-11`` and ``top-14``, routed and timed with extracted
-parasitics, and ``top-13``, timed after the clock tree with propagated
+``tile-09``, ``tile-11``, ``tile-12``, ``top-14`` and ``top-15``, routed and
+timed with extracted parasitics, and ``top-13``, timed after the clock tree with propagated
 clocks and placement parasitics.
 
 .. list-table::
@@ -261,6 +261,36 @@ clocks and placement parasitics.
      - 0 after 13 iterations
      - none beyond a stock block's (282 windows)
      - 110,715 cells final, 60.1%, die 632.9 x 213.8 um
+   * - ``tile-12``
+     - tile
+     - routed, sign-off (``make signoff`` from a clean checkout, ``f7dadcc``):
+       SIGNOFF FAIL, 26 checks passed, electrical failed (22 pins at FF)
+     - +7.8
+     - 0
+     - +4.2
+     - none
+     - none beyond a stock block's
+     - 27,428 cells synthesized, die 110.6 x 56.2 um
+   * - ``top-15``
+     - top
+     - routed, sign-off (same ``make signoff``): SIGNOFF FAIL, see the
+       record
+     - -79.9
+     - -1,966
+     - -7.3 (SS), -18.4 (FF)
+     - 0 after 11 extra iterations
+     - see the record
+     - 60% utilization, die 632.9 x 213.8 um
+   * - ``top-16``
+     - top
+     - routed and repaired, route of the changed nets not finished
+       (workspace, ``5acbf57``)
+     - -64.8 (repair estimate), -206.6 as routed
+     - -66,885 as routed
+     - -64.6 as routed
+     - 0
+     - not run
+     - not read
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -277,4 +307,6 @@ and both levels' GDS (the top's two from ``top-14``'s build with the
 target's own commands, into a folder outside the checkout).
 
 ``tile-11`` and ``top-14`` are one ``make signoff`` from a clean checkout;
-``top-14`` records both.
+``top-14`` records both. ``tile-12`` and ``top-15`` are the next one, and
+``top-15`` records both, with ``tile-13`` (the tile's routed repair of
+slew).
