@@ -322,8 +322,8 @@ Open items
 ----------
 
 These stand in the project's pending list with the figures of their runs.
-Run ``top-14`` is ``make signoff`` from a clean checkout of the revised
-RTL (commit ``f22c095``): the tile signs off, the top does not.
+Run ``top-15`` is the latest ``make signoff`` from a clean checkout (commit
+``f7dadcc``); neither level signs off in it.
 
 .. list-table::
    :header-rows: 1
@@ -332,37 +332,41 @@ RTL (commit ``f22c095``): the tile signs off, the top does not.
      - figure
      - run
    * - top setup and hold, func
-     - setup -163.7 ps at SS (398 of 53,438 endpoints, TNS -28.0 ns), the
-       worst inside the gather sequencer (the carried candidate and the
-       lanes' candidate chain in one cycle across the band); hold -65.4 ps
-       at SS, -51.4 ps at TT and -49.0 ps at FF, at scan input ports
-     - ``top-14``
+     - setup -79.9 ps at SS (83 of 53,781 endpoints, TNS -1.97 ns), all
+       from ``axi_wr_wready`` into the write data's clock gate clones;
+       hold -7.3 ps at SS, -14.9 ps at TT and -18.4 ps at FF on one to
+       three shift paths
+     - ``top-15``
    * - flat timing of both levels
-     - setup -163.7 ps and hold -50.2 ps in func at SS, hold -34.3 ps in
+     - setup -103.7 ps and hold -7.3 ps in func at SS, hold -18.4 ps in
        func at FF; shift passes
-     - ``top-14``
+     - ``top-15``
    * - top slew
-     - 122 pins over the 320 ps limit at SS (worst 397.5 ps, on the scan
-       enable's tree), 104 at TT, 117 at FF
-     - ``top-14``
+     - 142 pins over the 320 ps limit at SS (worst 495 ps, on a left
+       candidate of the gather), 116 at TT and FF
+     - ``top-15``
    * - top clocks
-     - port-register skew and clock slew: see ``top-14`` (``top-12``: 60.3
-       ps against 47.1 ps, and 173.5 ps of slew at TT)
-     - ``top-14``
+     - port-register skew: see ``top-15``'s record (``top-14``: 83.8 ps
+       against 47.1 ps)
+     - ``top-15``
    * - top clock skew (the project's own limit of 60 ps)
-     - 138.9 ps at SS on the final database
-     - ``top-14``
-   * - top DRC
-     - see ``top-14`` (``top-12``: 406 M6.W.2 and 31 V7.M7.EN.1)
-     - ``top-14``
+     - 166.1 ps at SS on the final database
+     - ``top-15``
    * - top global route
-     - the first route converges (none over capacity after 13
+     - the first route converges (none over capacity after 11 extra
        iterations), but the stage still makes no repair on the route's
        parasitics
-     - ``top-14``
+     - ``top-15``
+   * - tile slew
+     - 22 pins of one net at up to 329.9 ps at FF (limit 320 ps); the
+       routed repair now mends it, not yet read by sign-off
+     - ``tile-12``
    * - tile clock skew (the project's own limit of 60 ps)
-     - 62.9 ps at SS
-     - ``tile-11``
+     - 63.7 ps at SS
+     - ``tile-12``
+   * - quarter-load power
+     - 41.4% of full load (limit 40%)
+     - ``top-14``
    * - review case 12
      - rounding the window origin to 8 pixels can use up the 4-pixel
        parallax margin

@@ -227,3 +227,8 @@ within 0.0 ps of the flow's figures; ``make signoff`` counted 5 steps
 passed and 3 failed. Release 1.0 was therefore
 not made: no ``signoff run --release`` was run, no commit is named 1.0,
 and the placeholders above stay open.
+
+The next ``make signoff`` from a clean checkout (commit ``f7dadcc``, runs
+``tile-12`` and ``top-15``) brought the top's setup to -79.9 ps and its
+hold to -7.3 to -18.4 ps, and the tile failed sign-off on one net's slew
+at FF. Neither level signed off, so 1.0 was not made from it either.
