@@ -203,8 +203,16 @@ The top's sign-off at SS, TT and FF:
    fail hold/func/FF: -0.018432 ns; 3 of 53159 endpoints miss
    fail slew/func/SS: 142 pins over; worst place25749/A 0.495 ns (at most 0.32)
    fail slew/func/TT: 116 pins over; fail slew/func/FF: 116 pins over
-   PASS bench, coverage, mutants (2 survivors), equiv, crossings, structure, grid,
-     parasitics, corners, macros, lvs, gatesim, power, rtl
+   PASS lock, size, placement, design, structure, bench, grid, crossings, equiv,
+     coverage, mutants (2 survivors), parasitics, corners, macros, lvs, gatesim,
+     power, rtl, ir
+
+When this record was written (19:10), the top's sign-off was still
+running its routing, DRC, clocks, constraint and goal checks, so the top
+has no verdict and no port-register skew figure here; ``make signoff``
+was still in its power step (building the netlist simulation), with the
+views step after it. The pending row for the clocks keeps ``top-14``'s
+figures.
 
 The mutation check's two survivors at the top are a splat bank's clock
 gate test enable (equivalent at RTL) and the carried candidates' store
