@@ -271,6 +271,16 @@ clocks and placement parasitics.
      - none
      - none beyond a stock block's
      - 27,428 cells synthesized, die 110.6 x 56.2 um
+   * - ``tile-13``
+     - tile
+     - ``tile-12``'s stages from the route with the routed slew repair,
+       sign-off (workspace, ``086df1d``): SIGNOFF PASS, 28 checks
+     - +6.0
+     - 0
+     - +4.4
+     - none
+     - none beyond a stock block's
+     - 27,428 cells synthesized, die 110.6 x 56.2 um
    * - ``top-15``
      - top
      - routed, sign-off (same ``make signoff``): SIGNOFF FAIL, see the

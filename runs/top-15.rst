@@ -189,7 +189,17 @@ the changed nets (commit ``086df1d``). Run again from the tile's route on
 this build (``tile-13``), it found 30 slew misses as routed and mended
 them with 5 buffers in 4 nets (no miss left on its estimate); its route of
 the changed nets stopped on DRT-1231 at
-``u_transform.back_ty[4]/D`` and was tried again with that pin's net.
+``u_transform.back_ty[4]/D`` and routed clean with that pin's net on the
+second attempt (3,962 s for both, on the shared machine). The ECO left no
+slew miss, and the final report read setup +6.0 ps and hold +4.4 ps.
+``signoff run`` on that tile (workspace at ``086df1d``, not ``make
+signoff``) gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   SIGNOFF PASS lane_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The top's sign-off at SS, TT and FF:
 
