@@ -3,7 +3,18 @@
 # The changed nets are routed first. Where the router stops on a pin without
 # an access point (DRT-1231), that pin's net is named in
 # repair_route_pins.txt and the changed nets are routed again, at most
-# three times; then every net is routed from the guides.
+# eight times; then every net is routed from the guides.
+# Each stop names a new pin and its net routes clean in the next attempt:
+# run top-17 stopped three times at three gather pins (queue_u[6][17]/SE,
+# carry_valid[8]/D, queue_v[0][24]/SE), the third in the router's third
+# iteration, and with three attempts allowed it routed every net again
+# (6,609 s for the stage, setup -57.6 ps estimated before the route and
+# -227.3 ps after it). An attempt that stops costs 6 to 25 minutes at the
+# top, a route of every net about 75. The router stops where a kept wire
+# reaches a pin inside a worker's box while none of the pin's access points
+# of this session lie in that box; the three pins' preferred access points
+# were the same before and after a fresh pin access on top-17's database,
+# so the pins that will stop cannot be listed beforehand.
 # Usage: FX_LEVEL=level FX_BUILD=flow_folder ROUTE_THREADS=n flow/repair_route.sh
 set -u
 build=$FX_BUILD/$FX_LEVEL
@@ -13,7 +24,7 @@ route() {
   FX_ROUTE_NETS=$1 openroad -exit -no_init -threads "$ROUTE_THREADS" flow/repair_route.tcl > "$build/repair_route.log" 2>&1
 }
 attempt=1
-while [ $attempt -le 3 ]; do
+while [ $attempt -le 8 ]; do
   if route changed; then
     echo "$FX_LEVEL repair_route (changed nets, attempt $attempt): $(( $(date +%s) - start )) s" | tee -a "$build/times.txt"
     exit 0

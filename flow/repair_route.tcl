@@ -4,7 +4,7 @@
 # DRT-1231 on a pin that no change touched (run tile-07's trial; run top-14
 # at u_read_feeder.skid_data[167]/SE), so make then names each such pin in
 # repair_route_pins.txt and runs the stage again, which takes the wires off
-# those pins' nets as well, up to three times, before FX_ROUTE_NETS=all
+# those pins' nets as well, up to eight times, before FX_ROUTE_NETS=all
 # routes every net from the guides (66 minutes at the top, run top-14).
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level
