@@ -497,6 +497,20 @@ Each lane has an 8-entry FIFO in the crossbar. Each bank takes one request a
 cycle, chosen round-robin among the lanes whose FIFO head targets it. The
 round-robin pointer of a bank moves to the lane after the one granted.
 
+The window and sample valids reach each lane from a register of its own in
+the splat issue (``win_valid_lane[j]`` and ``sample_valid_lane[j]``), while
+the origin and the sample flags stay one register for all lanes. Both valids
+open the tile's root clock gate, which needs them about 240 ps before the
+edge. Driven from one register at the east end, lane 0's ``win_valid``
+missed setup by 38.7 ps at the global route of run ``top-19``, and lane 1's
+``sample_valid`` by 92.8 ps in the flat timing of run ``top-15``. The placer
+can put each copy beside its lane, and the long wire then ends at the copy's
+D input, which has the whole cycle. The eight copies of a valid take the
+same next value, clock and reset, and every lane sees the same cycles as
+with one register. Flattened synthesis would merge such equal registers, so
+each copy's ``always_ff`` process carries a ``keep`` attribute, as the reset
+stages do.
+
 Pose load
 ~~~~~~~~~
 
@@ -608,6 +622,11 @@ in row 0, since the store's row 15 then still holds the previous tile's
 value. Its color
 is lane 7's pixel of that group. Pixel groups come back in group order, so a
 count of returned groups names the row.
+
+Like the window and sample valids, ``gather_valid`` reaches each lane from a
+copy of its own (``gather_valid_lane[j]``), loaded when the group register
+is, because it also opens the tile's root clock gate. The entry, left
+candidate and group fields stay one register for all lanes.
 
 The previous tile's rows are complete well before the next tile needs them.
 Group ``(y, 3)`` of tile p is group ``4y + 3`` of its 64, and group ``(y, 0)``
@@ -950,9 +969,13 @@ registers run on the gated clock and have no reset. The root enable is the OR
 of the five input valids (``pose_valid``, ``win_valid``, ``sample_valid``,
 ``gather_valid`` and ``seg_valid``), the transform's stage valids, the window
 base count and the valids of the fill and filter stages. It therefore comes
-from ungated state and inputs only, and the tile wakes on any input valid. A
-group that waits in the queue for its segments needs no clock, because no
-datapath register changes before a segment arrives.
+from ungated state and inputs only, and the tile wakes on any input valid.
+The gate takes its clock at the root of the tile's tree, about 250 ps ahead
+of the registers, so the top drives ``win_valid``, ``sample_valid`` and
+``gather_valid`` to each tile from a copy placed beside it (see Splat and
+Gather). A group that waits in
+the queue for its segments needs no clock, because no datapath register
+changes before a segment arrives.
 
 Scan
 ----

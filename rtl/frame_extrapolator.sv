@@ -429,12 +429,12 @@ module frame_extrapolator #(
   // Splat issue
   logic [31:0]  lane_free;
   logic         hold;
-  logic         win_valid;
+  logic [7:0]   win_valid_lane;
   logic [13:0]  win_x;
   logic [13:0]  win_y;
   logic [7:0]   win_tx;
   logic [7:0]   win_ty;
-  logic         sample_valid;
+  logic [7:0]   sample_valid_lane;
   logic         sample_first;
   logic         sample_last;
   logic         sample_set;
@@ -474,12 +474,12 @@ module frame_extrapolator #(
     .depth_ram_read_data (depth_ram_read_data),
     .lane_free           (lane_free),
     .hold                (hold),
-    .win_valid           (win_valid),
+    .win_valid_lane      (win_valid_lane),
     .win_x               (win_x),
     .win_y               (win_y),
     .win_tx              (win_tx),
     .win_ty              (win_ty),
-    .sample_valid        (sample_valid),
+    .sample_valid_lane   (sample_valid_lane),
     .sample_first        (sample_first),
     .sample_last         (sample_last),
     .sample_set          (sample_set),
@@ -594,7 +594,7 @@ module frame_extrapolator #(
   end
 
   // Gather sequencer and color window SRAMs
-  logic          gather_valid;
+  logic [7:0]    gather_valid_lane;
   logic [2:0]    gather_group;
   logic [1:0]    gather_k;
   logic          gather_top;
@@ -642,7 +642,7 @@ module frame_extrapolator #(
     .bank_read_address    (bank_read_address),
     .bank_read_set        (bank_read_set),
     .bank_entry           (bank_entry),
-    .gather_valid         (gather_valid),
+    .gather_valid_lane    (gather_valid_lane),
     .gather_group         (gather_group),
     .gather_k             (gather_k),
     .gather_top           (gather_top),
@@ -753,7 +753,8 @@ module frame_extrapolator #(
   // broadcast register a cycle earlier, on the same wires that run on to the
   // band's register, so that the east half of the band carries the bus once.
   // The east lanes' pixels are registered once, and all lanes answer
-  // together.
+  // together. Each lane takes win_valid, sample_valid and gather_valid from
+  // copies of its own in the splat issue and the gather sequencer.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic          lane_seg_valid;
     logic          lane_seg_last;
@@ -812,12 +813,12 @@ module frame_extrapolator #(
       .pose_valid   (chain_pose_valid[lane/2]),
       .pose_index   (chain_pose_index[lane/2]),
       .pose_value   (chain_pose_value[lane/2]),
-      .win_valid    (win_valid),
+      .win_valid    (win_valid_lane[lane]),
       .win_x        (win_x),
       .win_y        (win_y),
       .win_tx       (win_tx),
       .win_ty       (win_ty),
-      .sample_valid (sample_valid),
+      .sample_valid (sample_valid_lane[lane]),
       .sample_first (sample_first),
       .sample_last  (sample_last),
       .sample_set   (sample_set),
@@ -828,7 +829,7 @@ module frame_extrapolator #(
       .splat_entry  (splat_entry[48*lane +: 48]),
       .splat_set    (splat_set[lane]),
       .splat_end    (splat_end[lane]),
-      .gather_valid (gather_valid),
+      .gather_valid (gather_valid_lane[lane]),
       .gather_group (gather_group),
       .gather_k     (gather_k),
       .gather_top   (gather_top),

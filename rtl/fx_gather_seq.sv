@@ -25,7 +25,7 @@ module fx_gather_seq (
   output logic          bank_read_set,
   input  logic [391:0]  bank_entry,
 
-  output logic          gather_valid,
+  output logic [7:0]    gather_valid_lane,
   output logic [2:0]    gather_group,
   output logic [1:0]    gather_k,
   output logic          gather_top,
@@ -508,12 +508,23 @@ module fx_gather_seq (
   // Group to the lanes
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
-      gather_valid <= 1'b0;
       out_tag <= '0;
-    end else begin
-      gather_valid <= load_out;
-      if (load_out) begin
-        out_tag <= out_tag + 3'd1;
+    end else if (load_out) begin
+      out_tag <= out_tag + 3'd1;
+    end
+  end
+
+  // Valid of each lane
+  // The valid opens the tile's root clock gate, so each lane takes it from a
+  // copy of its own that can be placed beside it, as the splat issue does for
+  // its valids. keep stops synthesis from merging the equal registers.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_valid
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      if (!core_rst_n) begin
+        gather_valid_lane[lane] <= 1'b0;
+      end else begin
+        gather_valid_lane[lane] <= load_out;
       end
     end
   end

@@ -48,13 +48,13 @@ module fx_splat_issue (
   input  logic [31:0]  lane_free,
   output logic         hold,
 
-  output logic         win_valid,
+  output logic [7:0]   win_valid_lane,
   output logic [13:0]  win_x,
   output logic [13:0]  win_y,
   output logic [7:0]   win_tx,
   output logic [7:0]   win_ty,
 
-  output logic         sample_valid,
+  output logic [7:0]   sample_valid_lane,
   output logic         sample_first,
   output logic         sample_last,
   output logic         sample_set,
@@ -275,12 +275,10 @@ module fx_splat_issue (
   // Issue register
   always_ff @(posedge gated_clk) begin
     if (!core_rst_n) begin
-      sample_valid <= 1'b0;
       sample_first <= 1'b0;
       sample_last <= 1'b0;
       sample_set <= 1'b0;
     end else begin
-      sample_valid <= take;
       if (take) begin
         sample_first <= read_first;
         sample_last <= read_last;
@@ -331,7 +329,6 @@ module fx_splat_issue (
     if (!core_rst_n) begin
       pose_drain <= '0;
       win_pending <= 1'b0;
-      win_valid <= 1'b0;
       lead_count <= '0;
     end else begin
       if (frame_start || pose_valid) begin
@@ -340,11 +337,28 @@ module fx_splat_issue (
         pose_drain <= pose_drain - 3'd1;
       end
       win_pending <= pose_drain == 3'd1 || walker_step;
-      win_valid <= win_pending;
       if (win_pending) begin
         lead_count <= WIN_LEAD;
       end else if (lead_count != 6'd0) begin
         lead_count <= lead_count - 6'd1;
+      end
+    end
+  end
+
+  // Valids of each lane
+  // Every lane gets a copy of both valids that is placed beside it, because
+  // they open the tile's root clock gate about 240 ps before the edge and a
+  // single register at the east end missed lane 0 (run top-19). The copies
+  // are equal registers, and keep stops synthesis from merging them.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_valid
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      if (!core_rst_n) begin
+        win_valid_lane[lane] <= 1'b0;
+        sample_valid_lane[lane] <= 1'b0;
+      end else begin
+        win_valid_lane[lane] <= win_pending;
+        sample_valid_lane[lane] <= take;
       end
     end
   end
