@@ -6,7 +6,34 @@ foreach {name delay} $balance_buffers {
     error "clock balance: no master $name"
   }
 }
+
+# Chain buffers are numbered on from those of an earlier balancing
 set ::balance_count 0
+foreach inst [$balance_block getInsts] {
+  if {[regexp {^clock_balance_(\d+)_buffer$} [$inst getName] -> number]} {
+    set ::balance_count [expr {max($::balance_count, $number + 1)}]
+  }
+}
+
+# Parasitics and legalization
+# The tree stage balances on placement estimates and legalizes after each
+# pass. A later stage can give its own parasitics and steps around the
+# changes.
+if {[info procs balance_estimate] eq ""} {
+  proc balance_estimate {} {
+    estimate_parasitics -placement
+  }
+}
+if {[info procs balance_before_changes] eq ""} {
+  proc balance_before_changes {} {}
+}
+if {[info procs balance_after_changes] eq ""} {
+  proc balance_after_changes {inserted} {
+    if {$inserted} {
+      detailed_placement
+    }
+  }
+}
 
 proc balance_key {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -184,7 +211,7 @@ proc balance_quantile_of {values quantile} {
 }
 
 # Passes
-# Each pass reads the arrivals at SS with placement parasitics, walks the
+# Each pass reads the arrivals at SS on the stage's parasitics, walks the
 # tree from the clock port and gives every branch that is early against its
 # latest sibling a chain at its input. A chain's delay is only estimated
 # when it is inserted, so the passes repeat on the new arrivals. A macro's
@@ -195,7 +222,7 @@ foreach balance_clock $balance_clocks {
   set cap ""
   for {set pass 1} {$pass <= $balance_passes + 1} {incr pass} {
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    balance_estimate
     set arrivals [balance_arrivals]
 
     # Sinks, and the target from the first walk
@@ -235,6 +262,7 @@ foreach balance_clock $balance_clocks {
     balance_net $clock_net $arrivals $cap 0
     set inserted 0
     set last [expr {$pass == $balance_passes}]
+    balance_before_changes
     foreach pad $pads {
       lassign $pad iterm early
       set masters [balance_chain $early $last]
@@ -244,11 +272,8 @@ foreach balance_clock $balance_clocks {
       }
     }
     puts "clock balance $balance_clock pass $pass: [llength $pads] branches early, $inserted buffers"
-    if {$inserted == 0 && !$last} {
-      continue
-    }
-    detailed_placement
+    balance_after_changes [expr {$inserted > 0 || $last}]
   }
 }
 global_connect
-puts "clock balance: $::balance_count buffers in all"
+puts "clock balance: $::balance_count buffers numbered"

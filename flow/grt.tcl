@@ -27,6 +27,9 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+if {[file exists flow/$level/grt_balance.tcl]} {
+  source flow/$level/grt_balance.tcl
+}
 
 # Repair
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
