@@ -1635,6 +1635,17 @@ tree paths in the routed tile's slow model, so that the tiles' registers
 and the top's are clocked together. Every register is padded to the
 target, the reset stages too.
 
+The placement estimate gives every clock wire the resistance of M5 along a
+Steiner tree, and the global route's wires differ from it branch by
+branch. On the first route of ``top-17`` the two halves of the H-tree were
+65 ps apart (673.0 and 607.9 ps mean arrival at SS) and 92 ps apart once
+routed. The top's global route stage therefore runs the same pass again on
+the route's parasitics, with ``core_clk`` only and three passes, each
+routed in the router's incremental mode, before any repair reads the
+clock. In trial ``top-21`` on the tree of ``top-19`` it laid 600 chain
+buffers, the halves came to 629.5 and 632.8 ps, and the skew at SS fell
+from 68.0 to 60.1 ps (66.3 to 43.9 ps at FF).
+
 Power grid
 ~~~~~~~~~~
 
