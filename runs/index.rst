@@ -330,6 +330,36 @@ clocks and placement parasitics.
      - 0
      - not run
      - not read
+   * - ``top-20``
+     - top
+     - routed repair, route of the changed nets (full run from ``b0a20cc``,
+       moved to ``271bc09``; not finished when recorded)
+     - -88.5 as routed; -21.1 on the routed repair's estimates
+     - -11,909 as routed
+     - -30.0 as routed, +10.0 on the repair's estimates
+     - 0
+     - 0 (detailed route)
+     - not read
+   * - ``top-21``
+     - top
+     - global route with balancing on its parasitics (trial on ``top-19``'s
+       tree, ``49eb62f``)
+     - -15.7 (global route parasitics)
+     - -752 (global route)
+     - -22.2 (hold left to the routed repair)
+     - 0
+     - not run
+     - not read
+   * - ``top-22``
+     - top
+     - global route (trial, ``3dd479e``: per-lane valid copies and the
+       balancing)
+     - -33.7 (global route parasitics); -12.1 at the tree stage
+     - -4,722 (global route)
+     - -17.4 (hold left to the routed repair)
+     - 0
+     - not run
+     - not read
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -351,4 +381,7 @@ target's own commands, into a folder outside the checkout).
 slew). ``tile-14`` and ``top-17`` are the one after, recorded in
 ``top-17``; ``top-18`` and ``top-19`` are trials of the changes that came
 after its synthesis, and ``boundary-01`` compares the tile's models with
-flat timing on ``top-15``'s databases.
+flat timing on ``top-15``'s databases. ``tile-15`` and ``top-20`` are the next ``make signoff`` from a clean
+checkout, recorded in ``top-20`` as far as it had come; ``top-21`` and
+``top-22`` are trials of the balancing at the global route and of the
+per-lane valid copies.

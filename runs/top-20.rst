@@ -1,0 +1,97 @@
+top-20: first full run with the tile's corrected models
+=========================================================
+
+``make signoff`` from a clean clone of commit ``b0a20cc`` beside the
+project's lock, with the build folder empty, started at 03:10 on
+27 December 2026. At 07:10 the checkout was moved on to ``271bc09``, whose
+parent is ``b0a20cc`` and which changes only ``flow/repair_route.sh`` and
+``flow/repair_route.tcl``: the routed repair's route of the changed nets
+may now be tried eight times instead of three. The top's repair stage,
+which reads and hashes those files, started at 07:14. The tile of this run
+is ``tile-15``.
+
+This is the first full run with the write data registers outside clock
+gating and the credit count's select (``1f64cc0``), the tile's corner
+models on the pin's transition with the kit's slew limit on every pin
+(``26d8bc3``) and the top's hand-off model without ``set_load``
+(``9790f67``). The per-lane valid copies (``8b9abdc``) and the clock
+balancing on the global route's parasitics (``49eb62f``) came after its
+synthesis and are not in it.
+
+Tile
+----
+
+The tile's figures equal ``tile-14``'s: setup +6.0 ps and hold +4.4 ps in
+func at the flow's final report, the slew repair on the routed database
+mended 30 pins, and the route of its 8 changed nets stopped once on
+DRT-1231 at ``u_transform.back_ty[4]/D``, the same pin as in ``tile-14``,
+and routed clean in the second attempt (2,504 s for the stage).
+
+Top, tree stage to route
+------------------------
+
+The tree stage and the global route stage gave exactly ``top-19``'s
+figures, as both ran on the same inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``top-17``
+     - ``top-20``
+   * - tree stage setup / TNS
+     - -30.5 ps / -0.65 ns
+     - -26.3 ps / -3.85 ns
+   * - tree stage hold buffers
+     - 9,788
+     - 5,113
+   * - global route setup / TNS
+     - -60.3 ps / -1.71 ns
+     - -38.7 ps / -0.27 ns
+   * - global route hold
+     - -59.1 ps
+     - -33.3 ps
+   * - detailed route
+     - 3,334 s, 0 violations
+     - 4,423 s, 0 violations
+   * - as routed: setup / TNS
+     - -70.2 ps / -11.5 ns
+     - -88.5 ps / -11.9 ns
+   * - as routed: hold
+     - -74.9 ps
+     - -30.0 ps
+   * - as routed: slew pins
+     - 350
+     - 267
+   * - routed repair: hold buffers
+     - 2,074
+     - 1,332
+   * - routed repair estimate: setup / TNS
+     - -57.6 ps / -1.34 ns
+     - -21.1 ps / -0.25 ns
+   * - routed repair estimate: hold / slew pins
+     - +10.0 ps / 68
+     - +10.0 ps / 107
+
+The 267 slew pins as routed include the tile pins, which the corrected
+models now limit to 320 ps; 107 are left on the repair's estimates.
+
+Routed repair's route
+---------------------
+
+The route of the 3,336 changed nets stopped on DRT-1231 at a pin of a net
+that the repair had not changed, three times by 07:58, each at a different
+scan enable pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_crossbar.g_lane\[4\].u_fifo.slot_pixel\[7\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin u_read_feeder.input_data\[134\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin u_write_path.fifo_data\[5\]\[96\]$_DFFE_PP_/SE does not have access point
+
+The first two stopped in the router's first iteration, after about 7
+minutes each, the third in its second iteration, after about 20. In
+``top-17`` two of the three pins were scan enables as well. Each attempt's
+first iteration reports about as many violations as the first route of
+every net (12,197 against 12,235), so the router revisits the whole die
+even when only the changed nets lost their wires.
