@@ -323,10 +323,14 @@ Open items
 
 These stand in the project's pending list with the figures of their runs.
 Run ``top-17`` (with ``tile-14``) is the latest ``make signoff`` from a
-clean checkout (commit ``9ea4a60``); neither level signs off in it. Main has
-moved on since (the write data registers without a clock gate, and the
-tile's models corrected against flat timing, with a slew limit on every
-pin); no full run has built those yet.
+clean checkout (commit ``9ea4a60``) that reached sign-off; neither level
+signs off in it. The next one (``top-20``, with the write data registers
+without a clock gate and the tile's models corrected against flat timing,
+with a slew limit on every pin) had reached the routed repair's route when
+this was written. Main has moved on again (per-lane copies of the three
+valids that open a tile's root clock gate, and the top's clock balanced
+again on the global route's parasitics), built so far only in trials
+(``top-21``, ``top-22``).
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +359,9 @@ pin); no full run has built those yet.
        83.8 ps)
      - ``top-17``
    * - top clock skew (the project's own limit of 60 ps)
-     - 163.6 ps at SS on the final database
-     - ``top-17``
+     - 163.6 ps at SS on the final database; 59.6 ps at the global route
+       stage with the balancing there (trial)
+     - ``top-17``, ``top-22``
    * - top global route
      - the stage repairs slew and setup on the route's parasitics, not hold
      - ``top-17``
