@@ -37,6 +37,25 @@ if {$scope eq "changed"} {
     }
     close $file
   }
+
+  # Scan enable nets
+  # Five of the top's six stops (runs top-17 and top-20) were at scan
+  # enable pins of untouched nets, and a net routed again from its guides
+  # never stopped again, so every scan enable net goes with the changed
+  # ones (537 nets in top-20, 24 of them changed).
+  set scan_enable_nets 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {![info exists listed([$net getName])]} {
+      set listed([$net getName]) 1
+      lappend names [$net getName]
+      incr scan_enable_nets
+    }
+  }
+  puts "repair route: $scan_enable_nets scan enable nets are routed again too"
 } else {
   set names {}
   foreach net [$block getNets] {
