@@ -332,11 +332,11 @@ clocks and placement parasitics.
      - not read
    * - ``top-20``
      - top
-     - routed repair, route of the changed nets (full run from ``b0a20cc``,
-       moved to ``271bc09``; not finished when recorded)
-     - -88.5 as routed; -21.1 on the routed repair's estimates
-     - -11,909 as routed
-     - -30.0 as routed, +10.0 on the repair's estimates
+     - final report (full run from ``b0a20cc``, moved to ``271bc09``;
+       sign-off not run)
+     - -63.3 (func, SS)
+     - -8,450
+     - +6.5 func, +11.2 shift
      - 0
      - 0 (detailed route)
      - not read
@@ -382,6 +382,6 @@ slew). ``tile-14`` and ``top-17`` are the one after, recorded in
 ``top-17``; ``top-18`` and ``top-19`` are trials of the changes that came
 after its synthesis, and ``boundary-01`` compares the tile's models with
 flat timing on ``top-15``'s databases. ``tile-15`` and ``top-20`` are the next ``make signoff`` from a clean
-checkout, recorded in ``top-20`` as far as it had come; ``top-21`` and
+checkout, recorded in ``top-20`` up to the flow's final report; ``top-21`` and
 ``top-22`` are trials of the balancing at the global route and of the
 per-lane valid copies.

@@ -1,5 +1,5 @@
 top-20: first full run with the tile's corrected models
-=========================================================
+=======================================================
 
 ``make signoff`` from a clean clone of commit ``b0a20cc`` beside the
 project's lock, with the build folder empty, started at 03:10 on
@@ -80,8 +80,8 @@ Routed repair's route
 ---------------------
 
 The route of the 3,336 changed nets stopped on DRT-1231 at a pin of a net
-that the repair had not changed, three times by 07:58, each at a different
-scan enable pin:
+that the repair had not changed in its first three attempts, each at a
+different scan enable pin:
 
 .. code-block:: text
 
@@ -90,8 +90,52 @@ scan enable pin:
    [ERROR DRT-1231] Pin u_write_path.fifo_data\[5\]\[96\]$_DFFE_PP_/SE does not have access point
 
 The first two stopped in the router's first iteration, after about 7
-minutes each, the third in its second iteration, after about 20. In
+minutes each, the third in its second iteration, after about 20. The
+fourth attempt, with the three pins' nets added, routed clean in 35
+minutes (0 violations), and the stage took 4,244 s, against 6,609 s for
+``top-17``'s three stops and route of every net. In
 ``top-17`` two of the three pins were scan enables as well. Each attempt's
 first iteration reports about as many violations as the first route of
 every net (12,197 against 12,235), so the router revisits the whole die
 even when only the changed nets lost their wires.
+
+ECO and final report
+--------------------
+
+The ECO read the routed repair's database at -133.5 ps (TNS -19.5 ns,
+588 endpoints) where the repair had estimated -21.1 ps, so the estimates on
+the changed nets were again far from their routed parasitics (``top-17``:
+-57.6 ps estimated, -227.3 ps after its route of every net). Its threshold
+swaps (228 cells) took setup to -63.3 ps and left 90 slew pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's final report
+     - ``top-17``
+     - ``top-20``
+   * - setup at SS, func (WNS / TNS)
+     - -64.7 ps / -1.83 ns
+     - -63.3 ps / -8.45 ns
+   * - worst setup endpoint
+     - ``axi_wr_wready`` to a write data gate clone
+     - ``axi_wr_wdata[204]/D``, behind ``axi_wr_wready``
+   * - hold, func / shift
+     - -4.3 / -9.4 ps
+     - +6.5 / +11.2 ps
+   * - slew pins after the ECO
+     - 46
+     - 90 (worst 425.0 ps at ``place27007/A``, then gate clones' ``SE``)
+
+Hold now passes in both modes. Setup is about as bad at the worst endpoint
+and four times as bad in total, and the write data registers without a
+clock gate (``1f64cc0``) still lead, now at their ``D`` pins.
+
+What was not run
+----------------
+
+The session stopped while ``make signoff`` was in its sign-off steps, so
+neither level has a ``signoff run`` verdict from this run, and the
+project's own scripts (four-state, scan, clock skew, flat timing, power,
+views) did not finish either. The build is kept, and ``signoff run`` can
+read it again.
