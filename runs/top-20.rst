@@ -134,8 +134,14 @@ clock gate (``1f64cc0``) still lead, now at their ``D`` pins.
 What was not run
 ----------------
 
-The session stopped while ``make signoff`` was in its sign-off steps, so
-neither level has a ``signoff run`` verdict from this run, and the
-project's own scripts (four-state, scan, clock skew, flat timing, power,
-views) did not finish either. The build is kept, and ``signoff run`` can
+The tile's ``signoff run`` in ``make signoff`` ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The session stopped while the top's ``signoff run`` and the project's own
+scripts (four-state, scan, clock skew, flat timing, power, views) were
+running, so the top has no verdict from this run and none of those
+scripts' figures were read. The build is kept, and ``signoff run`` can
 read it again.
