@@ -475,13 +475,27 @@ module fx_gather_seq (
   // Carried candidate for the next tile
   // Pixel 31 is lane 7 of group k = 3, and we repeat the lane's choice for
   // its depth. Its row above is the row's candidate just written.
+  // The depth compare is the balanced tree of the splat banks' key compare:
+  // written as >=, synthesis built it as a ripple chain of nine MAJ cells (294 ps),
+  // the slowest part of the top's worst path at the global route (run
+  // top-22: -33.7 ps from group_candidate[34] to carry_depth[50]).
+  logic left_depth_less;
+
   assign last_above_valid = !group_top && above_valid;
+
+  fx_key_compare #(
+    .WIDTH(16)
+  ) u_last_compare (
+    .a    (left[7][47:32]),
+    .b    (above_depth),
+    .less (left_depth_less)
+  );
 
   always_comb begin
     if (group_entry[7][48]) begin
       last_valid = 1'b1;
       last_depth = group_entry[7][47:32];
-    end else if (left[7][49] && (!last_above_valid || left[7][47:32] >= above_depth)) begin
+    end else if (left[7][49] && (!last_above_valid || !left_depth_less)) begin
       last_valid = 1'b1;
       last_depth = left[7][47:32];
     end else begin

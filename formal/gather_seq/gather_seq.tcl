@@ -5,7 +5,7 @@ set block_start "// The registered reads equal the arrays' entries for the group
 
 # Sources with the simulation checks present
 read_slang --no-synthesis-define -U SYNTHESIS \
-  fx_pkg.sv fx_gather_seq.sv fx_clock_gate.sv ICGx1_ASAP7_75t_L.v \
+  fx_pkg.sv fx_gather_seq.sv fx_key_compare.sv fx_clock_gate.sv ICGx1_ASAP7_75t_L.v \
   gather_seq_invariants.sv \
   --top fx_gather_seq
 

@@ -4,7 +4,7 @@ FORMAL_BUILD ?= $(abspath build/formal)
 FORMAL_JOBS ?= 3
 formal_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 formal_sby := formal/gather_seq/gather_seq.sby
-formal_sources := rtl/fx_pkg.sv rtl/fx_gather_seq.sv rtl/fx_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.v \
+formal_sources := rtl/fx_pkg.sv rtl/fx_gather_seq.sv rtl/fx_key_compare.sv rtl/fx_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.v \
   formal/gather_seq/gather_seq.sby formal/gather_seq/gather_seq.tcl formal/gather_seq/gather_seq_invariants.sv
 
 # Breaking edit of the self-test
