@@ -62,6 +62,24 @@ proc balance_arrivals {} {
   return $arrivals
 }
 
+# Intended offsets: balance_offsets gives for a clock a list of key
+# patterns and offsets (ps). A register of that clock whose key matches is
+# balanced that much later than the target, by counting its arrival that
+# much earlier. Each pattern must match a sink.
+if {![info exists ::balance_offsets]} {
+  set ::balance_offsets {}
+}
+set ::balance_clock_offsets {}
+proc balance_offset {key} {
+  foreach {pattern offset} $::balance_clock_offsets {
+    if {[string match $pattern $key]} {
+      dict incr ::balance_offset_count $pattern
+      return $offset
+    }
+  }
+  return 0.0
+}
+
 proc balance_is_buffer {master} {
   return [regexp {^(BUF|INV|HB)} [$master getName]]
 }
@@ -130,7 +148,7 @@ proc balance_net {net arrivals cap depth} {
         lappend missing $key
         continue
       }
-      set arrival [dict get $arrivals $key]
+      set arrival [expr {[dict get $arrivals $key] - [balance_offset $key]}]
       lappend sinks $arrival
       lappend ::balance_late [list $key $arrival]
     }
@@ -231,9 +249,23 @@ foreach balance_clock $balance_clocks {
     set missing {}
     set ::balance_late {}
     set ::balance_macros {}
+    set ::balance_offset_count {}
+    set ::balance_clock_offsets {}
+    if {[dict exists $::balance_offsets $balance_clock]} {
+      set ::balance_clock_offsets [dict get $::balance_offsets $balance_clock]
+    }
     balance_net $clock_net $arrivals 1e9 0
     if {[llength $missing] > 0} {
       error "clock balance: no arrival at [llength $missing] clock pins, first [lindex $missing 0]"
+    }
+    if {$pass == 1} {
+      foreach {pattern offset} $::balance_clock_offsets {
+        if {![dict exists $::balance_offset_count $pattern]} {
+          error "clock balance: no sink of $balance_clock matches the offset pattern $pattern"
+        }
+        puts [format "clock balance %s: offset +%.1f ps at %d sinks matching %s" $balance_clock $offset \
+          [dict get $::balance_offset_count $pattern] $pattern]
+      }
     }
     set sorted [lsort -real $sinks]
     puts [format "clock balance %s pass %d: %d sinks, min %.1f, 1%% %.1f, 99%% %.1f, max %.1f ps" \

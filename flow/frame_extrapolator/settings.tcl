@@ -69,6 +69,17 @@ set cts_leaf_size 24
 set cts_options [list -sink_clustering_buffer $cts_leaf_buffer -sink_clustering_size $cts_leaf_fanout \
   -sink_clustering_max_diameter $cts_leaf_size -no_insertion_delay -apply_ndr none]
 
+# Intended clock offsets of the balancing at the tree and global route stages
+# The write data registers load on axi_wr_wready, whose budget leaves the
+# block 471 ps of the cycle, counted from the reference register's late
+# arrival. At top-22's global route the path to axi_wr_wdata[184] missed by
+# 10.0 ps with 335.0 ps of data path, capture clock 588.0 ps (early) against
+# the reference's 672.2 ps (late), while the same register's output path
+# kept 155.8 ps. The registers are therefore clocked 20 ps after the
+# target; a port register may lie 47.1 ps from the mean (the specification's
+# window), which leaves 27 ps for the route's spread.
+set balance_offsets {core_clk {u_write_path.axi_wr_wdata*/CLK 20.0}}
+
 # Slew and capacitance margin of the repairs before routing (%)
 # The routed tile of run tile-07 read eight pins of a 98-load net 0.7 ps
 # over the 320 ps slew limit at FF, which the placement estimate had passed,
