@@ -19,6 +19,11 @@ source flow/corners.tcl
 read_db $build/route.odb
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# A level's wire estimates correlated with its extracted parasitics, for
+# the nets that the repair changes
+if {[file exists flow/$level/rc_correlation.tcl]} {
+  source flow/$level/rc_correlation.tcl
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef

@@ -1,4 +1,10 @@
 # Top clock tree set-up
+
+# Wire estimates correlated with the extracted parasitics, the tree's M5
+# estimate too (flow/frame_extrapolator/rc_correlation.tcl)
+source flow/frame_extrapolator/rc_correlation.tcl
+set_wire_rc -clock -layer M5
+
 source flow/frame_extrapolator/sram_clock_buffers.tcl
 # Gate clones drive their clusters without a tree, in clusters of at most
 # 10 sinks within 16 um

@@ -1,5 +1,8 @@
 # Global route set-up at the top
 
+# Wire estimates correlated with the extracted parasitics
+source flow/frame_extrapolator/rc_correlation.tcl
+
 # Layer adjustments
 # The stage takes the shares of the level's settings (grt.tcl). Runs top-08
 # to top-13 set 0.3 on M2 and 0.15 above here; the revised RTL overflowed
