@@ -1,0 +1,136 @@
+top-23: key-compare tree in the gather, write data clock offset and correlated wire estimates
+==============================================================================================
+
+``make signoff`` from a clean clone of the project (runs ``tile-16`` and
+``top-23``). The clone was made at ``e192006`` and its tile built
+synthesis to the tree stage by ``make tile-final``, which was stopped in
+the tile's global route; the checkout then moved to ``131f144`` and
+``make signoff`` started at 09:46 (the tile's stages before the global
+route were kept, their inputs unchanged). At 10:22, during the tile's
+route and the top's placement, it moved on to ``e0dbceb``, before the
+first stage that reads a changed file (the tile's routed repair reads
+``flow/repair.tcl``, whose new hook does nothing at the tile; the top's
+tree stage reads the rest). The running make kept the rules of
+``131f144``'s ``flow/flow.mk``, so its stage hashes for the top's tree
+stage on do not count ``flow/frame_extrapolator/rc_correlation.tcl``,
+which the stages read.
+
+Why
+---
+
+Three changes, each from a report.
+
+Gather depth compare (``43e4e0e``). The setup misses at ``top-22``'s
+global route, read again on its database by
+``scripts/probes/setup_groups.tcl`` (292 endpoints, worst -33.7 ps, TNS
+-4.36 ns with the constraints read on the route's parasitics; the stage's
+own report gave -4.72 ns) and summed by group with
+``scripts/probes/setup_groups.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - TNS (ps)
+     - worst (ps)
+   * - ``u_gather_seq.group_candidate[]``
+     - ``u_gather_seq.carry_depth[]``
+     - 219
+     - -3,844.5
+     - -33.7
+   * - ``axi_wr_wready``
+     - ``u_write_path.axi_wr_wdata[]``
+     - 48
+     - -247.3
+     - -12.9
+   * - ``u_gather_seq.group_candidate[]``
+     - ``u_gather_seq.here_depth[]``
+     - 13
+     - -202.9
+     - -21.5
+   * - ``u_gather_seq.group_candidate[]``
+     - ``u_gather_seq.above_depth[]``
+     - 9
+     - -42.6
+     - -12.7
+   * - ``u_crossbar.g_lane[].u_fifo.count[]``
+     - ``u_splat_issue.sample_valid_lane[]``
+     - 2
+     - -18.2
+     - -10.6
+   * - ``axi_wr_wready``
+     - ``u_gather_seq.credits[]``
+     - 1
+     - -4.3
+     - -4.3
+
+Every gather path ran through nine ``MAJx2`` cells (294 ps), the
+``left[7] >= above_depth`` compare of the carried candidate, which
+synthesis had built as a ripple chain. The compare now uses the splat
+banks' balanced key compare (``fx_key_compare``, kept as a level of its
+own).
+
+Write data clock offset (``131f144``). At ``top-22``'s global route the
+path from ``axi_wr_wready`` to ``axi_wr_wdata[184]`` missed by 10.0 ps
+with 335.0 ps of data path; its capture clock arrived at 588.0 ps
+(early) against the reference register's 672.2 ps (late), while the same
+register's output path kept 155.8 ps. The balancing now takes intended
+offsets per register pattern, and the 256 write data registers are
+balanced 20 ps after the target. On ``top-22``'s tree stage database a
+two-pass balancing with the offset (a probe, not a flow run) put their
+median clock at 629.7 ps against a target of 609.0 ps, and a pattern that
+matches no register stopped it.
+
+Correlated wire estimates (``e0dbceb``). On ``top-20``'s routed database
+``scripts/probes/rc_correlation.tcl`` read every 37th signal net (2,641)
+with the global route's estimate on the same guides and then with the
+extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimated wire capacitance
+     - nets
+     - capacitance, extracted / estimated (median)
+     - wire delay, extracted / estimated (median, 90th percentile)
+     - resistance implied (median)
+   * - 2 to 5 fF
+     - 161
+     - 1.081
+     - 1.131, 1.462
+     - 1.063
+   * - 5 to 10 fF
+     - 124
+     - 1.102
+     - 1.204, 1.614
+     - 1.087
+   * - 10 to 20 fF
+     - 312
+     - 1.119
+     - 1.245, 1.677
+     - 1.144
+   * - 20 to 50 fF
+     - 133
+     - 1.165
+     - 1.320, 1.763
+     - 1.144
+
+(The other 1,911 sampled nets carry under 2 fF of estimated wire, where
+pin access sets the capacitance.)
+
+The nets that set the long paths and the slew misses read 12 to 17% more
+capacitance and 25 to 32% more wire delay once extracted than the global
+route stage, whose repairs had ended at -38.7 ps, estimated them; routed,
+the same database read -88.5 ps. The top's tree, global route and routed
+repair stages now scale every routing layer's capacitance by 1.12 and
+resistance by 1.10 (and the placement estimate's mean wire alike), from
+``flow/frame_extrapolator/rc_correlation.tcl``, which stops the stage
+when it does not find all seven of the platform's values (seen once on a
+copy of the platform's file with one layer removed).
+
+Result
+------
+
+RESULT
