@@ -5,19 +5,19 @@ frame_extrapolator,bench_idle_start_ns,1203.3
 frame_extrapolator,bench_quarter_cycles_per_tile,480
 frame_extrapolator,bench_steady_end_ns,3460
 frame_extrapolator,bench_steady_start_ns,1688
-frame_extrapolator,cell_area_um2,15371.9
+frame_extrapolator,cell_area_um2,15489.6
 frame_extrapolator,core_area_um2,131696
 frame_extrapolator,die_area_um2,135335
 frame_extrapolator,excepted_endpoints,2516
 frame_extrapolator,exceptions,8
-frame_extrapolator,hold_slack_ns,-0.004314
+frame_extrapolator,hold_slack_ns,0.00653
 frame_extrapolator,max_delays_ns,10.9412
 frame_extrapolator,period_ns,0.941176
-frame_extrapolator,power_mw,227.973
-frame_extrapolator,setup_slack_ns,-0.062037
-frame_extrapolator,synth_cells,73957
-frame_extrapolator,timed_endpoints,111302
-frame_extrapolator,wire_length_um,2.23894e+06
+frame_extrapolator,power_mw,228.496
+frame_extrapolator,setup_slack_ns,-0.063545
+frame_extrapolator,synth_cells,74478
+frame_extrapolator,timed_endpoints,111098
+frame_extrapolator,wire_length_um,2.21947e+06
 lane_tile,bench_cycles_per_tile,144.7
 lane_tile,bench_steady_end_ns,3460
 lane_tile,bench_steady_start_ns,1688

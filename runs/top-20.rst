@@ -131,8 +131,8 @@ Hold now passes in both modes. Setup is about as bad at the worst endpoint
 and four times as bad in total, and the write data registers without a
 clock gate (``1f64cc0``) still lead, now at their ``D`` pins.
 
-What was not run
-----------------
+Sign-off
+--------
 
 The tile's ``signoff run`` in ``make signoff`` ended:
 
@@ -142,6 +142,39 @@ The tile's ``signoff run`` in ``make signoff`` ended:
 
 The session stopped while the top's ``signoff run`` and the project's own
 scripts (four-state, scan, clock skew, flat timing, power, views) were
-running, so the top has no verdict from this run and none of those
-scripts' figures were read. The build is kept, and ``signoff run`` can
-read it again.
+running. The build was kept, and the next session ran
+``signoff run signoff/frame_extrapolator.toml --record`` again in the same
+checkout (``271bc09``) on the same final databases (4,682 s):
+
+.. code-block:: text
+
+   SIGNOFF FAIL frame_extrapolator (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``top-17``
+     - ``top-20``
+   * - slack
+     - setup -62.0 ps at SS on 47 endpoints, hold -4.3 ps at FF
+     - setup -63.5 ps at SS in func on 330 of 54,962 endpoints (TNS
+       -8.50 ns), ``axi_wr_wready`` to ``axi_wr_wdata[204]/D``; hold passes
+       at every corner (+10.8, +12.9, +6.5 ps at SS, TT, FF)
+   * - electrical (slew pins at SS / TT / FF)
+     - 42 / 32 / 38
+     - 55 / 59 / 89, worst 425.0 ps at ``place27007/A``
+   * - clocks: port-register skew of ``core_clk`` at SS (at most 47.1 ps)
+     - 76.7 ps, 556 of 1,546 over
+     - 44.0 ps, none of 1,550 over (``u_read_feeder.skid_data[237]``, 44 ps
+       early); 40.3 ps at TT and FF; clock slew 38.4 ps at TT
+   * - IR drop, DRC, routing, LVS, power
+     - pass
+     - pass (static drop 1.88%)
+
+Every check of the clock class passed. The clocks check failed only on the
+pending row ``frame_extrapolator:clocks:*``, which no longer matched a
+miss, so the row is removed, and the verdict is SIGNOFF FAIL where it would
+have been SIGNOFF OPEN. The remaining misses are setup at SS in func and
+slew. The project's own scripts were then run in the same checkout; their
+figures are in the next section.
