@@ -178,3 +178,46 @@ miss, so the row is removed, and the verdict is SIGNOFF FAIL where it would
 have been SIGNOFF OPEN. The remaining misses are setup at SS in func and
 slew. The project's own scripts were then run in the same checkout; their
 figures are in the next section.
+
+The project's own scripts
+-------------------------
+
+Run in the same checkout after the sign-off (``make -f
+scripts/checks/checks.mk checks``, 1,959 s, and ``make power``, 1,910 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - ``top-17``
+     - ``top-20``
+   * - clock skew, top, core_clk at SS (own limit 60 ps)
+     - 163.6 ps
+     - 87.6 ps, missed
+   * - clock skew, tile
+     - 64.0 ps (``tile-14``)
+     - 64.0 ps, missed
+   * - flat timing, setup in func at SS
+     - -88.4 ps
+     - -77.4 ps (TNS -11.87 ns), missed; across a tile -42.4 ps, from
+       lane 0's ``u_filter.pix_valid`` to ``u_gather_seq.here_color[22]``
+   * - flat timing, hold (func and shift, SS and FF)
+     - passes
+     - passes (+5.5 ps at FF in func the least)
+   * - boundary paths, five worst tile pins against the models
+     - not run
+     - within 2.0 ps (limit 5 ps)
+   * - clock-gated flops, SLVT share, utilization
+     - pass
+     - pass (99.5% top, 98.3% tile; 4.5% and 12.6% SLVT; 59.4% and 69.0%)
+   * - idle power against full load (limit 15%)
+     - 8.4%
+     - 8.3% (11.3 of 136.0 mW)
+   * - quarter-load power against full load (limit 40%)
+     - 40.8%
+     - 40.5% (55.1 mW), missed
+
+At quarter load the top's clock network takes 16.3 mW (29.6%); of that,
+the 2,875 balancing chain buffers take 7.2 mW, and since they sit above
+the gate clones they switch at idle too (4.9 mW), and the 2,666 gate
+clones take 5.2 mW. The views check was not run.
