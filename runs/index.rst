@@ -332,14 +332,14 @@ clocks and placement parasitics.
      - not read
    * - ``top-20``
      - top
-     - final report (full run from ``b0a20cc``, moved to ``271bc09``;
-       sign-off not run)
-     - -63.3 (func, SS)
-     - -8,450
-     - +6.5 func, +11.2 shift
+     - sign-off (full run from ``b0a20cc``, moved to ``271bc09``; the top's
+       sign-off read in the next session): SIGNOFF FAIL, 26 passed
+     - -63.5 (sign-off, func, SS)
+     - -8,496
+     - +6.5 (FF)
      - 0
-     - 0 (detailed route)
-     - not read
+     - 0 (detailed route), sign-off's DRC passes
+     - 15,490 um2 of cells
    * - ``top-21``
      - top
      - global route with balancing on its parasitics (trial on ``top-19``'s
@@ -360,6 +360,36 @@ clocks and placement parasitics.
      - 0
      - not run
      - not read
+   * - ``tile-17``
+     - tile
+     - tree stage with the top's balancing chains (trial on ``tile-16``'s
+       placement, ``e0dbceb``); global route over capacity
+     - -15.0 (tree stage)
+     - -30 (tree stage)
+     - +5.7 (tree stage)
+     - 31 GCells
+     - not run
+     - not read
+   * - ``top-23``
+     - top
+     - full run from a clean clone at ``e0dbceb`` (``make signoff``, in
+       progress)
+     - see its record
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-24``
+     - top
+     - global route (trial on ``top-22``'s placement, ``e0dbceb``: the
+       write data offset and the scaled estimates)
+     - -33.7 (global route, scaled estimates); -22.3 at the tree stage
+     - -6,075 (global route)
+     - -26.6 (hold left to the routed repair)
+     - 0
+     - not run
+     - not read
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -368,12 +398,9 @@ Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
 and ``bench-02`` (depth macro hand-over).
 
 The pictures ``lane_tile_place.png`` and ``frame_extrapolator_place.png``
-show ``tile-05`` and ``top-14``, ``lane_tile_final.png`` the metal of the
-routed tile of ``tile-07`` (the same in ``tile-08``), and
-``frame_extrapolator_final.png`` the metal of the routed top of
-``top-14``; ``make pictures`` draws them again from the placed databases
-and both levels' GDS (the top's two from ``top-14``'s build with the
-target's own commands, into a folder outside the checkout).
+show the placed ``tile-15`` and ``top-20``, ``lane_tile_final.png`` and
+``frame_extrapolator_final.png`` the metal of their GDS; ``make pictures``
+drew them in ``top-20``'s checkout from its build.
 
 ``tile-11`` and ``top-14`` are one ``make signoff`` from a clean checkout;
 ``top-14`` records both. ``tile-12`` and ``top-15`` are the next one, and
@@ -382,6 +409,9 @@ slew). ``tile-14`` and ``top-17`` are the one after, recorded in
 ``top-17``; ``top-18`` and ``top-19`` are trials of the changes that came
 after its synthesis, and ``boundary-01`` compares the tile's models with
 flat timing on ``top-15``'s databases. ``tile-15`` and ``top-20`` are the next ``make signoff`` from a clean
-checkout, recorded in ``top-20`` up to the flow's final report; ``top-21`` and
-``top-22`` are trials of the balancing at the global route and of the
-per-lane valid copies.
+checkout, recorded in ``top-20`` with its sign-off and the project's own
+scripts; ``top-21`` and ``top-22`` are trials of the balancing at the
+global route and of the per-lane valid copies. ``tile-16`` and ``top-23``
+are the next ``make signoff``, recorded in ``top-23``; ``tile-17`` and
+``top-24`` are trials of the chains on the tile and of the write data
+offset with the scaled wire estimates.
