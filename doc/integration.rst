@@ -87,10 +87,11 @@ The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add: 1% inside a tile and 2% at the top, counted from the M9
 pins, which the analysis takes as ideal sources. The SoC's own drop to the
 M9 pins comes on top of these 3%. The analysis counts each SRAM at 3 mW
-(256x128), 2 mW (64x256) or 1 mW (64x64). The routed top of ``top-14``
-meets its share with 1.83% on VDD and 1.88% on VSS (``top-12``, on the
-earlier grid, read 3.92% and 4.06% at the splat buffer
-``g_bank[0].g_set[1]``), and the tile meets its own.
+(256x128), 2 mW (64x256) or 1 mW (64x64). The routed top of ``top-20``
+meets its share with 1.88% (sign-off's static analysis; ``top-14``: 1.83%
+on VDD and 1.88% on VSS; ``top-12``, on the earlier grid, read 3.92% and
+4.06% at the splat buffer ``g_bank[0].g_set[1]``), and the tile meets its
+own.
 
 Clocks
 ------
@@ -104,14 +105,16 @@ Clocks
      - notes
    * - ``core_clk``
      - 941.176 ps (1.0625 GHz); 10 ns in scan shift
-     - registers at 624 to 721 ps at SS (1st to 99th percentile, routed
-       ``top-11``); tile clock pins at about 400 ps (``top-11``), with 252
-       to 322 ps more inside a tile (``tile-06``)
+     - mean register arrival 613.0 ps at SS, 458.8 ps at TT and 371.6 ps
+       at FF, the port registers within 44.0 ps of it (sign-off of the
+       routed ``top-20``); inside a tile its registers' clock tree paths
+       add 224.3 to 305.9 ps at SS (the tile's slow model, ``tile-15``)
      - balanced by hand after the tree builder, so that the tiles' registers
        and the top's are clocked together
    * - ``ring_clk``
      - 10 ns (100 MHz)
-     - not balanced against anything, not stated
+     - mean register arrival 446.0 ps at SS (``top-20``), not balanced
+       against ``core_clk``
      - asynchronous to ``core_clk``
 
 The constraints carry 28 ps of setup and 8 ps of hold uncertainty on both
@@ -251,7 +254,7 @@ Power
 
 The figures below are standard cells of both levels at TT, with the
 testbench's activity on the final netlists and extracted parasitics of
-``top-14`` and ``tile-11`` (the revised RTL). The release run will replace
+``top-20`` and ``tile-15`` (``make power``). The release run will replace
 them.
 
 .. list-table::
@@ -262,25 +265,27 @@ them.
      - of full load
      - target
    * - idle (configured, clocks running, no work)
-     - 10.61 mW
-     - 7.3%
+     - 11.35 mW
+     - 8.3%
      - at most 15%
    * - quarter load
-     - 59.83 mW
-     - 41.4%
+     - 55.05 mW
+     - 40.5%
      - at most 40%, missed
    * - full load (sustained workload)
-     - 144.49 mW
+     - 136.02 mW
      - 100%
      -
 
-The top's clock network takes 20.5 mW of the quarter-load figure and
-26.4 mW of full load. Sign-off's own workload power of the top is
-233.2 mW (``top-14``). It adds to the top's cells each SRAM at its stated
-figure, 30 mW in all, and each tile at its own run's 5.55 mW, and it takes
-the activity of the whole workload run. The power check sets the two
-figures side by side, part by part, in its output. For grid design the
-block can be taken at 235 mW until the release run restates it.
+The top's clock network takes 16.3 mW of the quarter-load figure (7.2 mW
+of it in the balancing chains, which switch at idle too) and 19.6 mW of
+full load, and the tiles' own clock networks 6.9 and 18.3 mW. Sign-off's
+own workload power of the top is 228.5 mW (``top-20``). It adds to the top's
+cells each SRAM at its stated figure, 30 mW in all, and each tile at its
+own run's 5.54 mW, and it takes the activity of the whole workload run. The
+power check sets the two figures side by side, part by part, in its
+output. For grid design the block can be taken at 235 mW until the release
+run restates it.
 
 Hand-off views
 --------------
@@ -322,15 +327,14 @@ Open items
 ----------
 
 These stand in the project's pending list with the figures of their runs.
-Run ``top-17`` (with ``tile-14``) is the latest ``make signoff`` from a
-clean checkout (commit ``9ea4a60``) that reached sign-off; neither level
-signs off in it. The next one (``top-20``, with the write data registers
-without a clock gate and the tile's models corrected against flat timing,
-with a slew limit on every pin) had reached the routed repair's route when
-this was written. Main has moved on again (per-lane copies of the three
-valids that open a tile's root clock gate, and the top's clock balanced
-again on the global route's parasitics), built so far only in trials
-(``top-21``, ``top-22``).
+Run ``top-20`` (with ``tile-15``) is the latest ``make signoff`` from a
+clean checkout that reached sign-off (commit ``b0a20cc``, moved on to
+``271bc09`` before the top's repair stage). The tile signs off in it
+(SIGNOFF PASS, 27 checks); the top does not (SIGNOFF FAIL, 26 checks
+passed, slack and electrical open). Run ``top-23`` (commit ``e0dbceb``:
+per-lane valid copies, the clock balanced again at the global route, the
+gather's key-compare tree, the write data registers balanced 20 ps late and
+wire estimates scaled to extraction) was in progress when this was written.
 
 .. list-table::
    :header-rows: 1
@@ -338,39 +342,31 @@ again on the global route's parasitics), built so far only in trials
    * - item
      - figure
      - run
-   * - top setup and hold, func
-     - setup -64.7 ps at SS (54 endpoints, TNS -1.83 ns), all from
-       ``axi_wr_wready`` into the write data's clock gate clones; hold
-       -4.3 ps in func and -9.4 ps in shift (the flow's final report)
-     - ``top-17``
-   * - slew at the tile pins
-     - never checked before the corrected models: 810 tile pins over
-       320 ps at SS on ``top-15``'s final database
-     - ``boundary-01``
-   * - flat timing of both levels
-     - setup -88.4 ps in func at SS; hold passes in both modes
-     - ``top-17``
+   * - top setup, func
+     - -63.5 ps at SS on 330 endpoints (TNS -8.50 ns), all from
+       ``axi_wr_wready`` into the write data registers; hold passes at
+       every corner in both modes
+     - ``top-20``
    * - top slew
-     - 46 pins over the 320 ps limit at SS after the ECO (worst 363.1 ps);
-       ``top-15``: 142 at sign-off
-     - ``top-17``
-   * - top clocks
-     - port-register skew 76.7 ps at SS against 47.1 ps (``top-14``:
-       83.8 ps)
-     - ``top-17``
+     - 55, 59 and 89 pins over the 320 ps limit at SS, TT and FF (worst
+       425.0 ps)
+     - ``top-20``
+   * - flat timing of both levels
+     - setup -77.4 ps in func at SS; hold passes in both modes
+     - ``top-20``
    * - top clock skew (the project's own limit of 60 ps)
-     - 163.6 ps at SS on the final database; 59.6 ps at the global route
-       stage with the balancing there (trial)
-     - ``top-17``, ``top-22``
+     - 87.6 ps at SS on the final database; sign-off's port-register skew
+       passes (44.0 ps against 47.1 ps)
+     - ``top-20``
    * - top global route
      - the stage repairs slew and setup on the route's parasitics, not hold
      - ``top-17``
    * - tile clock skew (the project's own limit of 60 ps)
      - 64.0 ps at SS
-     - ``tile-14``
+     - ``tile-15``
    * - quarter-load power
-     - 40.8% of full load (limit 40%)
-     - ``top-17``
+     - 40.5% of full load (limit 40%); idle 8.3%
+     - ``top-20``
    * - review case 12
      - rounding the window origin to 8 pixels can use up the 4-pixel
        parallax margin
