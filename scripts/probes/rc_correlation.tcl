@@ -6,15 +6,7 @@
 # OUT.spef; rc_correlation.py compares them.
 #   FX_BUILD=build/flow FX_LEVEL=frame_extrapolator FX_DATABASE=.../route.odb \
 #   SPEF=.../route.spef OUT=/tmp/rc openroad -exit -no_init -threads 2 scripts/probes/rc_correlation.tcl
-set level $::env(FX_LEVEL)
-source flow/$level/settings.tcl
-source flow/corners.tcl
-read_db $::env(FX_DATABASE)
-set clock_tree_built 1
-read_sdc constraints/$level.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source scripts/probes/design.tcl
 set block [ord::get_db_block]
 set nets {}
 set index 0

@@ -4,15 +4,7 @@
 # extracted parasitics. setup_groups.py sums them by register group.
 #   FX_BUILD=build/flow FX_LEVEL=frame_extrapolator FX_DATABASE=.../grt.odb [SPEF=...] [FX_RC_CORRELATION=1] \
 #   OUT=/tmp/setup.txt openroad -exit -no_init -threads 2 scripts/probes/setup_groups.tcl
-set level $::env(FX_LEVEL)
-source flow/$level/settings.tcl
-source flow/corners.tcl
-read_db $::env(FX_DATABASE)
-set clock_tree_built 1
-read_sdc constraints/$level.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source scripts/probes/design.tcl
 # FX_RC_CORRELATION=1 estimates as the level's flow does since e0dbceb
 if {[info exists ::env(FX_RC_CORRELATION)] && [file exists flow/$level/rc_correlation.tcl]} {
   source flow/$level/rc_correlation.tcl
