@@ -238,3 +238,19 @@ ended the top's flow at -64.7 ps of setup and -4.3 ps of hold, and the
 tile's sign-off failed only on a pending row that no longer matched a miss.
 Main then moved on to changes that no full run has built, so 1.0 was not
 made from it.
+
+The next (commit ``b0a20cc``, moved on to ``271bc09`` before the top's
+repair stage; runs ``tile-15`` and ``top-20``) signed off the tile
+(SIGNOFF PASS, 27 checks). The top's sign-off, read on the same build in
+the next session, gave SIGNOFF FAIL with 26 checks passed: setup -63.5 ps
+at SS in func on 330 endpoints and 55, 59 and 89 slew pins at SS, TT and
+FF stay open, and the clocks check failed only on a pending row that no
+longer matched a miss (port-register skew 44.0 ps). Hold, IR drop, DRC,
+routing, LVS and power passed. Of the project's own scripts, clock skew
+(87.6 ps top, 64.0 ps tile), flat timing (-77.4 ps) and power (quarter
+load 40.5%) missed. It is the best routed database so far, and 1.0 was
+not made from it, since its misses are still being worked on.
+
+Run ``top-23`` (commit ``e0dbceb``) ended its global route stage at
+-73.4 ps on the scaled wire estimates and was routed to measure how well
+those estimates predict the routed timing; it is not a release candidate.

@@ -133,4 +133,108 @@ copy of the platform's file with one layer removed).
 Result
 ------
 
-RESULT
+Tile
+^^^^
+
+The tile (``tile-16``) built with the flow of ``e0dbceb`` (its stages do
+not read the changed files, and the routed repair's new hook does nothing
+at the tile). Its route took 2,637 s and its routed repair's route of the
+changed nets 2,803 s in the second attempt.
+
+Top, tree stage and global route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-20``
+     - ``top-24`` (trial)
+     - ``top-23``
+   * - tree stage setup (WNS / TNS), on its estimates
+     - -26.3 ps / -3.85 ns
+     - -22.3 ps / -0.74 ns
+     - -41.6 ps / -0.10 ns
+   * - tree stage hold buffers
+     - 5,113
+     - 9,586
+     - 9,997
+   * - register spread at the first global route (1st to 99th
+       percentile, SS)
+     - not balanced there
+     - 160.6 ps
+     - 111.6 ps (624.6 to 736.2 ps)
+   * - after the balancing there
+     - not balanced there
+     - 43.9 ps
+     - 61.5 ps (699.7 to 761.2 ps); 4,360 chain buffers in all
+   * - global route stage's end, setup (WNS / TNS), on its estimates
+     - -38.7 ps / -0.27 ns
+     - -33.7 ps / -6.08 ns
+     - -73.4 ps / -12.95 ns
+   * - hold there (left to the routed repair)
+     - -33.3 ps
+     - -26.6 ps
+     - -42.3 ps
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+The tree stage's worst path ran from lane 1's ``splat_end`` through an OR
+of the eight lanes' ends to ``u_crossbar.ends_pending[1]``. At the global
+route's end ``scripts/probes/setup_groups.tcl`` (``FX_RC_CORRELATION=1``)
+read 438 endpoints below zero, TNS -13.98 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - TNS (ps)
+     - worst (ps)
+   * - ``u_gather_seq.group_candidate[]``
+     - ``u_gather_seq.carry_depth[]``
+     - 255
+     - -9,893.6
+     - -73.4
+   * - ``axi_wr_wready``
+     - ``u_write_path.axi_wr_wdata[]``
+     - 139
+     - -2,721.7
+     - -53.2
+   * - ``u_gather_seq.group_candidate[]``
+     - ``above_depth[]``, ``here_depth[]``
+     - 32
+     - -1,230.6
+     - -66.5
+   * - lane tiles' ``splat_end``
+     - ``u_crossbar.ends_pending[]``
+     - 2
+     - -75.5
+     - -42.0
+   * - the rest (write path counters, credits, crossbar)
+     - 
+     - 10
+     - -63.6
+     - -17.8
+
+The key-compare tree is in place (``u_gather_seq.u_last_compare``, six
+cells, 154.9 ps on the worst path), but the gather's path is still the
+worst: from ``group_candidate[99]``'s output the left-candidate pick takes
+460.6 ps to the compare's inputs (one ``OA211x2`` 145.1 ps), and the clocks
+take the rest. The launch register's clock arrives at 729.4 ps (late) and
+the capture register's at 612.2 ps (early): 50.3 ps apart without the
+derates (694.7 and 644.4 ps) and 57.4 ps more with them, after 9.5 ps of
+common path credited. On the probe's arrivals (late, SS) the core
+registers' median is 720.3 ps and their 99th percentile 761.0 ps, about
+50 ps later than at ``top-22``'s global route, whose reference register
+(nearest the mean) arrived at 672.2 ps: the scaled estimates slow the
+tree, and since the chains are laid at the branches, below the points
+that communicating registers share, the derates act on nearly the whole
+insertion delay. The write data registers' median is 737.2 ps against the
+core median of 720.3 ps, so the offset held, yet their paths miss by
+53.2 ps on the scaled wire estimates.
+
+RESULT_ROUTE
