@@ -5,7 +5,7 @@
 # and the largest driver-to-load wire delay (ps, SS) to OUT.grt and
 # OUT.spef; rc_correlation.py compares them.
 #   FX_BUILD=build/flow FX_LEVEL=frame_extrapolator FX_DATABASE=.../route.odb \
-#   SPEF=.../route.spef OUT=/tmp/rc openroad -exit -no_init -threads 2 scripts/probes/rc_correlation.tcl
+#   SPEF=.../route.spef [FX_RC_CORRELATION=1] OUT=/tmp/rc openroad -exit -no_init -threads 2 scripts/probes/rc_correlation.tcl
 source scripts/probes/design.tcl
 set block [ord::get_db_block]
 set nets {}

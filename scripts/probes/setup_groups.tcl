@@ -5,10 +5,6 @@
 #   FX_BUILD=build/flow FX_LEVEL=frame_extrapolator FX_DATABASE=.../grt.odb [SPEF=...] [FX_RC_CORRELATION=1] \
 #   OUT=/tmp/setup.txt openroad -exit -no_init -threads 2 scripts/probes/setup_groups.tcl
 source scripts/probes/design.tcl
-# FX_RC_CORRELATION=1 estimates as the level's flow does since e0dbceb
-if {[info exists ::env(FX_RC_CORRELATION)] && [file exists flow/$level/rc_correlation.tcl]} {
-  source flow/$level/rc_correlation.tcl
-}
 if {[info exists ::env(SPEF)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
