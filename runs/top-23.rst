@@ -2,7 +2,7 @@ top-23: key-compare tree in the gather, write data clock offset and correlated w
 ==============================================================================================
 
 ``make signoff`` from a clean clone of the project (runs ``tile-16`` and
-``top-23``). The clone was made at ``e192006`` and its tile built
+``top-23``), stopped after the routed repair (see the end). The clone was made at ``e192006`` and its tile built
 synthesis to the tree stage by ``make tile-final``, which was stopped in
 the tile's global route; the checkout then moved to ``131f144`` and
 ``make signoff`` started at 09:46 (the tile's stages before the global
@@ -237,4 +237,94 @@ insertion delay. The write data registers' median is 737.2 ps against the
 core median of 720.3 ps, so the offset held, yet their paths miss by
 53.2 ps on the scaled wire estimates.
 
-RESULT_ROUTE
+Route and routed repair
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The global route stage's -73.4 ps is far from the about 10 ps of setup
+with which a design should enter detailed routing. The run went on into
+the route nonetheless, as the one way to judge the scaled estimates: they
+are meant to make the global route's figures those of the routed design.
+It is not a release candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-20``
+     - ``top-23``
+   * - route
+     - 4,423 s, 0 violations
+     - 3,827 s, 0 violations
+   * - setup at the global route's end (WNS / TNS), its own estimates
+     - -38.7 ps / -0.27 ns
+     - -73.4 ps / -12.95 ns
+   * - setup as routed, extracted (WNS / TNS)
+     - -88.5 ps / -11.91 ns
+     - -84.9 ps / -15.77 ns (433 endpoints, worst
+       ``u_gather_seq.carry_depth[15]``)
+   * - routed against the global route's estimate, worst path
+     - 49.8 ps worse
+     - 11.5 ps worse
+   * - hold as routed
+     - -30.0 ps
+     - -51.4 ps (TNS -7.09 ns, worst at a scan input,
+       ``carry_depth[130]/SI``)
+   * - slew pins as routed
+     - 267
+     - 17
+   * - routed repair: hold buffers
+     - 1,332
+     - 240
+   * - routed repair's estimate: setup, hold, slew pins
+     - -21.1 ps, +10.0 ps, 107
+     - -30.6 ps (TNS -1.22 ns), +6.5 ps, 3
+   * - cells new, resized or moved; nets changed
+     - not read
+     - 4,585; 8,864
+
+With the estimates scaled to extraction, the routed design's worst setup
+path read 11.5 ps worse than the global route had estimated, against
+49.8 ps in ``top-20``, and 17 pins missed slew as routed, against 267:
+the global route stage's repairs now see most of what the route will
+bring. What remains is that the global route stage itself ends far from
+closure (above).
+
+The same probe on ``top-23``'s routed database, now with the scaled
+estimates (``FX_RC_CORRELATION=1``, 2,654 sampled nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimated wire capacitance
+     - nets
+     - capacitance, extracted / estimated (median)
+     - wire delay, extracted / estimated (median, 90th percentile)
+     - resistance implied (median)
+   * - 2 to 5 fF
+     - 164
+     - 0.960
+     - 0.958, 1.166
+     - 1.020
+   * - 5 to 10 fF
+     - 130
+     - 0.997
+     - 1.028, 1.304
+     - 1.053
+   * - 10 to 20 fF
+     - 297
+     - 1.006
+     - 1.054, 1.449
+     - 1.077
+   * - 20 to 50 fF
+     - 183
+     - 1.027
+     - 1.050, 1.474
+     - 1.058
+
+The capacitance now agrees within 4% at the median, and the wire delay
+within 6%; the implied resistance is still 5 to 8% over the scaled value
+for the nets above 5 fF, and one net in ten still reads 30 to 47% more
+wire delay than estimated.
+
+ROUTE_TAIL
+
