@@ -613,6 +613,10 @@ the group register, row ``y``'s carried candidate starts the left pick, unless
 the tile lies in tile column 0, which the sequencer follows with a column
 count against ``TILES_X``. A carried candidate reaches a lane as its left
 candidate with a carried flag and the color in place of the filter point.
+The depth compare of the candidate for the next tile (lane 7's left
+candidate against the row above) is the balanced tree of the depth test's
+key compare, kept as a level of its own in synthesis; written as a
+comparison, it became a ripple chain of nine ``MAJx2`` cells.
 Row ``y``'s candidate for the next tile is written in two parts. Its valid bit
 and depth are formed while group ``(y, 3)`` is in the group register, and
 written as it leaves, by the
@@ -1645,6 +1649,27 @@ routed in the router's incremental mode, before any repair reads the
 clock. In trial ``top-21`` on the tree of ``top-19`` it laid 600 chain
 buffers, the halves came to 629.5 and 632.8 ps, and the skew at SS fell
 from 68.0 to 60.1 ps (66.3 to 43.9 ps at FF).
+
+Both passes take intended offsets: a register whose name matches a pattern
+of the settings is balanced that much after the target. The 256 write data
+registers are balanced 20 ps late, because their input path from
+``axi_wr_wready`` is short of its budget while their output path to
+``axi_wr_wdata`` keeps over 150 ps; a port register may lie 47.1 ps from
+the mean, so 27 ps are left for the route's spread.
+
+Wire estimates
+^^^^^^^^^^^^^^
+
+The platform's wire values come from other designs. On ``top-20``'s routed
+database the nets of 10 to 50 fF carried 12 to 17% more wire capacitance
+and 25 to 32% more wire delay than the global route estimated on the same
+guides, and the routed design read 49.8 ps worse than the global route
+stage. The top's tree, global route and routed repair stages therefore
+estimate with every routing layer's capacitance 1.12 and resistance 1.10
+times the platform's, and the placement estimate's mean wire alike. In
+``top-23`` the routed design then read 11.5 ps worse than the global route's
+estimate and 17 pins missed slew as routed (267 in ``top-20``). The tile
+keeps the platform's values.
 
 Power grid
 ~~~~~~~~~~
