@@ -372,14 +372,15 @@ clocks and placement parasitics.
      - not read
    * - ``top-23``
      - top
-     - full run from a clean clone at ``e0dbceb`` (``make signoff``, in
-       progress)
-     - see its record
-     - 
-     - 
-     - 
-     - 
-     - 
+     - routed repair (``make signoff`` from a clean clone at ``e0dbceb``,
+       stopped in the third attempt of the route of the changed nets)
+     - -84.9 as routed; -73.4 at the global route (scaled estimates);
+       -30.6 on the routed repair's estimates
+     - -15,766 as routed
+     - -51.4 as routed; +6.5 on the routed repair's estimates
+     - 0
+     - 0 (detailed route)
+     - not read
    * - ``top-24``
      - top
      - global route (trial on ``top-22``'s placement, ``e0dbceb``: the

@@ -2,18 +2,19 @@ top-23: key-compare tree in the gather, write data clock offset and correlated w
 ==============================================================================================
 
 ``make signoff`` from a clean clone of the project (runs ``tile-16`` and
-``top-23``), stopped after the routed repair (see the end). The clone was made at ``e192006`` and its tile built
-synthesis to the tree stage by ``make tile-final``, which was stopped in
-the tile's global route; the checkout then moved to ``131f144`` and
-``make signoff`` started at 09:46 (the tile's stages before the global
-route were kept, their inputs unchanged). At 10:22, during the tile's
-route and the top's placement, it moved on to ``e0dbceb``, before the
-first stage that reads a changed file (the tile's routed repair reads
-``flow/repair.tcl``, whose new hook does nothing at the tile; the top's
-tree stage reads the rest). The running make kept the rules of
-``131f144``'s ``flow/flow.mk``, so its stage hashes for the top's tree
-stage on do not count ``flow/frame_extrapolator/rc_correlation.tcl``,
-which the stages read.
+``top-23``), stopped in the routed repair's route of the changed nets (see
+the end). The clone was made at ``e192006`` and its tile built synthesis
+to the tree stage by ``make tile-final``, which was stopped in the tile's
+global route; the checkout then moved to ``131f144`` and ``make signoff``
+started at 09:46 (the tile's stages before the global route were kept,
+their inputs unchanged). At 10:22, during the tile's route and the top's
+placement, it moved on to ``e0dbceb``, before the first stage that reads a
+changed file (the tile's routed repair reads ``flow/repair.tcl``, whose new
+hook does nothing at the tile; the top's tree stage reads the rest). To run
+``e0dbceb``'s ``flow/flow.mk``, whose stage hashes count
+``flow/frame_extrapolator/rc_correlation.tcl``, ``make signoff`` was
+stopped at 10:50 in the tile's routed repair and started again; the tile's
+repair stage ran again from its start, and no other stage was repeated.
 
 Why
 ---
@@ -326,5 +327,33 @@ within 6%; the implied resistance is still 5 to 8% over the scaled value
 for the nets above 5 fF, and one net in ten still reads 30 to 47% more
 wire delay than estimated.
 
-ROUTE_TAIL
+Where it stopped
+^^^^^^^^^^^^^^^^
+
+The routed repair's route of the changed nets is the first with every scan
+enable net routed again (``b21a6a8``). It still stopped on DRT-1231, now at
+pins that are neither scan enables nor on changed nets: its first attempt
+(14:08 to 14:19, 0th iteration 29,200 violations in the whole die) at
+``u_crossbar.g_lane[0].u_fifo.slot_entry[205]/D``, its second (to 14:42)
+at ``u_config_core.committed_pose[271]/SI``. The third attempt was in its
+first iteration when the session's time ran out, and the run was stopped
+there at 14:52; nothing after it (ECO, final report, sign-off, the
+project's own scripts) ran. The build is kept.
+
+What next
+^^^^^^^^^
+
+- The global route stage's timing: the gather's left-candidate pick
+  (460.6 ps ahead of the compare) and the write data paths.
+- The derates: the top's registers sit about 720 ps late, and the chains
+  at the branches leave two communicating registers almost no common clock
+  path, so about 57 ps of each path's budget goes to the 5% derates on
+  each side. Chains placed where communicating registers still share the
+  path, or a shorter tree, would give it back.
+- The scaled resistance could rise a few percent more (implied 1.05 to
+  1.08 over the scaled value).
+- The OR of the eight lanes' ``splat_end`` into the crossbar (-42.0 ps at
+  the global route): the ends come together (a simulation assertion
+  checks that they are all equal), so one lane's end would serve.
+
 
