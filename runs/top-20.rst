@@ -183,7 +183,8 @@ The project's own scripts
 -------------------------
 
 Run in the same checkout after the sign-off (``make -f
-scripts/checks/checks.mk checks``, 1,959 s, and ``make power``, 1,910 s).
+scripts/checks/checks.mk checks``, 1,959 s, ``make power``, 1,910 s, and
+``make views-check``, 3,899 s).
 
 .. list-table::
    :header-rows: 1
@@ -220,4 +221,7 @@ scripts/checks/checks.mk checks``, 1,959 s, and ``make power``, 1,910 s).
 At quarter load the top's clock network takes 16.3 mW (29.6%); of that,
 the 2,875 balancing chain buffers take 7.2 mW, and since they sit above
 the gate clones they switch at idle too (4.9 mW), and the 2,666 gate
-clones take 5.2 mW. The views check was not run.
+clones take 5.2 mW. The views check wrote both levels' hand-off views and
+read them back within 0.0 ps of the flow's final reports (VIEWS CHECK
+PASS): the top at -63.3 ps setup and +6.5 ps hold in func, +11.2 ps hold
+in shift, the tile at +6.0 and +4.4 ps.
