@@ -53,7 +53,9 @@ and the south row mirrored (MX), with their pins facing the band.
      - pins
      - layers
    * - north, over the east end
-     - AXI read and write masters (``axi_rd_*``, ``axi_wr_*``)
+     - AXI read and write masters (``axi_rd_*``, ``axi_wr_*``), in name
+       order, but for ``axi_wr_wready``, which stands after
+       ``axi_rd_rdata[255]``, above the write data registers
      - M5 and M7, alternating
    * - north, over the channel between tile columns 1 and 2
      - ``core_clk``

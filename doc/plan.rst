@@ -616,7 +616,11 @@ candidate with a carried flag and the color in place of the filter point.
 The depth compare of the candidate for the next tile (lane 7's left
 candidate against the row above) is the balanced tree of the depth test's
 key compare, kept as a level of its own in synthesis; written as a
-comparison, it became a ripple chain of nine ``MAJx2`` cells.
+comparison, it became a ripple chain of nine ``MAJx2`` cells. Each of the
+nine candidates that lane 7's left pick can give (lanes 0 to 6, the row's
+carried candidate and the running candidate) is compared with the row
+above at once, and lane 7's choice then selects the result, so the compare
+does not wait for the pick.
 Row ``y``'s candidate for the next tile is written in two parts. Its valid bit
 and depth are formed while group ``(y, 3)`` is in the group register, and
 written as it leaves, by the
@@ -657,7 +661,15 @@ the band. The three changes keep every cycle as it was: the testbench
 asserts each register against the expression it replaces on every edge.
 Before them, the routed top missed setup by 163.7 ps through the 16-way
 choice and the lane-after-lane pick, and by 125.7 ps on the load's enable
-(run ``top-14``).
+(run ``top-14``). Which lower lane (if any) gives each lane its left
+candidate depends on the valid bits alone, so that choice is made from the
+splat buffer outputs and captured with the group (one select bit for each
+lane and lower lane, and a found bit for each lane); behind the group
+register the pick is then an AND-OR of the candidates. Made from the group
+register's own valid bits, the choice took 460.6 ps ahead of the compare on
+the top's worst path at the global route (run ``top-23``). The testbench's
+assertions of every left candidate and of the running candidate against the
+lane-after-lane expression stand unchanged.
 
 The lane returns a footprint request: the first texel row ``v = min(v0, 22)``
 and column ``u0``, both from the clamped values, or none. A segment is rows
@@ -727,7 +739,11 @@ for gather p-1 to release its slot. Depth window p+1 is written only into the
 SRAM that splat p does not read.
 
 The crossbar counts a window as splatted after the lanes' ``splat_end`` for
-it, once no lane FIFO holds an entry of its set. The busy flag of each set is
+it, once no lane FIFO holds an entry of its set. All lanes end a window on
+the same edge, which the top's simulation asserts on every edge, so the
+count takes lane 6's ``splat_end`` alone, the tile beside it in band column
+3; the OR of all eight brought the far tiles' outputs across the band on the
+count's one-cycle path (run ``top-23``: -42.0 ps at the global route). The busy flag of each set is
 registered, and a window is counted only after a cycle without ``splat_end``.
 An entry that leaves its FIFO on edge ``e`` is in the bank request register
 until ``e+1`` and is written on ``e+2``, which is the earliest edge on which
@@ -1801,7 +1817,12 @@ splat outputs, clock, gather inputs, footprint request, segment tag,
 segment texels and pixel. The texels go bit by bit: for each bit, row ``v``
 texels 0 to 15 and then row ``v+1`` texels 0 to 15, so each slice of the
 texel select sits over its own 32 pins. At the top the AXI ports are on the
-north edge over the east end, ``core_clk`` on the north edge over the
+north edge over the east end, in name order but for ``axi_wr_wready``: in
+name order it stood at the east corner, 90 um east of the write data
+registers that it loads (west of the SRAMs), and 116 um of its path to them
+lay between the pin and the pop logic (run ``top-23``: -53.2 ps at the
+global route), so it stands after ``axi_rd_rdata[255]``, above those
+registers. ``core_clk`` is on the north edge over the
 channel between tile columns 1 and 2, the ring, strobes and resets on the
 west edge beside the band, and the scan ports on M7 off the tiles: the
 pairs that lead into the tiles of a column in the free stretch of the south

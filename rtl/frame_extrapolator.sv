@@ -535,7 +535,7 @@ module frame_extrapolator #(
     .splat_pixel     (splat_pixel),
     .splat_entry     (splat_entry),
     .splat_set       (splat_set),
-    .splat_end       (splat_end),
+    .splat_end       (splat_end[6]),
     .lane_free       (lane_free),
     .request_valid   (request_valid),
     .request_address (request_address),

@@ -19,7 +19,7 @@ module fx_crossbar (
   input  logic [71:0]  splat_pixel,
   input  logic [383:0] splat_entry,
   input  logic [7:0]   splat_set,
-  input  logic [7:0]   splat_end,
+  input  logic         splat_end,
 
   output logic [31:0]  lane_free,
 
@@ -172,7 +172,12 @@ module fx_crossbar (
   end
 
   // Window drain count
-  assign window_end = |splat_end;
+  // All lanes end a window in the same cycle (the top's simulation checks it
+  // on every edge), so the count takes the end of one lane, the one beside
+  // it in band column 3. The OR of all eight brought the far tiles' outputs
+  // across the band on the count's one-cycle path (run top-23: -42.0 ps
+  // at the global route, 300 ps in two OR gates and their wires).
+  assign window_end = splat_end;
 
   // The busy flags are registered, so they miss the window's last push for
   // one cycle, and we accept a drain only after a cycle without a window end.

@@ -120,7 +120,6 @@ module fx_gather_seq (
   logic [3:0]  data_above;
   logic [3:0]  group_above;
   logic [3:0]  color_row;
-  logic [7:0]  lane_valid;
   logic        last_above_valid;
   logic        last_valid;
   logic [15:0] last_depth;
@@ -439,29 +438,63 @@ module fx_gather_seq (
   for (genvar lane = 0; lane < 8; lane++) begin : g_candidate
     assign group_candidate[lane] = {group_entry[lane][48], 1'b0, group_entry[lane][47:32],
                                     11'd0, group_entry[lane][20:0]};
-    assign lane_valid[lane] = group_entry[lane][48];
   end
 
   logic [49:0] running_start;
   assign running_start = group_address[1:0] == 2'd0 ? row_carried : running_left;
 
+  // Which lane gives each lane its left candidate depends on the lanes' valid
+  // bits alone, so the choice is made from the splat buffer outputs and
+  // captured with the group. Behind the group register the pick is then a
+  // plain AND-OR of the candidates; made from the group register's own valid
+  // bits, the choice took 460.6 ps ahead of the compare below on the top's
+  // worst path at the global route (run top-23). Lane 8 is the running
+  // candidate of the next group.
+  logic [7:0]      pick_source [9];
+  logic [7:0]      pick_source_next [9];
+  logic [8:0]      pick_found;
+  logic [8:0]      pick_found_next;
+  logic [7:0]      bank_valid;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_bank_valid
+    assign bank_valid[lane] = bank_entry[49*lane + 48];
+  end
+
   always_comb begin
     for (int lane = 0; lane <= 8; lane++) begin
-      logic [49:0] pick;
-      logic        found;
-      pick = '0;
-      found = 1'b0;
+      logic [7:0] sources;
+      sources = '0;
       for (int source = 0; source < lane; source++) begin
         // The source is the last valid lane before this one when no lane
         // between them is valid.
         logic [7:0] between;
         between = 8'((9'h1FF << (source + 1)) & ~(9'h1FF << lane));
-        if (lane_valid[source] && (lane_valid & between) == 8'd0) begin
-          pick = pick | group_candidate[source];
-          found = 1'b1;
-        end
+        sources[source] = bank_valid[source] && (bank_valid & between) == 8'd0;
       end
-      if (!found) begin
+      pick_source_next[lane] = sources;
+      pick_found_next[lane] = sources != 8'd0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (capture) begin
+      for (int lane = 0; lane <= 8; lane++) begin
+        pick_source[lane] <= pick_source_next[lane];
+      end
+      pick_found <= pick_found_next;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane <= 8; lane++) begin
+      logic [49:0] pick;
+      logic [7:0]  sources;
+      pick = '0;
+      sources = pick_source[lane];
+      for (int source = 0; source < lane; source++) begin
+        pick = pick | (sources[source] ? group_candidate[source] : 50'd0);
+      end
+      if (!pick_found[lane]) begin
         pick = running_start;
       end
       if (lane < 8) begin
@@ -478,18 +511,50 @@ module fx_gather_seq (
   // The depth compare is the balanced tree of the splat banks' key compare:
   // written as >=, synthesis built it as a ripple chain of nine MAJ cells (294 ps),
   // the slowest part of the top's worst path at the global route (run
-  // top-22: -33.7 ps from group_candidate[34] to carry_depth[50]).
-  logic left_depth_less;
+  // top-22: -33.7 ps from group_candidate[34] to carry_depth[50]). Each of
+  // lane 7's possible left candidates (lanes 0 to 6, the row's carried
+  // candidate and the running candidate) is compared with the row above at
+  // once, and the lane's choice then picks the result, so that the compare
+  // no longer waits for the pick (run top-23: 460.6 ps of pick, then 154.9 ps
+  // of compare).
+  logic [6:0] candidate_less;
+  logic       here_less;
+  logic       running_less;
+  logic       left_depth_less;
 
   assign last_above_valid = !group_top && above_valid;
 
+  for (genvar source = 0; source < 7; source++) begin : g_left_compare
+    fx_key_compare #(
+      .WIDTH(16)
+    ) u_compare (
+      .a    (group_entry[source][47:32]),
+      .b    (above_depth),
+      .less (candidate_less[source])
+    );
+  end
+
   fx_key_compare #(
     .WIDTH(16)
-  ) u_last_compare (
-    .a    (left[7][47:32]),
+  ) u_here_compare (
+    .a    (here_depth),
     .b    (above_depth),
-    .less (left_depth_less)
+    .less (here_less)
   );
+
+  fx_key_compare #(
+    .WIDTH(16)
+  ) u_running_compare (
+    .a    (running_left[47:32]),
+    .b    (above_depth),
+    .less (running_less)
+  );
+
+  logic [7:0] lane7_sources;
+  assign lane7_sources = pick_source[7];
+  assign left_depth_less = pick_found[7] ? (lane7_sources[6:0] & candidate_less) != 7'd0
+                         : group_address[1:0] == 2'd0 ? here_less
+                         : running_less;
 
   always_comb begin
     if (group_entry[7][48]) begin

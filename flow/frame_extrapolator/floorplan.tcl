@@ -212,7 +212,18 @@ proc place_edge {names edge layers start end} {
 # band, and the scan ports on the south edge on M7. The global router takes
 # M7 over a tile as blocked, since every layer below it is, so no pin stands
 # over a tile.
-place_edge [ports_of {axi_rd_* axi_wr_*}] north {M5 M7} [expr {$tiles_end + $tile_channel}] $core_right
+# In name order axi_wr_wready would stand at the east corner, 90 um east of
+# the write data registers that it loads (they stand west of the SRAMs, at
+# x 488 to 576 um in run top-23), and its path to them missed by 53.2 ps at
+# the global route there, 116 um of it from the pin to the pop logic. It
+# stands in the middle of the read data pins instead, above those registers.
+set axi_ports [ports_of {axi_rd_* axi_wr_*}]
+set axi_ports [lsearch -all -inline -exact -not $axi_ports axi_wr_wready]
+set axi_ports [linsert $axi_ports [expr {[lsearch -exact $axi_ports {axi_rd_rdata[255]}] + 1}] axi_wr_wready]
+if {[llength $axi_ports] != [llength [ports_of {axi_rd_* axi_wr_*}]] || [lsearch -exact $axi_ports {axi_rd_rdata[255]}] < 0} {
+  error "floorplan: the AXI port order lost or misplaced a port"
+}
+place_edge $axi_ports north {M5 M7} [expr {$tiles_end + $tile_channel}] $core_right
 set clock_x [expr {$tile_column(2) - $tile_channel / 2}]
 place_edge {core_clk} north {M5} [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]
 set west_ports [ports_of {ring_clk ring_rst_n core_rst_n ring_in_* ring_out_* dc_*}]
