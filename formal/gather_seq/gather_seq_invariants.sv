@@ -21,7 +21,10 @@ module fx_gather_seq_invariants (
   input logic              load_out,
   input logic              group_valid,
   input logic [3:0]        open_groups,
-  input logic              segment_done
+  input logic              segment_done,
+  input logic [7:0][48:0]  group_entry,
+  input logic [7:0]        pick_source [9],
+  input logic [8:0]        pick_found
 );
 
   // Registered reads of the group register's rows
@@ -34,6 +37,27 @@ module fx_gather_seq_invariants (
       assert (above_depth == carry_depth[group_above]);
       assert (group_first == (group_address == 6'd0));
       assert (group_top == (group_row == 4'd0));
+    end
+  end
+
+  // Lane choices captured with the group
+  always_comb begin
+    if (group_seen) begin
+      for (int lane = 0; lane <= 8; lane++) begin
+        logic [7:0] sources;
+        sources = '0;
+        for (int source = 0; source < lane; source++) begin
+          logic [7:0] valid;
+          logic [7:0] between;
+          for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            valid[bit_index] = group_entry[bit_index][48];
+          end
+          between = 8'((9'h1FF << (source + 1)) & ~(9'h1FF << lane));
+          sources[source] = valid[source] && (valid & between) == 8'd0;
+        end
+        assert (pick_source[lane] == sources);
+        assert (pick_found[lane] == (sources != 8'd0));
+      end
     end
   end
 
