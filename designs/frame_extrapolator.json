@@ -80,7 +80,7 @@
       "+test=quarter",
       "+test=holes +then=left_edge",
       "+test=conflicts +then=arbitration",
-      "+test=far",
+      "+test=far +then=near_depths",
       "+test=strobes",
       "+test=ring",
       "+test=reset_core +verilator+rand+reset+2",

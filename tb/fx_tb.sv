@@ -724,6 +724,17 @@ module fx_tb;
     run_frame("black_rows", 1'b1);
   endtask
 
+  // Near-equal depths at pixel 31 (near_depths case): the row's candidate
+  // for the next tile is the farther of pixel 31's left candidate and the
+  // row above, which differ first at one bit while the lower bits order
+  // them the other way. The next tile's pixel 0 is a hole under a pixel
+  // above the nearer depth and at most the farther one, so it takes the
+  // candidate only if the farther depth was carried.
+  task automatic run_near_depths();
+    configure();
+    run_frame("near_depths", 1'b1);
+  endtask
+
   // Tile (0, 0) as a frame of its own: its color window is written before
   // the gather starts and the write channel never stalls, so the gather
   // issues one segment a cycle in group order, and the lanes answer a fixed
@@ -1487,6 +1498,7 @@ module fx_tb;
       "left_edge":                   return "left_edge";
       "arbitration":                 return "arbitration";
       "black_rows":                  return "black_rows";
+      "near_depths":                 return "near_depths";
       default:                       return "small";
     endcase
   endfunction
@@ -1530,6 +1542,7 @@ module fx_tb;
       "left_edge":     run_left_edge();
       "arbitration":   run_arbitration();
       "black_rows":    run_black_rows();
+      "near_depths":   run_near_depths();
       "scan":          run_scan();
       default:         fail({"unknown test ", name});
     endcase

@@ -24,6 +24,7 @@ FLAG_CLAMPED = 1 << 5
 DEPTH_START = 0x01000
 MEMORY_LIMIT = model.MEMORY_LINES * model.LINE_BYTES
 FAR = 0xFFFF
+NEAR_LIMIT = 0xF000
 
 
 def round_half_up(value):
@@ -247,7 +248,7 @@ class Case:
         check_software_rules(config)
         self.results = model.run_frame(config, self.memory)
         self.beats = model.target_beats(config, self.results)
-        self.statistics = measure(self.results)
+        self.statistics = measure(self.results, config, self.memory)
         if all(count == 0 for count in self.statistics['conflicts']):
             self.flags |= FLAG_CONFLICT_FREE
         if self.statistics['zero_pixels']:
@@ -314,7 +315,7 @@ def check_software_rules(config):
     assert config.x_min <= config.x_max and config.y_min <= config.y_max
 
 
-def measure(results):
+def measure(results, config, memory):
     statistics = {
         'conflicts': [], 'issue_cycles': [], 'dropped_w': 0, 'dropped_x': 0,
         'dropped_y': 0, 'outside': 0, 'splats': 0, 'sh': set(), 'fx': set(), 'fy': set(),
@@ -324,6 +325,7 @@ def measure(results):
         'carried_left_edge': 0, 'first_row_lanes': set(), 'extra_segments': 0,
         'carried_above': 0, 'carried_passed': 0, 'hole_tiles_between': 0,
         'row_zero_holes': 0, 'uncarried_above_rows': set(), 'carried_below_black': 0,
+        'near_compares': set(),
     }
     for result in results:
         origin = min(abs(result.tile.ox), abs(result.tile.oy))
@@ -398,7 +400,7 @@ def measure(results):
                     and all(pixel.seg_v != 0 or pixel.u0 > 14 for pixel in pixels if pixel.need))
         if tile_holes == len(result.pixels):
             statistics['hole_tiles'] += 1
-    carry_statistics(results, statistics)
+    carry_statistics(results, statistics, config, memory)
     return statistics
 
 
@@ -415,7 +417,7 @@ def has_splat(result):
 # A hole in row 1 that takes a carried candidate at depth 0 under a black
 # pixel counts too: a row 0 candidate wrongly marked valid would give it a
 # pixel above, which wins unless it is at depth 0 as well.
-def carry_statistics(results, statistics):
+def carry_statistics(results, statistics, config, memory):
     for index, result in enumerate(results):
         pixels = result.pixels
         for pixel in pixels:
@@ -441,6 +443,7 @@ def carry_statistics(results, statistics):
             row = following.pixels[y * model.TILE_WIDTH:(y + 1) * model.TILE_WIDTH]
             if model.entry_carried(last.output) and any(p.output == last.output for p in row):
                 statistics['carried_passed'] += 1
+        statistics['near_compares'] |= near_compares(config, memory, result, following)
 
         if (index > 0 and results[index - 1].tile.ty == result.tile.ty
                 and not has_splat(result) and has_splat(results[index - 1])
@@ -455,6 +458,66 @@ def carry_statistics(results, statistics):
             if (not model.entry_valid(last_of_row_zero.output)
                     and model.entry_valid(before.output) and black):
                 statistics['row_zero_holes'] += 1
+
+
+# Near-equal compares for the next tile's candidate. Pixel 31 is a hole
+# whose left candidate and row above agree above one bit, differ at it and
+# differ the other way at the bit below. A compare that loses the first bit,
+# at whatever level of a tree it is joined, is then decided by the bit below
+# and keeps the wrong depth. A compare counts by the source of the left
+# candidate (a lane of group 3, an earlier group or the carried candidate)
+# and by the farther side, and only where the losing depth, carried with
+# the same color, changes a hole at the left edge of the next tile's row.
+NEAR_SOURCES = list(range(model.LANES - 1)) + ['running', 'carried']
+NEAR_SIDES = ('left', 'above')
+
+
+def first_difference(left_depth, above_depth):
+    difference = left_depth ^ above_depth
+    if not difference:
+        return None
+    bit = difference.bit_length() - 1
+    farther = max(left_depth, above_depth)
+    if bit and (not difference >> (bit - 1) & 1 or farther >> (bit - 1) & 1):
+        return None
+    return bit, 'left' if left_depth > above_depth else 'above'
+
+
+def left_source(row, left):
+    if model.entry_carried(left):
+        return 'carried'
+    for lane in range(model.LANES - 2, -1, -1):
+        entry = row[model.TILE_WIDTH - model.LANES + lane].entry
+        if model.entry_valid(entry):
+            return lane if entry == left else None
+    return 'running'
+
+
+def near_compares(config, memory, result, following):
+    found = set()
+    carried = model.carried_from(result.pixels)
+    for y in range(1, model.TILE_HEIGHT):
+        row = result.pixels[y * model.TILE_WIDTH:(y + 1) * model.TILE_WIDTH]
+        last = row[-1]
+        if (model.entry_valid(last.entry) or not model.entry_valid(last.left)
+                or not model.entry_valid(last.above)):
+            continue
+        left_depth = model.entry_depth(last.left)
+        above_depth = model.entry_depth(last.above)
+        difference = first_difference(left_depth, above_depth)
+        source = left_source(row, last.left)
+        if difference is None or source is None:
+            continue
+
+        changed = list(carried)
+        changed[y] = model.carried_candidate(min(left_depth, above_depth), last.rgba)
+        again = model.gather_tile(config, memory, following.tile, following.buffer, changed)
+        first = y * model.TILE_WIDTH
+        if any(again[index].rgba != following.pixels[index].rgba
+               for index in range(first, first + model.LANES)
+               if not model.entry_valid(following.pixels[index].entry)):
+            found.add((source,) + difference)
+    return found
 
 
 # The cases
@@ -732,8 +795,122 @@ def arbitration():
     return case
 
 
+def near_pair(generator, bit):
+    # Depths equal above the bit, where the farther one has the bit set and
+    # the bit below clear, and the nearer one the other way round
+    while True:
+        top = generator.getrandbits(15 - bit) << (bit + 1)
+        if bit == 0:
+            low = (0, 0)
+        elif generator.randrange(3) == 0:
+            low = (0, (1 << bit) - 1)
+        else:
+            half = 1 << (bit - 1)
+            low = (generator.randrange(half), half + generator.randrange(half))
+        far = top | 1 << bit | low[0]
+        if far < NEAR_LIMIT:
+            return top | low[1], far
+
+
+def near_depths():
+    # Every sample lands on its own pixel. W falls below 1/2 from a depth of
+    # 0xF740 on, so a source depth of 0xFFFF leaves a hole and any depth
+    # below NEAR_LIMIT a splat of that depth, while W moves by about 0.01%
+    # over that range, which moves a sample by at most 1/16 pixel.
+    #
+    # Even rows have splats at pixels 0 and 31 and at most others, and odd
+    # rows have holes at pixels 0 and 31. Pixel 31 of an odd row takes its
+    # left candidate from a lane of group 3 or an earlier group in tile
+    # columns 2 to 9, and in tile column 1, whose odd rows are all holes,
+    # the candidate carried from tile column 0. The pixel above holds the
+    # other depth of a near pair, and the next tile's pixel 0 lies under a
+    # pixel above the nearer depth and at most the farther one, so it shows
+    # which depth was carried.
+    case = Case('near_depths', 11, 4)
+    weight = Fraction(2 ** 21 + 248, 2 ** 22)
+    pose = Pose((weight, 0, 0, weight / 2), (0, weight, 0, weight / 2),
+                (0, 0, -Fraction(1, 2 ** 30), weight))
+    case.set_pose(pose, {name: 0 for name in model.FIELD_NAMES})
+    case.set_clamps(*case.natural_clamps())
+
+    # Tests by tile and odd row
+    generator = random.Random(21)
+    tests = [(source, bit, side) for source in NEAR_SOURCES for bit in range(16)
+             for side in NEAR_SIDES]
+    carried = [test for test in tests if test[0] == 'carried']
+    others = [test for test in tests if test[0] != 'carried']
+    generator.shuffle(carried)
+    generator.shuffle(others)
+    odd_rows = range(1, model.TILE_HEIGHT, 2)
+    plan = {}
+    for ty in range(case.tiles_y):
+        for tx in range(1, case.tiles_x - 1):
+            pool = carried if tx == 1 else others
+            for y in odd_rows:
+                source, bit, side = pool.pop()
+                near, far = near_pair(generator, bit)
+                left, above = (far, near) if side == 'left' else (near, far)
+                plan[(tx, ty, y)] = (source, left, above, near, far)
+    assert not carried and not others
+
+    def some_depth():
+        return generator.randrange(NEAR_LIMIT)
+
+    depth = {}
+    for ty in range(case.tiles_y):
+        for tx in range(case.tiles_x):
+            for y in range(model.TILE_HEIGHT):
+                row = [some_depth() for _ in range(model.TILE_WIDTH)]
+                before = plan.get((tx - 1, ty, y + 1))
+                below = plan.get((tx, ty, y + 1))
+                here = plan.get((tx, ty, y))
+                supplied = plan.get((tx + 1, ty, y)) if tx == 0 else None
+                if y % 2 == 0:
+                    if before:
+                        row[0] = generator.randint(before[3] + 1, before[4])
+                    if below:
+                        row[-1] = below[2]
+                    for x in range(1, model.TILE_WIDTH - 1):
+                        if generator.randrange(8) == 0:
+                            row[x] = FAR
+                    put_row(depth, tx, ty, y, row)
+                    continue
+
+                # Odd rows
+                row[0] = FAR
+                last = model.TILE_WIDTH - 1
+                if supplied:
+                    row[-1] = supplied[1]
+                elif here and here[0] == 'carried':
+                    row = [FAR] * model.TILE_WIDTH
+                    last = 0
+                elif here:
+                    if here[0] == 'running':
+                        last = generator.randint(1, 3 * model.LANES - 1)
+                    else:
+                        last = 3 * model.LANES + here[0]
+                    row[last] = here[1]
+                    row[last + 1:] = [FAR] * (model.TILE_WIDTH - 1 - last)
+                for x in range(1, last):
+                    if generator.randrange(4) == 0:
+                        row[x] = FAR
+                put_row(depth, tx, ty, y, row)
+
+    scene = Scene(seed=22, background_depth=FAR)
+    width = model.TILE_WIDTH * case.tiles_x
+    height = model.TILE_HEIGHT * case.tiles_y
+    scene.add('rect', (0, 0, width, height), lambda u, v: depth[(u, v)], None)
+    case.build_memory(scene)
+    return case
+
+
+def put_row(depth, tx, ty, y, row):
+    for x, value in enumerate(row):
+        depth[(model.TILE_WIDTH * tx + x, model.TILE_HEIGHT * ty + y)] = value
+
+
 CASES = [workload, conflict_free, holes, conflicts, small, far, edges, left_edge, arbitration,
-         black_rows]
+         black_rows, near_depths]
 
 
 def require(condition, message):
@@ -781,6 +958,11 @@ def check_coverage(cases):
             'few groups where a stray request would cost a segment')
     require(min(by_name['arbitration']['issue_cycles']) > 150,
             'arbitration tiles not paced by the splat')
+    missing = sorted(set((source, bit, side) for source in NEAR_SOURCES for bit in range(16)
+                         for side in NEAR_SIDES) - by_name['near_depths']['near_compares'],
+                     key=str)
+    require(not missing, '%d near-equal compares for the next tile not shown, first %s'
+            % (len(missing), missing[:1]))
     average = sum(by_name['workload']['conflicts']) / 16
     require(20 <= average <= 45, 'workload conflicts %.1f per tile' % average)
 
@@ -807,6 +989,8 @@ def report(case):
     print('  rows with holes without a carried candidate under a pixel at depth 0 %d, '
           'holes taking one at depth 0 under a black pixel %d' % (
               len(statistics['uncarried_above_rows']), statistics['carried_below_black']))
+    print('  near-equal compares for the next tile shown at its left edge %d' % (
+        len(statistics['near_compares'])))
     print('  equal-depth pixels %d, one-bank words %d, fx %d fy %d fu %d fv %d values' % (
         statistics['equal_depth_pixels'], statistics['one_bank_words'],
         len(statistics['fx']), len(statistics['fy']), len(statistics['fu']),
