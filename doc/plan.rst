@@ -617,10 +617,10 @@ The depth compare of the candidate for the next tile (lane 7's left
 candidate against the row above) is the balanced tree of the depth test's
 key compare, kept as a level of its own in synthesis; written as a
 comparison, it became a ripple chain of nine ``MAJx2`` cells. Each of the
-nine candidates that lane 7's left pick can give (lanes 0 to 6, the row's
-carried candidate and the running candidate) is compared with the row
-above at once, and lane 7's choice then selects the result, so the compare
-does not wait for the pick.
+eight candidates that lane 7's left pick can give in group ``(y, 3)``
+(lanes 0 to 6 and the running candidate) is compared with the row above at
+once, and lane 7's choice then selects the result, so the compare does not
+wait for the pick.
 Row ``y``'s candidate for the next tile is written in two parts. Its valid bit
 and depth are formed while group ``(y, 3)`` is in the group register, and
 written as it leaves, by the

@@ -512,13 +512,13 @@ module fx_gather_seq (
   // written as >=, synthesis built it as a ripple chain of nine MAJ cells (294 ps),
   // the slowest part of the top's worst path at the global route (run
   // top-22: -33.7 ps from group_candidate[34] to carry_depth[50]). Each of
-  // lane 7's possible left candidates (lanes 0 to 6, the row's carried
-  // candidate and the running candidate) is compared with the row above at
-  // once, and the lane's choice then picks the result, so that the compare
-  // no longer waits for the pick (run top-23: 460.6 ps of pick, then 154.9 ps
-  // of compare).
+  // lane 7's possible left candidates in group k = 3 (lanes 0 to 6 and the
+  // running candidate) is compared with the row above at once, and the
+  // lane's choice then picks the result, so that the compare no longer waits
+  // for the pick (run top-23: 460.6 ps of pick, then 154.9 ps of compare).
+  // The row's carried candidate starts the pick in group k = 0 only, whose
+  // result nothing writes, so it needs no compare of its own.
   logic [6:0] candidate_less;
-  logic       here_less;
   logic       running_less;
   logic       left_depth_less;
 
@@ -536,14 +536,6 @@ module fx_gather_seq (
 
   fx_key_compare #(
     .WIDTH(16)
-  ) u_here_compare (
-    .a    (here_depth),
-    .b    (above_depth),
-    .less (here_less)
-  );
-
-  fx_key_compare #(
-    .WIDTH(16)
   ) u_running_compare (
     .a    (running_left[47:32]),
     .b    (above_depth),
@@ -553,7 +545,6 @@ module fx_gather_seq (
   logic [7:0] lane7_sources;
   assign lane7_sources = pick_source[7];
   assign left_depth_less = pick_found[7] ? (lane7_sources[6:0] & candidate_less) != 7'd0
-                         : group_address[1:0] == 2'd0 ? here_less
                          : running_less;
 
   always_comb begin
