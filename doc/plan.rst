@@ -556,7 +556,13 @@ holds 8 entries fails the assertion even when a pop comes in the same cycle,
 so the check also catches a round trip longer than stated.
 
 The free counts that the decision uses are the registered FIFO occupancies,
-which include every push and pop up to the previous edge. The depth word that
+which include every push and pop up to the previous edge. Each FIFO gives
+the decision one flag, fewer than 3 entries free, registered from the
+occupancy that the next edge loads, so it always equals the compare on the
+occupancy register (the testbench asserts it on every edge) and the
+decision's path across the band starts from a flop. With the compare behind
+the occupancy registers, the decision's path missed by 26.9 ps at the global
+route (run ``top-25``). The depth word that
 was read on the edge where ``hold`` rises waits in the depth macro's output
 register and is issued when ``hold`` falls. This relies on the macro keeping
 its output while it is not enabled, as its model does.

@@ -427,7 +427,7 @@ module frame_extrapolator #(
   end
 
   // Splat issue
-  logic [31:0]  lane_free;
+  logic [7:0]   lane_low;
   logic         hold;
   logic [7:0]   win_valid_lane;
   logic [13:0]  win_x;
@@ -472,7 +472,7 @@ module frame_extrapolator #(
     .depth_ram_write     (depth_ram_write),
     .depth_ram_address   (depth_ram_address),
     .depth_ram_read_data (depth_ram_read_data),
-    .lane_free           (lane_free),
+    .lane_low            (lane_low),
     .hold                (hold),
     .win_valid_lane      (win_valid_lane),
     .win_x               (win_x),
@@ -536,7 +536,7 @@ module frame_extrapolator #(
     .splat_entry     (splat_entry),
     .splat_set       (splat_set),
     .splat_end       (splat_end[6]),
-    .lane_free       (lane_free),
+    .lane_low        (lane_low),
     .request_valid   (request_valid),
     .request_address (request_address),
     .request_entry   (request_entry),

@@ -1,6 +1,7 @@
 // Lane-to-bank crossbar: each lane's splats queue in an 8-entry FIFO and each
 // bank takes one FIFO head a cycle into a registered request, round robin over
-// the lanes whose head targets it. The FIFO free counts go to the splat issue.
+// the lanes whose head targets it. Each FIFO tells the splat issue when it has
+// fewer than R + 1 = 3 entries free.
 // We also count the windows whose splats have all reached the splat buffers,
 // which is after the lanes' window end, once the window's set has no FIFO
 // entry left, and late enough to cover the bank pipeline. The FIFOs and bank
@@ -21,7 +22,7 @@ module fx_crossbar (
   input  logic [7:0]   splat_set,
   input  logic         splat_end,
 
-  output logic [31:0]  lane_free,
+  output logic [7:0]   lane_low,
 
   output logic [7:0]   request_valid,
   output logic [47:0]  request_address,
@@ -69,7 +70,9 @@ module fx_crossbar (
 
   // Lane FIFOs
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    fx_lane_fifo u_fifo (
+    fx_lane_fifo #(
+      .LOW_FREE (3)
+    ) u_fifo (
       .clk          (column_clk[lane/2]),
       .rst_n        (column_rst_n[lane/2]),
       .push         (splat_valid[lane]),
@@ -81,7 +84,7 @@ module fx_crossbar (
       .head_address (head_address[lane]),
       .head_entry   (head_entry[lane]),
       .head_set     (head_set[lane]),
-      .free         (lane_free[4*lane +: 4]),
+      .low          (lane_low[lane]),
       .set_busy     (lane_busy[lane])
     );
   end

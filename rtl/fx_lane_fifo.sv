@@ -1,5 +1,7 @@
 // Splat request FIFO of one lane, 8 entries, with the head's bank request registered
-module fx_lane_fifo (
+module fx_lane_fifo #(
+  parameter int LOW_FREE = 3
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -14,7 +16,7 @@ module fx_lane_fifo (
   output logic [47:0] head_entry,
   output logic        head_set,
 
-  output logic [3:0]  free,
+  output logic        low,
   output logic [1:0]  set_busy
 );
 
@@ -26,6 +28,7 @@ module fx_lane_fifo (
   logic [7:0]  read_slot;
   logic [7:0]  next_slot;
   logic [3:0]  count;
+  logic [3:0]  count_next;
   logic [8:0]  head_pixel;
   logic [2:0]  second_bank;
   logic [7:0]  request_next;
@@ -44,6 +47,8 @@ module fx_lane_fifo (
   // Pointers and occupancy
   assign next_slot = {read_slot[6:0], read_slot[7]};
 
+  assign count_next = count + {3'd0, push} - {3'd0, pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= 8'd1;
@@ -57,12 +62,24 @@ module fx_lane_fifo (
       if (pop) begin
         read_slot <= next_slot;
       end
-      count <= count + {3'd0, push} - {3'd0, pop};
+      count <= count_next;
       slot_valid <= (slot_valid & ~(pop ? read_slot : 8'd0)) | (push ? write_slot : 8'd0);
     end
   end
 
-  assign free = 4'd8 - count;
+  // Fewer than LOW_FREE entries free
+  // The flag is registered from the next count, so it always equals the
+  // compare on the count register, and the splat issue's hold decision
+  // across the band starts from a flop (run top-25: the compare and the
+  // OR of the lanes ahead of 400 um of wire missed by 26.9 ps at the
+  // global route).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low <= 1'b0;
+    end else begin
+      low <= 4'd8 - count_next < 4'(LOW_FREE);
+    end
+  end
 
   // Head and the entry behind it
   always_comb begin
@@ -122,6 +139,7 @@ module fx_lane_fifo (
     if (rst_n && reset_seen) begin
       assert (!(push && count == 4'd8));
       assert (!(pop && count == 4'd0));
+      assert (low === (4'd8 - count < 4'(LOW_FREE)));
     end
   end
 `endif

@@ -45,7 +45,7 @@ module fx_splat_issue (
   output logic [15:0]  depth_ram_address,
   input  logic [255:0] depth_ram_read_data,
 
-  input  logic [31:0]  lane_free,
+  input  logic [7:0]   lane_low,
   output logic         hold,
 
   output logic [7:0]   win_valid_lane,
@@ -109,14 +109,7 @@ module fx_splat_issue (
   );
 
   // Hold decision
-  always_comb begin
-    hold_next = 1'b0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (lane_free[4*lane +: 4] < 4'd3) begin
-        hold_next = 1'b1;
-      end
-    end
-  end
+  assign hold_next = lane_low != 8'd0;
 
   assign advance = !hold_next;
   assign take = advance && read_valid;
