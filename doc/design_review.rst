@@ -277,7 +277,9 @@ compare tree and the carried candidate was reviewed in the same way.
        case generator requires: carried candidates chosen as ``L`` and
        reaching later rows as ``A`` (``left_edge``), carried pixels 31
        passed on and an all-hole tile between two splatted tiles
-       (``holes``)
+       (``holes``); ``far +then=near_depths``: the depth compare of the
+       candidate passed on, near-equal at every depth bit and both ways,
+       for every source of pixel 31's left candidate
    * - 23
      - One lane rule gives RGBA 0 where a lane had no footprint, while a
        carried choice has ``fp_need`` low and outputs the carried color.
