@@ -40,3 +40,33 @@ source flow/clock_balance.tcl
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 balance_estimate
+
+# The balanced tree is kept as it is
+# The repairs below time the enables of the clock gates and swapped the
+# threshold of the trunk, the chains and a gate on one branch (run top-27:
+# 18 cells to SLVT, from clkbuf_0 to a leaf of the frame control and the
+# read feeder's gate), which left that branch about 100 ps early and the
+# stage at -87.2 ps. Every buffer, inverter and clock gate that drives a
+# clock net is therefore left untouched by the repairs.
+set clock_drivers 0
+set clock_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {$drives_clock && [regexp {^(BUF|INV|HB|ICG)} $master]} {
+    $inst setDoNotTouch 1
+    incr clock_drivers
+  } elseif {[string match ICG* $master]} {
+    $inst setDoNotTouch 1
+    incr clock_gates
+  }
+}
+if {$clock_drivers == 0} {
+  error "clock balance: no buffer or gate drives a clock net, so the tree was not found"
+}
+puts "clock balance: $clock_drivers cells on clock nets and $clock_gates other clock gates left untouched by the repairs"
