@@ -391,6 +391,27 @@ clocks and placement parasitics.
      - 0
      - not run
      - not read
+   * - ``top-25``
+     - top
+     - routed repair (``make signoff`` in a clean clone of ``677068f``,
+       the tile taken from ``tile-16``'s build by its stage hashes)
+     - -39.4 as routed; -26.9 at the global route; +5.3 on the routed
+       repair's estimates
+     - -408 as routed; -172 at the global route
+     - -42.0 as routed; +10.0 on the routed repair's estimates
+     - 0
+     - 0 (detailed route)
+     - not read
+   * - ``top-26``
+     - top
+     - tree stage (three trials on ``top-23``'s placement: hold-buffer
+       cells in the balancing chains)
+     - -29.4, -65.6 and -34.4 at the tree stage
+     - -1,193, -5,716 and -372 at the tree stage
+     - hold repaired at the tree stage
+     - not run
+     - not run
+     - not read
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -415,4 +436,7 @@ scripts; ``top-21`` and ``top-22`` are trials of the balancing at the
 global route and of the per-lane valid copies. ``tile-16`` and ``top-23``
 are the next ``make signoff``, recorded in ``top-23``; ``tile-17`` and
 ``top-24`` are trials of the chains on the tile and of the write data
-offset with the scaled wire estimates.
+offset with the scaled wire estimates. ``top-25`` is the next ``make signoff``
+(with ``tile-16``'s build), recorded in ``top-25``; ``top-26`` is a trial
+of hold-buffer cells in the balancing chains, and ``top-27`` the next
+``make``, to the global route, with the lane FIFOs' flags.

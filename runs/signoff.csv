@@ -5,19 +5,19 @@ frame_extrapolator,bench_idle_start_ns,1203.3
 frame_extrapolator,bench_quarter_cycles_per_tile,480
 frame_extrapolator,bench_steady_end_ns,3460
 frame_extrapolator,bench_steady_start_ns,1688
-frame_extrapolator,cell_area_um2,15489.6
+frame_extrapolator,cell_area_um2,16176.6
 frame_extrapolator,core_area_um2,131696
 frame_extrapolator,die_area_um2,135335
 frame_extrapolator,excepted_endpoints,2516
 frame_extrapolator,exceptions,8
-frame_extrapolator,hold_slack_ns,0.00653
+frame_extrapolator,hold_slack_ns,-0.011622
 frame_extrapolator,max_delays_ns,10.9412
 frame_extrapolator,period_ns,0.941176
-frame_extrapolator,power_mw,228.496
-frame_extrapolator,setup_slack_ns,-0.063545
-frame_extrapolator,synth_cells,74478
-frame_extrapolator,timed_endpoints,111098
-frame_extrapolator,wire_length_um,2.21947e+06
+frame_extrapolator,power_mw,234.036
+frame_extrapolator,setup_slack_ns,-0.019214
+frame_extrapolator,synth_cells,75295
+frame_extrapolator,timed_endpoints,111682
+frame_extrapolator,wire_length_um,2.2716e+06
 lane_tile,bench_cycles_per_tile,144.7
 lane_tile,bench_steady_end_ns,3460
 lane_tile,bench_steady_start_ns,1688
@@ -26,10 +26,10 @@ lane_tile,core_area_um2,5855.33
 lane_tile,die_area_um2,6210.85
 lane_tile,excepted_endpoints,0
 lane_tile,exceptions,2
-lane_tile,hold_slack_ns,0.004368
+lane_tile,hold_slack_ns,0.004104
 lane_tile,period_ns,0.941176
-lane_tile,power_mw,5.54117
-lane_tile,setup_slack_ns,0.005986
+lane_tile,power_mw,5.5397
+lane_tile,setup_slack_ns,0.008514
 lane_tile,synth_cells,27428
 lane_tile,timed_endpoints,11558
-lane_tile,wire_length_um,111128
+lane_tile,wire_length_um,111103
