@@ -329,14 +329,13 @@ Open items
 ----------
 
 These stand in the project's pending list with the figures of their runs.
-Run ``top-20`` (with ``tile-15``) is the latest ``make signoff`` from a
-clean checkout that reached sign-off (commit ``b0a20cc``, moved on to
-``271bc09`` before the top's repair stage). The tile signs off in it
-(SIGNOFF PASS, 27 checks); the top does not (SIGNOFF FAIL, 26 checks
-passed, slack and electrical open). Run ``top-23`` (commit ``e0dbceb``:
-per-lane valid copies, the clock balanced again at the global route, the
-gather's key-compare tree, the write data registers balanced 20 ps late and
-wire estimates scaled to extraction) was in progress when this was written.
+Run ``top-25`` (``make signoff`` in a clean clone of commit ``677068f``, with
+the tile's stages taken from ``tile-16``'s build by their input hashes) is
+the latest that reached sign-off. The tile signs off in it (SIGNOFF PASS,
+27 checks); the top does not (SIGNOFF OPEN, 27 checks passed, slack and
+electrical open). Main has moved on since (the lane FIFOs' registered low
+flags, the clock cells kept untouched at the global route); run ``top-27``
+builds those changes.
 
 .. list-table::
    :header-rows: 1
@@ -345,27 +344,31 @@ wire estimates scaled to extraction) was in progress when this was written.
      - figure
      - run
    * - top setup, func
-     - -63.5 ps at SS on 330 endpoints (TNS -8.50 ns), all from
-       ``axi_wr_wready`` into the write data registers; hold passes at
-       every corner in both modes
-     - ``top-20``
+     - -19.2 ps at SS on 16 endpoints (TNS -0.19 ns), through the gather's
+       compares of the carried candidate
+     - ``top-25``
+   * - top hold
+     - -11.6 ps at FF on 7 endpoints, at the splat buffers' write data pins
+     - ``top-25``
    * - top slew
-     - 55, 59 and 89 pins over the 320 ps limit at SS, TT and FF (worst
-       425.0 ps)
-     - ``top-20``
+     - 18, 28 and 27 pins over the 320 ps limit at SS, TT and FF (worst
+       438.8 ps), all in the gather sequencer
+     - ``top-25``
    * - flat timing of both levels
-     - setup -77.4 ps in func at SS; hold passes in both modes
-     - ``top-20``
+     - setup -19.3 ps in func at SS, hold -11.6 ps in func at FF; every
+       path across a tile passes
+     - ``top-25``
    * - top clock skew (the project's own limit of 60 ps)
-     - 87.6 ps at SS on the final database; sign-off's port-register skew
-       passes (44.0 ps against 47.1 ps)
-     - ``top-20``
+     - 78.0 ps at SS on the final database; sign-off's port-register skew
+       passes
+     - ``top-25``
    * - top global route
      - the stage repairs slew and setup on the route's parasitics, not hold
-     - ``top-17``
+       (3,560 hold buffers in the routed repair)
+     - ``top-25``
    * - tile clock skew (the project's own limit of 60 ps)
-     - 64.0 ps at SS
-     - ``tile-15``
+     - 63.9 ps at SS
+     - ``tile-16``
    * - quarter-load power
      - 40.5% of full load (limit 40%); idle 8.3%
      - ``top-20``

@@ -248,9 +248,20 @@ FF stay open, and the clocks check failed only on a pending row that no
 longer matched a miss (port-register skew 44.0 ps). Hold, IR drop, DRC,
 routing, LVS and power passed. Of the project's own scripts, clock skew
 (87.6 ps top, 64.0 ps tile), flat timing (-77.4 ps) and power (quarter
-load 40.5%) missed. It is the best routed database so far, and 1.0 was
-not made from it, since its misses are still being worked on.
+load 40.5%) missed. 1.0 was not made from it, since its misses were still
+being worked on.
 
 Run ``top-23`` (commit ``e0dbceb``) ended its global route stage at
 -73.4 ps on the scaled wire estimates and was routed to measure how well
 those estimates predict the routed timing; it is not a release candidate.
+
+Run ``top-25`` (``make signoff`` in a clean clone of ``677068f``, the tile's
+stages taken from ``tile-16``'s build by their input hashes) signed off the
+tile again (SIGNOFF PASS, 27 checks) and brought the top to SIGNOFF OPEN
+with 27 checks passed: setup -19.2 ps at SS on 16 endpoints, hold -11.6 ps
+at FF on 7 and 18, 28 and 27 slew pins at SS, TT and FF stay open, all in
+the gather sequencer and the splat buffers' write data pins. Clocks, IR
+drop, DRC, LVS, routing and power passed. It is the best routed database
+so far. 1.0 was not made from it: its misses have a known cause each that
+the next run addresses, and main has moved on to changes that it does not
+contain.

@@ -420,9 +420,9 @@ Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
 and ``bench-02`` (depth macro hand-over).
 
 The pictures ``lane_tile_place.png`` and ``frame_extrapolator_place.png``
-show the placed ``tile-15`` and ``top-20``, ``lane_tile_final.png`` and
+show the placed ``tile-16`` and ``top-25``, ``lane_tile_final.png`` and
 ``frame_extrapolator_final.png`` the metal of their GDS; ``make pictures``
-drew them in ``top-20``'s checkout from its build.
+drew them in ``top-25``'s checkout from its build.
 
 ``tile-11`` and ``top-14`` are one ``make signoff`` from a clean checkout;
 ``top-14`` records both. ``tile-12`` and ``top-15`` are the next one, and
