@@ -256,7 +256,7 @@ Power
 
 The figures below are standard cells of both levels at TT, with the
 testbench's activity on the final netlists and extracted parasitics of
-``top-20`` and ``tile-15`` (``make power``). The release run will replace
+``top-25`` and ``tile-16`` (``make power``). The release run will replace
 them.
 
 .. list-table::
@@ -267,26 +267,26 @@ them.
      - of full load
      - target
    * - idle (configured, clocks running, no work)
-     - 11.35 mW
-     - 8.3%
+     - 13.92 mW
+     - 9.7%
      - at most 15%
    * - quarter load
-     - 55.05 mW
-     - 40.5%
+     - 60.62 mW
+     - 42.3%
      - at most 40%, missed
    * - full load (sustained workload)
-     - 136.02 mW
+     - 143.23 mW
      - 100%
      -
 
-The top's clock network takes 16.3 mW of the quarter-load figure (7.2 mW
-of it in the balancing chains, which switch at idle too) and 19.6 mW of
-full load, and the tiles' own clock networks 6.9 and 18.3 mW. Sign-off's
-own workload power of the top is 228.5 mW (``top-20``). It adds to the top's
-cells each SRAM at its stated figure, 30 mW in all, and each tile at its
-own run's 5.54 mW, and it takes the activity of the whole workload run. The
-power check sets the two figures side by side, part by part, in its
-output. For grid design the block can be taken at 235 mW until the release
+The top's clock network takes 21.4 mW of the quarter-load figure (12.2 mW
+of it in the 4,590 balancing chain buffers, which switch at idle too) and
+25.5 mW of full load, and the tiles' own clock networks 6.9 and 18.3 mW.
+Sign-off's own workload power of the top is 234.0 mW (``top-25``). It adds
+to the top's cells each SRAM at its stated figure, 30 mW in all, and each
+tile at its own run's 5.54 mW, and it takes the activity of the whole
+workload run. The power check sets the two figures side by side, part by
+part, in its output. For grid design the block can be taken at 240 mW until the release
 run restates it.
 
 Hand-off views
@@ -370,8 +370,8 @@ builds those changes.
      - 63.9 ps at SS
      - ``tile-16``
    * - quarter-load power
-     - 40.5% of full load (limit 40%); idle 8.3%
-     - ``top-20``
+     - 42.3% of full load (limit 40%); idle 9.7%
+     - ``top-25``
    * - review case 12
      - rounding the window origin to 8 pixels can use up the 4-pixel
        parallax margin

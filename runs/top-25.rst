@@ -249,6 +249,25 @@ setup in func at SS and -11.6 ps hold in func at FF (within 0.1 ps of
 sign-off on the tile models; every path across a tile passes), and the
 utilization checks passing.
 
+Power
+^^^^^
+
+``make power`` on the final netlists and extracted parasitics (TT, the
+testbench's activity):
+
+.. code-block:: text
+
+   run        window ns  cycles  cells mW  in tiles  internal  switching  leakage   clock  of full
+   idle          3767.2    4000    13.920     2.403     8.829      4.241    0.851  12.488     9.7%
+   quarter       5878.0    6240    60.621    24.117    35.253     24.712    0.657  28.342    42.3%
+     balance chains               4590     7.386    12.193    13.873
+   FAIL quarter load at 42.3% of full load, limit 40%
+
+Full load is 143.2 mW (``top-20``: 136.0 mW). Quarter load rose from 40.5%
+to 42.3%: the balancing chains grew from 2,875 cells (7.2 mW at quarter
+load) to 4,590 (12.2 mW), most of the growth from the global route stage's
+second balancing, and they switch at idle too.
+
 What next
 ^^^^^^^^^
 
@@ -258,3 +277,5 @@ What next
 - The splat buffers' write data hold at FF after the ECO.
 - The lane FIFOs' registered flags (``f6796af``) and the clock cells kept
   untouched at the global route (``ed89a6c``) are built in ``top-27``.
+- Chain power: cells whose delay costs less energy (trial ``top-26``),
+  with a last balancing pass that allows for their load.
