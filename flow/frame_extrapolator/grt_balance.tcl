@@ -42,14 +42,16 @@ set_propagated_clock [all_clocks]
 balance_estimate
 
 # The balanced tree is kept as it is
-# The repairs below time the enables of the clock gates and swapped the
-# threshold of the trunk, the chains and a gate on one branch (run top-27:
-# 18 cells to SLVT, from clkbuf_0 to a leaf of the frame control and the
-# read feeder's gate), which left that branch about 100 ps early and the
-# stage at -87.2 ps. Every buffer, inverter and clock gate that drives a
-# clock net is therefore left untouched by the repairs.
+# The timing repairs below swapped the threshold of the trunk, the chains
+# and a gate on one branch (run top-27: 18 cells to SLVT, from clkbuf_0 to
+# a leaf of the frame control and the read feeder's gate), which left that
+# branch about 100 ps early and the stage at -87.2 ps. Marking the clock
+# cells dont_touch stopped repair_design, which then could not buffer the
+# scan enable nets before the gates' SE pins (RSZ-3006). So every buffer,
+# inverter and clock gate on the clock nets keeps the cell it has now, and
+# the stage's repair_timing puts back any that it changed.
+set clock_cell_masters {}
 set clock_drivers 0
-set clock_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   set drives_clock 0
@@ -59,14 +61,29 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
   if {$drives_clock && [regexp {^(BUF|INV|HB|ICG)} $master]} {
-    $inst setDoNotTouch 1
     incr clock_drivers
-  } elseif {[string match ICG* $master]} {
-    $inst setDoNotTouch 1
-    incr clock_gates
+  }
+  if {($drives_clock && [regexp {^(BUF|INV|HB|ICG)} $master]) || [string match ICG* $master]} {
+    dict set clock_cell_masters [$inst getName] $master
   }
 }
 if {$clock_drivers == 0} {
   error "clock balance: no buffer or gate drives a clock net, so the tree was not found"
 }
-puts "clock balance: $clock_drivers cells on clock nets and $clock_gates other clock gates left untouched by the repairs"
+puts "clock balance: [dict size $clock_cell_masters] clock cells keep their cells through the repairs"
+
+proc clock_cells_restore {} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name master} $::clock_cell_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock balance: clock cell $name was removed by a repair"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  puts "clock balance: $restored clock cells put back to their cells after the repair"
+}

@@ -175,7 +175,11 @@ proc repair_timing {args} {
     return
   }
   if {$::grt_repair} {
-    return [repair_timing_stock {*}$args]
+    set result [repair_timing_stock {*}$args]
+    if {[info exists ::clock_cell_masters]} {
+      clock_cells_restore
+    }
+    return $result
   }
   puts "repair_timing $args: skipped, the stage makes no repair at the top"
 }
