@@ -241,8 +241,8 @@ made from it.
 
 The next (commit ``b0a20cc``, moved on to ``271bc09`` before the top's
 repair stage; runs ``tile-15`` and ``top-20``) signed off the tile
-(SIGNOFF PASS, 27 checks). The top's sign-off, read on the same build in
-the next session, gave SIGNOFF FAIL with 26 checks passed: setup -63.5 ps
+(SIGNOFF PASS, 27 checks). The top's sign-off, read later on the same
+build, gave SIGNOFF FAIL with 26 checks passed: setup -63.5 ps
 at SS in func on 330 endpoints and 55, 59 and 89 slew pins at SS, TT and
 FF stay open, and the clocks check failed only on a pending row that no
 longer matched a miss (port-register skew 44.0 ps). Hold, IR drop, DRC,

@@ -275,7 +275,8 @@ What next
   the seven compares (350 ps of slew), and its registers straddling the
   tree's first split.
 - The splat buffers' write data hold at FF after the ECO.
-- The lane FIFOs' registered flags (``f6796af``) and the clock cells kept
-  untouched at the global route (``ed89a6c``) are built in ``top-27``.
+- The lane FIFOs' registered flags (``f6796af``) and the clock cells put
+  back after the global route stage's timing repair (``8f91824``) are built
+  in ``top-27``.
 - Chain power: cells whose delay costs less energy (trial ``top-26``),
   with a last balancing pass that allows for their load.
