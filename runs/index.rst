@@ -412,6 +412,26 @@ clocks and placement parasitics.
      - not run
      - not run
      - not read
+   * - ``top-27``
+     - top
+     - global route (``make top-grt`` in a clean clone of ``f6796af``, then
+       ``8f91824``; three tries of the stage)
+     - -87.2 (first try), -39.9 (third try)
+     - -37,157 and -10,831
+     - -121.3 and -76.2 (hold left to the routed repair)
+     - 0
+     - not run
+     - not read
+   * - ``top-28``
+     - top
+     - final report (trial: a second routed repair, route and ECO on
+       ``top-25``'s ECO database)
+     - -22.0
+     - -181
+     - +7.7 at FF
+     - 0
+     - 0 (route of the changed nets)
+     - not read
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -438,5 +458,6 @@ are the next ``make signoff``, recorded in ``top-23``; ``tile-17`` and
 ``top-24`` are trials of the chains on the tile and of the write data
 offset with the scaled wire estimates. ``top-25`` is the next ``make signoff``
 (with ``tile-16``'s build), recorded in ``top-25``; ``top-26`` is a trial
-of hold-buffer cells in the balancing chains, and ``top-27`` the next
-``make``, to the global route, with the lane FIFOs' flags.
+of hold-buffer cells in the balancing chains, ``top-27`` the next
+``make``, to the global route, with the lane FIFOs' flags, and ``top-28`` a
+trial of a second routed repair on ``top-25``'s final database.
