@@ -268,6 +268,29 @@ to 42.3%: the balancing chains grew from 2,875 cells (7.2 mW at quarter
 load) to 4,590 (12.2 mW), most of the growth from the global route stage's
 second balancing, and they switch at idle too.
 
+The whole ``make signoff``
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   ok   flow (9819 s)
+   ok   signoff_tile (345 s)
+   ok   fourstate (20 s)
+   ok   scan (219 s)
+   FAIL checks (1627 s)
+   FAIL power (1219 s)
+   ok   views (788 s)
+   ok   signoff_top (0 s)
+   6 passed, 2 failed
+
+The flow took 2 h 44 min with the tile's stages reused. The scan shift
+simulation passed on all 208 chains (42,380 flops, no mismatch), and the
+hand-off views read back within 0.0 ps of the flow's figures at both
+levels in both modes (``VIEWS CHECK PASS``; the top's func setup -19.2 ps,
+hold -11.6 ps). ``checks`` failed on the two clock skews and flat timing,
+``power`` on quarter load (above). The top's ``signoff run`` went on
+beside the project's scripts, so its step reads 0 s.
+
 What next
 ^^^^^^^^^
 
