@@ -85,7 +85,11 @@ Result
      - -39.9 ps / -10.83 ns, -76.2 ps
 
 Neither try is routed. Why the timing repair changes clock cells at all,
-which no earlier run's did, was not found: the cells lie on one branch
-from the root, so some path that the repair walks runs through the clock
-network. That path, and the wider spread of this run's balancing, come
-before the next route. The build is kept.
+which no earlier run's did, was not found. The cells lie on one branch
+from the root, but on the first try's database no data path runs through
+them (``report_checks -through`` the outputs of ``clkbuf_3_4_1_core_clk``,
+``clkbuf_leaf_37_core_clk``, ``clock_balance_2720_buffer`` and the read
+feeder's gate found none), so the repair changed them as clock cells, and
+the put-back counted 19 changes, all in ``repair_timing``. That, and the
+wider spread of this run's balancing, come before the next route. The
+build is kept.
