@@ -51,10 +51,10 @@ The stage put back 19 clock cells after its timing repair and ended at
 -39.9 ps setup, TNS -10.83 ns, with hold at -76.2 ps (``top-25``: -26.9 ps,
 -0.17 ns, -34.8 ps). Its balancing had already left a wider spread than
 ``top-25``'s (64.9 ps from the 1st to the 99th percentile against 48.6 ps),
-and the paths that the repair had mended through the faster clock cells
-miss again once those cells are put back: the worst now runs from
-``axi_wr_wready`` into ``u_write_path.read_pointer[1]``, whose clock
-arrives 635.5 ps (early) against the reference register's 761.9 ps (late).
+and the worst path now runs from ``axi_wr_wready`` into
+``u_write_path.read_pointer[1]``, whose clock arrives 635.5 ps (early)
+against the reference register's 761.9 ps (late). How much of the miss
+the spread causes and how much the cells put back was not read.
 
 Result
 ------
