@@ -138,11 +138,7 @@ dict for {clock members} $domains {
   incr assigned $count
 }
 if {$assigned > $chain_count} {
-  puts "scan: the limit of $scan_chain_limit flops a chain needs $assigned chains, the level has $chain_count"
-  dict for {clock members} $domains {
-    dict set chains_of $clock 1
-  }
-  set assigned [dict size $domains]
+  error "scan: the limit of $scan_chain_limit flops a chain needs $assigned chains, the level has $chain_count"
 }
 while {$assigned < $chain_count} {
   set longest ""
