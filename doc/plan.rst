@@ -187,24 +187,30 @@ the values are fixed in the table below and in the RTL.
      - 16
      - 16
      - 4
+   * - seed step ``B[i]*t``
+     - 10
+     - 10
+     - 6
+     - 10
+     - 1
    * - refinement ``Wn*R0``
      - 24
-     - 13
-     - 16
-     - 16
-     - 3
+     - 15
+     - 10
+     - 14
+     - 2
    * - refinement ``R0*E``
-     - 13
-     - 22
-     - 16
-     - 16
+     - 15
+     - 25
+     - 11
+     - 15
      - 3
    * - position ``X*R1``, ``Y*R1``
      - 25
-     - 18
-     - 20
-     - 23 + sh
-     - 4
+     - 25
+     - 22
+     - 30 + sh
+     - 5
 
 The reference model derives each ``C`` from the rule above and checks it
 against this table.
@@ -232,23 +238,42 @@ The sample is dropped (no splat) unless ``2^23 <= W < 2^25`` (W in [0.5, 2)),
 ``0 <= X < 2^25`` and ``0 <= Y < 2^25``.
 
 ``Wn`` is ``W >> 1`` with ``sh = 1`` when ``W >= 2^24``, else ``W`` with
-``sh = 0``, so ``Wn`` has 24 bits with its top bit set. The seed is taken from
-a 64-entry table indexed by ``i = Wn[22:17]``:
+``sh = 0``, so ``Wn`` has 24 bits with its top bit set and stands for a value
+``w`` in [1/2, 1) at binary point 24. The seed is a line over each of 32
+segments of ``w``, taken from a table indexed by ``i = Wn[22:18]`` at the
+step ``t = Wn[17:8]`` within the segment:
 
 .. code-block:: text
 
-   SEED[i] = (2^21 / (129 + 2i) + 1) >> 1        (integer division; binary point at 12)
-   R0 = SEED[i]                                  13 bits
-   T  = TP(Wn, R0; 16, 16, C)                    binary point at 20
-   E  = (2^21 - T) mod 2^22                      binary point at 20
-   R1 = TP(R0, E; 16, 16, C)                     binary point at 16, 18 bits
+   D[i] = 2 (65 + 2i)^2 - 1
+   A[i] = (2^24 (33 + i) / D[i] + 1) >> 1        (integer division; binary point at 14)
+   B[i] = (2^24 / D[i] + 1) >> 1
+   R0 = A[i] - TP(B[i], t; 6, 10, C)             binary point at 14, 15 bits
+   T  = TP(Wn, R0; 10, 14, C)                    binary point at 24, 25 bits
+   E  = (2^25 - T) mod 2^25                      binary point at 24
+   R1 = TP(R0, E; 11, 15, C)                     binary point at 23, 25 bits
 
-and the target position in 1/16 pixel is
+Over its segment, the line ``A - B t / 2^10`` is the one whose largest
+relative error ``1 - w R0`` is smallest (1.2e-4 in the first segment, and
+below 1.8e-4 with the rounding of the table and of ``t``), so the refinement
+leaves ``R1`` within 1.5e-7 of ``1/w`` relative. The target
+position in 1/16 pixel is
 
 .. code-block:: text
 
-   x16 = (TP(X, R1; 20, 23 + sh, C) + 1) >> 1
-   y16 = (TP(Y, R1; 20, 23 + sh, C) + 1) >> 1
+   x16 = (TP(X, R1; 22, 30 + sh, C) + 1) >> 1
+   y16 = (TP(Y, R1; 22, 30 + sh, C) + 1) >> 1
+
+that is, the exact position ``q = 2^16 X / W`` rounded to nearest (ties up)
+after an error of less than 0.07 of 1/16 pixel. For every ``W`` in
+``[2^23, 2^25)`` and every ``X`` and ``Y`` below ``2^25``, ``x16`` and
+``y16`` are therefore within 0.57/16 pixel of ``q``, and equal to ``q``
+rounded wherever ``q`` lies more than 0.07 from a half. The identity pose
+gives a ``q`` within 1/64 of ``16u + 8``, so every sample lands at
+``fx = fy = 8``. The reference model checks the 0.07 over every ``Wn``, with
+the largest quotient (``2^18`` when ``sh = 0``) and the extreme error of the
+cut-off position columns, and then samples ``X`` and ``W`` against the exact
+quotient.
 
 The target pixel is ``(px, py) = (x16 >> 4, y16 >> 4)`` with fractions
 ``fx = x16 & 15`` and ``fy = y16 & 15``. The sample splats only if

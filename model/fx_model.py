@@ -97,13 +97,14 @@ def truncated_product_by_bits(a, b, a_bits, b_bits, k, s, correction):
 
 Product = namedtuple('Product', 'name a_bits b_bits k shift correction')
 
-# Product table as the specification states it (shift None is 23 + sh)
+# Product table as the specification states it (shift None is 30 + sh)
 SPECIFIED_PRODUCTS = [
     Product('depth_xy', 23, 16, 18, 18, 4),
     Product('depth_w', 23, 16, 16, 16, 4),
-    Product('refine_t', 24, 13, 16, 16, 3),
-    Product('refine_r', 13, 22, 16, 16, 3),
-    Product('position', 25, 18, 20, None, 4),
+    Product('seed_step', 10, 10, 6, 10, 1),
+    Product('refine_t', 24, 15, 10, 14, 2),
+    Product('refine_r', 15, 25, 11, 15, 3),
+    Product('position', 25, 25, 22, None, 5),
 ]
 
 
@@ -131,8 +132,9 @@ def product(name, a, b, shift=None):
                              spec.shift if shift is None else shift, spec.correction)
 
 
-# Reciprocal seed
-SEED = [((1 << 21) // (129 + 2 * i) + 1) >> 1 for i in range(64)]
+# Reciprocal seed: a line per segment, base and slope at binary point 14
+SEED_BASE = [((1 << 24) * (33 + i) // (2 * (65 + 2 * i) ** 2 - 1) + 1) >> 1 for i in range(32)]
+SEED_SLOPE = [((1 << 24) // (2 * (65 + 2 * i) ** 2 - 1) + 1) >> 1 for i in range(32)]
 
 
 # Configuration from the register ring
@@ -302,18 +304,18 @@ def transform_sample(pose, tile, r, c, depth):
     # Reciprocal and refinement
     sh = 1 if big_w >= (1 << 24) else 0
     wn = big_w >> sh
-    seed_index = (wn >> 17) & 63
-    r0 = SEED[seed_index]
+    seed_index = (wn >> 18) & 31
+    r0 = SEED_BASE[seed_index] - product('seed_step', SEED_SLOPE[seed_index], (wn >> 8) & 1023)
     t_product = product('refine_t', wn, r0)
-    error = ((1 << 21) - t_product) % (1 << 22)
+    error = ((1 << 25) - t_product) % (1 << 25)
     r1 = product('refine_r', r0, error)
     fields.update(sh=sh, Wn=wn, seed_index=seed_index, R0=r0, T=t_product, E=error, R1=r1)
     if not (x_ok and y_ok):
         return Sample(**fields)
 
     # Target position
-    x16 = (product('position', big_x, r1, 23 + sh) + 1) >> 1
-    y16 = (product('position', big_y, r1, 23 + sh) + 1) >> 1
+    x16 = (product('position', big_x, r1, 30 + sh) + 1) >> 1
+    y16 = (product('position', big_y, r1, 30 + sh) + 1) >> 1
     px = x16 >> 4
     py = y16 >> 4
     fx = x16 & 15
@@ -605,10 +607,14 @@ def selftest():
     for message in CONSTANT_ERRORS:
         failures.append(message)
 
-    # Seed table ends, by hand: 2^21 / 129 = 16256, 2^21 / 255 = 8224
-    check(SEED[0] == 8128, 'SEED[0] is %d, expected 8128' % SEED[0])
-    check(SEED[63] == 4112, 'SEED[63] is %d, expected 4112' % SEED[63])
-    check(all(0 < value < 1 << 13 for value in SEED), 'a seed does not fit 13 bits')
+    # Seed table ends, by hand: 2^23 * 33 / 8449 = 32764.1, 2^23 * 64 / 32257 =
+    # 16643.5, 2^23 / 8449 = 992.9 and 2^23 / 32257 = 260.1
+    check(SEED_BASE[0] == 32764, 'SEED_BASE[0] is %d, expected 32764' % SEED_BASE[0])
+    check(SEED_BASE[31] == 16644, 'SEED_BASE[31] is %d, expected 16644' % SEED_BASE[31])
+    check(SEED_SLOPE[0] == 993, 'SEED_SLOPE[0] is %d, expected 993' % SEED_SLOPE[0])
+    check(SEED_SLOPE[31] == 260, 'SEED_SLOPE[31] is %d, expected 260' % SEED_SLOPE[31])
+    check(all(0 < value < 1 << 15 for value in SEED_BASE), 'a seed base does not fit 15 bits')
+    check(all(0 < value < 1 << 10 for value in SEED_SLOPE), 'a seed slope does not fit 10 bits')
 
     # Hand example: 7 * 7 = 49 with columns 0 to 2 (17) cut off, C = 1
     check(correction_constant(3, 3, 3) == 1, 'C for 3x3, k = 3 is not 1')
@@ -621,7 +627,7 @@ def selftest():
         for _ in range(200):
             a = generator.getrandbits(spec.a_bits)
             b = generator.getrandbits(spec.b_bits)
-            shift = spec.shift if spec.shift is not None else 24
+            shift = spec.shift if spec.shift is not None else 31
             fast = truncated_product(a, b, spec.a_bits, spec.b_bits, spec.k, shift,
                                      spec.correction)
             slow = truncated_product_by_bits(a, b, spec.a_bits, spec.b_bits, spec.k,
@@ -737,6 +743,100 @@ def identity_check():
     return failures
 
 
+# Division error
+
+DIVIDE_BOUND = Fraction(7, 100)
+
+
+def divide_check():
+    # Every Wn, vectorized, then sampled X and W through the scalar model
+    failures = []
+    try:
+        import numpy
+    except ImportError:
+        return ['divide: numpy is not installed, so the sweep over every Wn cannot run']
+
+    def truncated_array(a, b, spec, shift):
+        cut = numpy.zeros_like(a)
+        for j in range(min(spec.k, spec.b_bits)):
+            cut += ((b >> j) & 1) * ((a & ((1 << (spec.k - j)) - 1)) << j)
+        return (a * b - cut + (spec.correction << spec.k)) >> shift
+
+    wn = numpy.arange(1 << 23, 1 << 24, dtype=numpy.int64)
+    index = (wn >> 18) & 31
+    base = numpy.array(SEED_BASE, dtype=numpy.int64)[index]
+    slope = numpy.array(SEED_SLOPE, dtype=numpy.int64)[index]
+    seed_step = PRODUCTS['seed_step']
+    r0 = base - truncated_array(slope, (wn >> 8) & 1023, seed_step, seed_step.shift)
+    check_product = PRODUCTS['refine_t']
+    t_product = truncated_array(wn, r0, check_product, check_product.shift)
+    error = ((1 << 25) - t_product) % (1 << 25)
+    refine_product = PRODUCTS['refine_r']
+    r1 = truncated_array(r0, error, refine_product, refine_product.shift)
+    for name, values, bits in (('R0', r0, 15), ('T', t_product, 25), ('E', error, 25), ('R1', r1, 25)):
+        if int(values.min()) <= 0 or int(values.max()) >> bits:
+            failures.append('divide: %s leaves 1 .. 2^%d - 1 (%d .. %d)'
+                            % (name, bits, int(values.min()), int(values.max())))
+
+    # Spot check of the sweep against the scalar model
+    generator = random.Random(3)
+    for _ in range(2000):
+        position = generator.randrange(len(wn))
+        w = int(wn[position])
+        scalar_r0 = SEED_BASE[(w >> 18) & 31] - product('seed_step', SEED_SLOPE[(w >> 18) & 31],
+                                                        (w >> 8) & 1023)
+        scalar_t = product('refine_t', w, scalar_r0)
+        scalar_r1 = product('refine_r', scalar_r0, ((1 << 25) - scalar_t) % (1 << 25))
+        if scalar_r1 != int(r1[position]):
+            failures.append('divide: the sweep gives R1 = %d at Wn = %#x, the model %d'
+                            % (int(r1[position]), w, scalar_r1))
+            break
+
+    # Relative error of R1 against 2^47 / Wn, exact at the largest float values
+    relative = 1 - wn.astype(numpy.float64) * r1.astype(numpy.float64) / 2.0 ** 47
+    worst = [int(position) for position in numpy.argsort(-numpy.abs(relative))[:16]]
+    delta = max(abs(1 - Fraction(int(wn[position]) * int(r1[position]), 1 << 47))
+                for position in worst)
+
+    # Cut-off columns of the position product, in 1/16 pixel with sh = 0
+    position_product = PRODUCTS['position']
+    heights = column_heights(position_product.a_bits, position_product.b_bits, position_product.k)
+    cut_most = sum(count << q for q, count in enumerate(heights))
+    correction = position_product.correction << position_product.k
+    cut_error = max(Fraction(cut_most - correction, 1 << 31), Fraction(correction, 1 << 31))
+
+    # The quotient is below 2^18 with sh = 0 and below 2^17 with sh = 1, where
+    # Wn also drops the low bit of W (a relative 2^-24 at most)
+    bound = max(2 ** 18 * delta + cut_error,
+                2 ** 17 * (delta + Fraction(1, 1 << 24)) + cut_error / 2)
+    print('divide: R1 relative error below %.3e, position cut error below %.4f, '
+          'bound %.4f of 1/16 pixel (limit %.2f)' % (delta, cut_error, bound, DIVIDE_BOUND))
+    if bound >= DIVIDE_BOUND:
+        failures.append('divide: bound %.4f is not below %.2f' % (bound, DIVIDE_BOUND))
+
+    # Sampled X and W against the exact quotient
+    for _ in range(100000):
+        big_w = generator.randrange(1 << 23, 1 << 25)
+        big_x = generator.randrange(1 << 25) if generator.random() < 0.5 else (1 << 25) - 1 - generator.randrange(1 << 12)
+        sh = 1 if big_w >= 1 << 24 else 0
+        r1_value = int(r1[(big_w >> sh) - (1 << 23)])
+        x16 = (product('position', big_x, r1_value, 30 + sh) + 1) >> 1
+        exact = Fraction(big_x << 16, big_w)
+        if abs(x16 - exact) >= Fraction(1, 2) + DIVIDE_BOUND:
+            failures.append('divide: X = %#x, W = %#x gives x16 = %d for %.4f'
+                            % (big_x, big_w, x16, exact))
+            break
+
+    # Identity pose: X = 4096 u + 2048 + 4 and W = 2^24 + 4 land on 16 u + 8
+    r1_value = int(r1[((1 << 24) + 4 >> 1) - (1 << 23)])
+    for u in range(1 << 13):
+        x16 = (product('position', 4096 * u + 2048 + 4, r1_value, 31) + 1) >> 1
+        if x16 != 16 * u + 8:
+            failures.append('divide: the identity pose puts u = %d at x16 = %d' % (u, x16))
+            break
+    return failures
+
+
 # Command line
 
 def hex_or_dash(value, digits):
@@ -760,7 +860,7 @@ def print_vectors(name):
                 number_or_dash(sample.fx), number_or_dash(sample.fy),
                 number_or_dash(sample.sx), number_or_dash(sample.sy),
                 hex_or_dash(sample.X, 8), hex_or_dash(sample.Y, 8), hex_or_dash(sample.W, 8),
-                hex_or_dash(sample.R0, 4), hex_or_dash(sample.R1, 5)]))
+                hex_or_dash(sample.R0, 4), hex_or_dash(sample.R1, 7)]))
 
 
 def print_pixels(name):
@@ -799,7 +899,7 @@ def check_case(name):
 def print_constants():
     print('# product a_bits b_bits k s C')
     for spec in PRODUCTS.values():
-        shift = '23+sh' if spec.shift is None else str(spec.shift)
+        shift = '30+sh' if spec.shift is None else str(spec.shift)
         print('%s %d %d %d %s %d' % (spec.name, spec.a_bits, spec.b_bits, spec.k,
                                      shift, spec.correction))
     for message in CONSTANT_ERRORS:
@@ -810,6 +910,7 @@ def print_constants():
 USAGE = '''usage: fx_model.py COMMAND [CASE]
   constants        correction constants of every truncated product
   selftest         properties that must hold
+  divide           error of the target position over every W (needs numpy)
   vectors CASE     per-sample transform results
   pixels CASE      per-pixel gather entries and output
   windows CASE     window origins and bank conflict estimates per tile
@@ -826,6 +927,12 @@ def main(arguments):
         return print_constants()
     if command == 'selftest':
         return selftest()
+    if command == 'divide':
+        failures = divide_check()
+        for message in failures:
+            print('FAIL', message)
+        print('divide %s (%d failures)' % ('PASS' if not failures else 'FAIL', len(failures)))
+        return 0 if not failures else 1
     if CONSTANT_ERRORS:
         print_constants()
         return 1

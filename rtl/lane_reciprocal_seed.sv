@@ -1,19 +1,29 @@
-// Reciprocal seed table, indexed by the six bits below the leading one of Wn
+// Reciprocal seed table, a line per segment of Wn: base and slope, indexed by
+// the five bits below the leading one
 module lane_reciprocal_seed (
-  input  logic [5:0]  index,
-  output logic [12:0] seed
+  input  logic [4:0]  index,
+  output logic [14:0] base,
+  output logic [9:0]  slope
 );
 
-  function automatic logic [12:0] seed_entry(input int entry);
-    return 13'(((2 ** 21) / (129 + 2 * entry) + 1) >> 1);
+  // Each entry is the line of least relative error over its segment,
+  // rounded to the nearest integer at binary point 14.
+  function automatic logic [14:0] base_entry(input int entry);
+    return 15'((((2 ** 24) * (33 + entry)) / (2 * (65 + 2 * entry) ** 2 - 1) + 1) >> 1);
   endfunction
 
-  // The loop unrolls into a 64-entry constant table
+  function automatic logic [9:0] slope_entry(input int entry);
+    return 10'(((2 ** 24) / (2 * (65 + 2 * entry) ** 2 - 1) + 1) >> 1);
+  endfunction
+
+  // The loop unrolls into a 32-entry constant table
   always_comb begin
-    seed = '0;
-    for (int entry = 0; entry < 64; entry++) begin
-      if (index == 6'(entry)) begin
-        seed = seed_entry(entry);
+    base  = '0;
+    slope = '0;
+    for (int entry = 0; entry < 32; entry++) begin
+      if (index == 5'(entry)) begin
+        base  = base_entry(entry);
+        slope = slope_entry(entry);
       end
     end
   end

@@ -332,7 +332,11 @@ module lane_transform (
   logic        in_range;
   logic        w_shift;
   logic [23:0] w_normal;
-  logic [12:0] seed;
+  logic [14:0] seed_base;
+  logic [9:0]  seed_slope;
+  logic [13:0] seed_step_sum;
+  logic [13:0] seed_step_carry;
+  logic [31:0] seed_wide;
 
   assign in_range = (s2_w[31:25] == 0) && (s2_w[24:23] != 0)
                  && (s2_x[31:25] == 0) && (s2_y[31:25] == 0);
@@ -340,15 +344,31 @@ module lane_transform (
   assign w_normal = w_shift ? s2_w[24:1] : s2_w[23:0];
 
   lane_reciprocal_seed u_seed (
-    .index (w_normal[22:17]),
-    .seed  (seed)
+    .index (w_normal[22:18]),
+    .base  (seed_base),
+    .slope (seed_slope)
   );
+
+  lane_truncated_multiplier #(
+    .A_WIDTH    (10),
+    .B_WIDTH    (10),
+    .CUT        (6),
+    .CORRECTION (1)
+  ) u_seed_step (
+    .a     (seed_slope),
+    .b     (w_normal[17:8]),
+    .sum   (seed_step_sum),
+    .carry (seed_step_carry)
+  );
+
+  // R0 = base - (step >> 4); the 15 below the base makes the shift a floor
+  assign seed_wide = add_product({13'd0, seed_base, 4'hf}, 32'(seed_step_sum), 32'(seed_step_carry), 1'b1);
 
   sample_tag_t s3_tag;
   logic        s3_keep;
   logic        s3_shift;
   logic [23:0] s3_w_normal;
-  logic [12:0] s3_seed;
+  logic [14:0] s3_seed;
   logic [24:0] s3_x;
   logic [24:0] s3_y;
 
@@ -358,21 +378,21 @@ module lane_transform (
       s3_keep     <= in_range;
       s3_shift    <= w_shift;
       s3_w_normal <= w_normal;
-      s3_seed     <= seed;
+      s3_seed     <= seed_wide[18:4];
       s3_x        <= s2_x[24:0];
       s3_y        <= s2_y[24:0];
     end
   end
 
   // Stage 4: Wn * R0 in carry-save form
-  logic [20:0] check_sum;
-  logic [20:0] check_carry;
+  logic [28:0] check_sum;
+  logic [28:0] check_carry;
 
   lane_truncated_multiplier #(
     .A_WIDTH    (24),
-    .B_WIDTH    (13),
-    .CUT        (16),
-    .CORRECTION (3)
+    .B_WIDTH    (15),
+    .CUT        (10),
+    .CORRECTION (2)
   ) u_refine_check (
     .a     (s3_w_normal),
     .b     (s3_seed),
@@ -383,9 +403,9 @@ module lane_transform (
   sample_tag_t s4_tag;
   logic        s4_keep;
   logic        s4_shift;
-  logic [12:0] s4_seed;
-  logic [20:0] s4_check_sum;
-  logic [20:0] s4_check_carry;
+  logic [14:0] s4_seed;
+  logic [28:0] s4_check_sum;
+  logic [28:0] s4_check_carry;
   logic [24:0] s4_x;
   logic [24:0] s4_y;
 
@@ -402,16 +422,16 @@ module lane_transform (
     end
   end
 
-  // Stage 5: E = 2^21 - T, kept to 22 bits
+  // Stage 5: E = 2^25 - T, where T is the check product >> 4
   logic [31:0] error_wide;
 
-  assign error_wide = add_product(32'h0020_0000, 32'(s4_check_sum), 32'(s4_check_carry), 1'b1);
+  assign error_wide = add_product(32'h2000_000f, 32'(s4_check_sum), 32'(s4_check_carry), 1'b1);
 
   sample_tag_t s5_tag;
   logic        s5_keep;
   logic        s5_shift;
-  logic [12:0] s5_seed;
-  logic [21:0] s5_error;
+  logic [14:0] s5_seed;
+  logic [24:0] s5_error;
   logic [24:0] s5_x;
   logic [24:0] s5_y;
 
@@ -421,20 +441,20 @@ module lane_transform (
       s5_keep  <= s4_keep;
       s5_shift <= s4_shift;
       s5_seed  <= s4_seed;
-      s5_error <= error_wide[21:0];
+      s5_error <= error_wide[28:4];
       s5_x     <= s4_x;
       s5_y     <= s4_y;
     end
   end
 
   // Stage 6: R0 * E in carry-save form
-  logic [18:0] refine_sum;
-  logic [18:0] refine_carry;
+  logic [28:0] refine_sum;
+  logic [28:0] refine_carry;
 
   lane_truncated_multiplier #(
-    .A_WIDTH    (22),
-    .B_WIDTH    (13),
-    .CUT        (16),
+    .A_WIDTH    (25),
+    .B_WIDTH    (15),
+    .CUT        (11),
     .CORRECTION (3)
   ) u_refine (
     .a     (s5_error),
@@ -446,8 +466,8 @@ module lane_transform (
   sample_tag_t s6_tag;
   logic        s6_keep;
   logic        s6_shift;
-  logic [18:0] s6_refine_sum;
-  logic [18:0] s6_refine_carry;
+  logic [28:0] s6_refine_sum;
+  logic [28:0] s6_refine_carry;
   logic [24:0] s6_x;
   logic [24:0] s6_y;
 
@@ -463,15 +483,15 @@ module lane_transform (
     end
   end
 
-  // Stage 7: R1
-  logic [18:0] reciprocal_wide;
+  // Stage 7: R1, the refine product >> 4
+  logic [28:0] reciprocal_wide;
 
   assign reciprocal_wide = s6_refine_sum + s6_refine_carry;
 
   sample_tag_t s7_tag;
   logic        s7_keep;
   logic        s7_shift;
-  logic [17:0] s7_reciprocal;
+  logic [24:0] s7_reciprocal;
   logic [24:0] s7_x;
   logic [24:0] s7_y;
 
@@ -480,23 +500,23 @@ module lane_transform (
       s7_tag        <= s6_tag;
       s7_keep       <= s6_keep;
       s7_shift      <= s6_shift;
-      s7_reciprocal <= reciprocal_wide[17:0];
+      s7_reciprocal <= reciprocal_wide[28:4];
       s7_x          <= s6_x;
       s7_y          <= s6_y;
     end
   end
 
   // Stage 8: X * R1 and Y * R1 in carry-save form
-  logic [22:0] position_x_sum;
-  logic [22:0] position_x_carry;
-  logic [22:0] position_y_sum;
-  logic [22:0] position_y_carry;
+  logic [27:0] position_x_sum;
+  logic [27:0] position_x_carry;
+  logic [27:0] position_y_sum;
+  logic [27:0] position_y_carry;
 
   lane_truncated_multiplier #(
     .A_WIDTH    (25),
-    .B_WIDTH    (18),
-    .CUT        (20),
-    .CORRECTION (4)
+    .B_WIDTH    (25),
+    .CUT        (22),
+    .CORRECTION (5)
   ) u_position_x (
     .a     (s7_x),
     .b     (s7_reciprocal),
@@ -506,9 +526,9 @@ module lane_transform (
 
   lane_truncated_multiplier #(
     .A_WIDTH    (25),
-    .B_WIDTH    (18),
-    .CUT        (20),
-    .CORRECTION (4)
+    .B_WIDTH    (25),
+    .CUT        (22),
+    .CORRECTION (5)
   ) u_position_y (
     .a     (s7_y),
     .b     (s7_reciprocal),
@@ -519,10 +539,10 @@ module lane_transform (
   sample_tag_t s8_tag;
   logic        s8_keep;
   logic        s8_shift;
-  logic [22:0] s8_x_sum;
-  logic [22:0] s8_x_carry;
-  logic [22:0] s8_y_sum;
-  logic [22:0] s8_y_carry;
+  logic [27:0] s8_x_sum;
+  logic [27:0] s8_x_carry;
+  logic [27:0] s8_y_sum;
+  logic [27:0] s8_y_carry;
 
   always_ff @(posedge gated_clk) begin
     if (load[8]) begin
@@ -537,8 +557,8 @@ module lane_transform (
   end
 
   // Stage 9: positions in 1/32 pixel, or 1/64 pixel when W was halved
-  logic [22:0] position_x;
-  logic [22:0] position_y;
+  logic [27:0] position_x;
+  logic [27:0] position_y;
 
   assign position_x = s8_x_sum + s8_x_carry;
   assign position_y = s8_y_sum + s8_y_carry;
@@ -554,8 +574,8 @@ module lane_transform (
       s9_tag   <= s8_tag;
       s9_keep  <= s8_keep;
       s9_shift <= s8_shift;
-      s9_x     <= position_x[22:3];
-      s9_y     <= position_y[22:3];
+      s9_x     <= position_x[27:8];
+      s9_y     <= position_y[27:8];
     end
   end
 
