@@ -836,6 +836,13 @@ the shadow in one cycle and holds the copy as tentative for 4 cycles. If the
 synchronized ring-alive flag falls in that time the copy is discarded,
 because the shadow may have been changing as the ring side entered reset.
 
+The pose and displacement field are applied on the 4th edge after the copy,
+and the addresses, pitches, tile counts and clamps on the 5th. A pose latch
+copies the committed pose and field one edge after its strobe is sampled,
+and a frame start copies the rest two edges after its own, so a frame
+always gets the committed set of one cycle, also when both strobes come in
+the cycle of an apply.
+
 The ring-alive flag is the ring reset synchronizer's output itself, not a
 register of the ring node. It falls with the pin, before any ring register
 can take the reset. A register of the node would fail here: with the pin
@@ -1303,13 +1310,14 @@ of a tentative copy. Two sweeps step by one core cycle from the first core
 edge after the ring node raises its request. In the first, a frame start
 at each step shows where the commit takes effect, because a start in the
 cycle that applies it still gets the old set. In the second, the ring reset
-pin falls at each step. A start and a pin fall seen on the same edge both
-act on the third edge, because the frame starts two cycles after its strobe
-and the ring-alive flag passes two synchronizer stages. So wherever a start
-still gets the old set, the copy is still tentative and the ring reset must
+pin falls at each step. A pin fall seen on an edge acts on the third edge,
+after two synchronizer stages, while a start seen on that edge gets the set
+as it stood before the second. So wherever a start one step later still
+gets the old set, the copy is still tentative and the ring reset must
 discard it. Both sweeps must change from old to new only once, and the ring
-reset sweep must not change before the start sweep. On the current RTL both
-change at the fifth step.
+reset sweep must not change more than one step before the start sweep. On
+the current RTL the ring reset sweep changes at the fifth step and the
+start sweep at the sixth.
 
 The carried candidates are covered by the case content, which the
 generator requires, and by the comparison with the model. ``left_edge`` has

@@ -183,11 +183,30 @@ module fx_config_core (
   end
 
   // Committed set
+  // A latch copies the committed pose and field one edge after its strobe, a
+  // start copies the rest two edges after. The rest is applied one edge
+  // later than the pose and field, so that strobes in one cycle read both
+  // halves of the set as they stood in one cycle.
   logic [287:0] committed_pose;
   logic [95:0]  committed_field;
+  logic         apply_rest;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      apply_rest <= 1'b0;
+    else
+      apply_rest <= apply;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (apply) begin
+      committed_pose  <= tentative_pose;
+      committed_field <= tentative_field;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (apply_rest) begin
       committed_src_depth_base  <= tentative_src_depth_base;
       committed_src_color_base  <= tentative_src_color_base;
       committed_dst_base        <= tentative_dst_base;
@@ -200,8 +219,6 @@ module fx_config_core (
       committed_x_max           <= tentative_x_max;
       committed_y_min           <= tentative_y_min;
       committed_y_max           <= tentative_y_max;
-      committed_pose            <= tentative_pose;
-      committed_field           <= tentative_field;
     end
   end
 

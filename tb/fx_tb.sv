@@ -1363,12 +1363,13 @@ module fx_tb;
 
   // A ring reset while a copy is tentative. RTL simulation has no setup
   // window, so the pin cannot split an edge with the commit request here,
-  // but the discard path can be driven. A frame start and a ring reset pin
-  // fall seen on the same core edge both act on the third edge: the frame
-  // starts two cycles after its strobe, and the ring-alive flag passes two
-  // synchronizer stages. A start there takes the old set unless the commit
-  // was applied before that edge, so wherever a start still takes the old
-  // set, the copy is still tentative and a ring reset must discard it.
+  // but the discard path can be driven. A ring reset pin fall seen on a core
+  // edge acts on the third edge, after two synchronizer stages. A frame
+  // start seen on that edge takes the set as it stood before the second
+  // edge (the edge of a latch in the same cycle), so it takes the old set
+  // unless the commit was applied before then. Wherever a start one step
+  // later still takes the old set, the copy is still tentative and a ring
+  // reset must discard it.
   task automatic ring_reset_over_copy();
     int  start_switch;
     int  reset_switch;
@@ -1411,8 +1412,8 @@ module fx_tb;
     if (start_switch < 1 || reset_switch < 0)
       fail($sformatf("frame start sweep switches at %0d and ring reset sweep at %0d, not inside the steps",
                      start_switch, reset_switch));
-    else if (reset_switch < start_switch)
-      fail($sformatf("ring reset at step %0d took the new set, where a frame start still took the old one",
+    else if (reset_switch < start_switch - 1)
+      fail($sformatf("ring reset at step %0d took the new set, where a frame start one step later still took the old one",
                      reset_switch));
   endtask
 
