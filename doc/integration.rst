@@ -123,7 +123,8 @@ The constraints carry 28 ps of setup and 8 ps of hold uncertainty on both
 clocks. Every crossing between the two clocks is a held value under a
 synchronized handshake or a synchronized flag, bounded to one core period
 with no hold check, so the SoC may run ``ring_clk`` from any source at up to
-100 MHz.
+100 MHz. ``ring_clk`` may stop while both resets are high; the minimum reset
+lengths count running ring cycles.
 
 The core reset stage and the ring reset synchronizer take the root's clock
 on purpose in ``top-12``, about 200 ps before the other registers. The RTL
@@ -211,8 +212,11 @@ in-order responses. No transfer crosses a 4 KB boundary.
      - one row of a target tile per burst; a frame is busy until every
        burst has its response
 
-The read data is taken whenever ``rready`` is high, which in steady state is
-always, and ``rlast`` is not read. A response other than OKAY sets a sticky
+The read data is taken whenever ``rready`` is high, and ``rlast`` is not
+read. While reads are outstanding, ``rready`` is high whenever the feeder has
+room. It falls when depth words come back before their SRAM is free (a
+window held after its release, or a read latency that rises within a frame).
+Before the first frame after a reset it is low. A response other than OKAY sets a sticky
 status bit, and the read data is used. The conflict-free rate of one target
 tile per 120 cycles holds for read latencies of 2 to 20 cycles, and the
 sustained workload stays within 150 cycles at 20 but took 152.2 at 32
@@ -223,8 +227,9 @@ Strobes and the register ring
 
 ``dc_frame_start`` and ``dc_pose_latch`` are one-cycle strobes on
 ``core_clk`` from the display controller, with 380 ps outside the block. A
-strobe in reset, or before the splat buffers are cleared after reset, is
-ignored and flagged in ``STATUS``. The interface document gives the outcome
+strobe sampled while the core is in reset is ignored without a flag. A frame
+start before the splat buffers are cleared is ignored and flagged in
+``STATUS``. The interface document gives the outcome
 of each strobe case.
 
 The register ring runs on ``ring_clk`` with 4 ns outside the block on

@@ -128,8 +128,10 @@ AXI read master
 ~~~~~~~~~~~~~~~
 
 Every read is one 64-byte beat. ``arvalid`` stays high until ``arready``.
-``rready`` is high whenever the feeder has room, which in steady state is
-always. Reads are issued in the order of the specification (per pair of
+While reads are outstanding, ``rready`` is high whenever the feeder has
+room. It falls when depth words come back before their SRAM is free (a
+window held after its release, or a read latency that rises within a frame).
+Before the first frame after a reset it is low. Reads are issued in the order of the specification (per pair of
 window rows, 4 depth beats of the next window among the 6 color beats of the
 current window), and at most 32 are outstanding.
 
@@ -167,6 +169,9 @@ Display controller strobes
      - the latched set changes; the running frame does not
    * - ``dc_frame_start`` before the splat buffers are cleared after reset
      - ignored and flagged as above
+   * - ``dc_frame_start`` sampled on the edge that takes the frame's last
+       write response
+     - ignored and flagged; from the next edge on it starts a frame
    * - either strobe in the cycle in which a commit is applied
      - it takes the set from before the commit
 
@@ -220,14 +225,15 @@ Nothing is written on an error. The data word of a write response is the
 request's data word unchanged, also when the error bit is set. A write to ``STATUS`` is not an
 error; it clears bit 4 when bit 4 of the data is 1 and changes nothing else.
 
-The header bits shown as zero are not checked.
+The header bits shown as zero are not checked. The response header is the
+request's header with bit 31 set and bit 12 set on an error.
 
 Registers
 ~~~~~~~~~
 
 Configuration registers are shadows on ``ring_clk``. Software writes them and
 then commits; the core takes the whole set in one cycle. Fields marked zero
-read as zero.
+read as zero, and so do the bits outside every listed field.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +399,8 @@ Resets
      - 4 ring cycles and 4 core cycles (43.8 ns), 47 core cycles (44.2 ns)
        when counted in core cycles
      - frame aborted, AXI valids and readies low, configured and latched sets
-       invalid, splat buffers cleared in the 64 cycles after release
+       invalid, ``STATUS`` bits 5 to 7 cleared, splat buffers cleared in the
+       64 cycles after release
    * - ``ring_rst_n``
      - 4 ring cycles (40 ns)
      - shadow registers to defaults, ring output idle; the core is untouched
@@ -467,7 +474,7 @@ All its pins are on its south edge.
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``TILE_SCAN_CHAINS``
-     - scan chains; tied off in the RTL
+     - scan chains; tied low in the RTL
    * - ``lane_index``
      - in
      - 3

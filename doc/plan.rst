@@ -796,6 +796,17 @@ The read channel carries 120 beats a window, which is full use at 120 cycles.
 On the sustained workload about 30 cycles per tile are lost to conflicts, for
 150. The testbench measures both (``FIGURE cycles_per_tile``).
 
+The sustained workload is a 128 x 64 pixel frame (4 x 4 tiles) read at a
+latency of 20 cycles. Its pose turns the view by 3.18 degrees (a tangent of
+1/36 for the half angle) and zooms out by 3% about the frame centre, shifts
+it by 11.7 pixels in x and -6.8 in y, and adds a depth parallax that is zero
+at the far end of the depth range and 3.5 pixels in x and -1.5 in y at depth
+0. Its perspective gives W a slope of 1/4096 per pixel in x and -1/8192 in
+y about the frame centre. The displacement field follows the pose at depth
+``0xC000``. The scene is a far background at about depth ``0xB800`` with a
+gradient and noise, in front of which stand six rectangles and ellipses at
+depths ``0x1800`` to ``0x6800``, two of them partly transparent.
+
 Clocks, resets and crossings
 ----------------------------
 
