@@ -77,12 +77,12 @@
       "+test=workload",
       "+test=conflict_free +then=black_rows",
       "+test=idle +then=scan",
-      "+test=quarter",
+      "+test=quarter +then=identity_wide",
       "+test=holes +then=left_edge",
       "+test=conflicts +then=arbitration",
       "+test=far +then=near_depths",
       "+test=strobes",
-      "+test=ring",
+      "+test=ring +then=strobe_sweep",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_ring +verilator+rand+reset+2",
       "+test=reset_both +verilator+rand+reset+2"

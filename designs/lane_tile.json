@@ -67,6 +67,7 @@
       "+test=holes +then=left_edge",
       "+test=conflicts",
       "+test=far",
+      "+test=identity_wide",
       "+test=reset_both +verilator+rand+reset+2"
     ]
   },

@@ -851,8 +851,9 @@ The pose and displacement field are applied on the 4th edge after the copy,
 and the addresses, pitches, tile counts and clamps on the 5th. A pose latch
 copies the committed pose and field one edge after its strobe is sampled,
 and a frame start copies the rest two edges after its own, so a frame
-always gets the committed set of one cycle, also when both strobes come in
-the cycle of an apply.
+always gets the committed set of one cycle. Strobes sampled on the edge
+before the pose's apply take the set from before the commit, and strobes
+sampled on that edge or later take the new set.
 
 The ring-alive flag is the ring reset synchronizer's output itself, not a
 register of the ring node. It falls with the pin, before any ring register
@@ -1239,9 +1240,13 @@ tile, so a step costs about 1,500 core cycles.
        random scan data, both resets, the power-on checks and register
        defaults, and a frame against the model.
      - none
-   * - ``quarter``
+   * - ``quarter +then=identity_wide``
      - The workload with ``arready`` and R beats limited to one cycle in four.
-       The output still matches, and the figure is printed.
+       The output still matches, and the figure is printed. Then the identity
+       pose over 40 x 1 tiles (x = 0 to 1279) with a zero field and open
+       clamps, where every output pixel must equal its source pixel (the
+       expected frame is the source, and the generator fails unless the model
+       gives it too).
      - none
    * - ``holes +then=left_edge``
      - All-hole groups, an all-hole tile between two splatted tiles and a
@@ -1272,11 +1277,19 @@ tile, so a step costs about 1,500 core cycles.
        commit (``+start_steps``), with the sets alternating between open
        and crossed clamps; both outcomes must occur.
      - 14
-   * - ``ring``
+   * - ``ring +then=strobe_sweep``
      - ``ID``, unknown addresses, a read-only write, read-back of every
        configuration register with its reserved bits, busy errors during an
-       open commit, other nodes' packets passing, then a frame.
-     - 15
+       open commit, other nodes' packets passing, then a frame. Then both
+       strobes, and a frame start alone, in each of 53 core cycles around a
+       commit of a set with other buffers, pitches, target, pose and field,
+       each followed by a single-tile frame. Every frame must be whole in
+       one set (for a start alone, the latched pose and field with the
+       committed buffers and target), and the outcome must change from the
+       old set to the new once, with at least 8 steps on each side. Compiled
+       with ``tb/fx_apply_probe.sv``, outside sign-off, the bench prints each
+       step's offset from the commit's apply.
+     - 14
    * - ``reset_core``
      - A core reset with reads outstanding and one inside a write burst,
        strobes in the last cycle in reset and the first after it,
@@ -1305,8 +1318,8 @@ tile, so a step costs about 1,500 core cycles.
 
 The three reset runs start from random state (``+verilator+rand+reset+2``).
 The tile's bench runs ``workload``, ``holes +then=left_edge``,
-``conflicts``, ``far`` and ``reset_both`` with the tile as the instance
-under test.
+``conflicts``, ``far``, ``identity_wide`` and ``reset_both`` with the tile
+as the instance under test.
 
 The memory model also checks the reset behaviour of the AXI ports. The five
 handshake outputs (``arvalid``, ``rready``, ``awvalid``, ``wvalid`` and

@@ -90,6 +90,7 @@ module fx_axi_memory (
   int          frame_responses;
   int          frame_reads;
   int          tile_start [int];
+  int          mismatched_pixels;
   real         tile_start_ns [int];
   int          stall_cycles [$];
   int          beat_cycles [$];
@@ -110,6 +111,12 @@ module fx_axi_memory (
   int              errors;
   int              mismatches;
   int              loaded_lines;
+
+  // Targets of a frame that may land in one of several sets, each with its
+  // own expected data at its own address
+  int          target_count;
+  logic [39:0] target_base [0:3];
+  int          target_pitch [0:3];
 
   bit           read_waiting;
   logic [52:0]  read_held;
@@ -159,6 +166,8 @@ module fx_axi_memory (
     errors = 0;
     mismatches = 0;
     loaded_lines = 0;
+    mismatched_pixels = 0;
+    target_count = 0;
     read_waiting = 1'b0;
     read_held = '0;
     address_waiting = 1'b0;
@@ -207,6 +216,8 @@ module fx_axi_memory (
     frame_responses = 0;
     frame_reads = 0;
     mismatches = 0;
+    mismatched_pixels = 0;
+    target_count = 0;
     tile_start.delete();
     tile_start_ns.delete();
     stall_cycles.delete();
@@ -214,6 +225,13 @@ module fx_axi_memory (
     for (int beat = 0; beat < BEATS; beat++)
       written[beat] = 1'b0;
     allow_traffic = 1'b1;
+  endfunction
+
+  // Called after begin_frame, once for each target the frame may take
+  function automatic void add_target(input logic [39:0] base, input int pitch);
+    target_base[target_count] = base;
+    target_pitch[target_count] = pitch;
+    target_count++;
   endfunction
 
   function automatic int outstanding_reads();
@@ -230,8 +248,13 @@ module fx_axi_memory (
     longint      offset;
     row = 0;
     column = 0;
-    base = layout == 1 ? frame_base + ALTERNATE_OFFSET : frame_base;
-    pitch = layout == 1 ? 2 * longint'(frame_pitch) : longint'(frame_pitch);
+    if (target_count > 0) begin
+      base = target_base[layout];
+      pitch = longint'(target_pitch[layout]);
+    end else begin
+      base = layout == 1 ? frame_base + ALTERNATE_OFFSET : frame_base;
+      pitch = layout == 1 ? 2 * longint'(frame_pitch) : longint'(frame_pitch);
+    end
     if (address < base || pitch == 0)
       return 1'b0;
     difference = address - base;
@@ -246,10 +269,13 @@ module fx_axi_memory (
                                           input logic [255:0] want);
     int pixel;
     mismatches++;
+    for (int lane = 0; lane < 8; lane++)
+      if (data[32 * lane +: 32] != want[32 * lane +: 32])
+        mismatched_pixels++;
     pixel = 0;
     while (pixel < 7 && data[32 * pixel +: 32] == want[32 * pixel +: 32])
       pixel++;
-    fail($sformatf("pixel (%0d, %0d) at %010h: %08h, model %08h",
+    fail($sformatf("pixel (%0d, %0d) at %010h: %08h, expected %08h",
                    column / 4 + pixel, row, address + 4 * pixel,
                    data[32 * pixel +: 32], want[32 * pixel +: 32]));
   endfunction
@@ -277,7 +303,11 @@ module fx_axi_memory (
     frame_beats++;
 
     layout = -1;
-    if (locate(address, 0, row, column))
+    if (target_count > 0) begin
+      for (int target = 0; target < target_count && layout < 0; target++)
+        if (locate(address, target, row, column))
+          layout = target;
+    end else if (locate(address, 0, row, column))
       layout = 0;
     else if (frame_alternate && locate(address, 1, row, column))
       layout = 1;
@@ -294,7 +324,10 @@ module fx_axi_memory (
       fail($sformatf("write at %010h is row %0d byte %0d, expected row %0d byte %0d",
                      address, row, column, expect_row, expect_column));
 
-    home = frame_base + 40'(row) * 40'(frame_pitch) + 40'(column);
+    if (target_count > 0)
+      home = address;
+    else
+      home = frame_base + 40'(row) * 40'(frame_pitch) + 40'(column);
     if (home >= 40'(BEATS * 32)) begin
       fail($sformatf("target beat %010h beyond the expected data", home));
       return;

@@ -7,6 +7,7 @@ module fx_tb;
   localparam bit [11:0] ID          = 12'h000;
   localparam bit [11:0] CONTROL     = 12'h004;
   localparam bit [11:0] STATUS      = 12'h008;
+  localparam bit [11:0] DST_BASE_LO = 12'h020;
   localparam bit [11:0] DST_BASE_HI = 12'h024;
   localparam bit [11:0] DST_PITCH   = 12'h030;
   localparam bit [11:0] TILES       = 12'h034;
@@ -58,6 +59,21 @@ module fx_tb;
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
+
+  // Time and spacing of the core edges, for placing a ring word at a known
+  // phase against them
+  real core_edge_ns;
+  real core_edge_period_ns;
+
+  initial begin
+    core_edge_ns = 0.0;
+    core_edge_period_ns = 0.0;
+  end
+
+  always @(posedge core_clk) begin
+    core_edge_period_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
+  end
 
   // Design
 
@@ -499,8 +515,9 @@ module fx_tb;
       fail($sformatf("frame %s: %0d beats in %0d bursts", name, u_memory.frame_beats,
                      u_memory.frame_bursts));
     u_memory.allow_traffic = 1'b0;
-    $display("frame %s: %0d tiles, %0d reads, %0d mismatching beats, done at cycle %0d",
-             name, tiles, u_memory.frame_reads, u_memory.mismatches, core_cycle);
+    $display("frame %s: %0d tiles, %0d reads, %0d mismatching beats (%0d pixels), done at cycle %0d",
+             name, tiles, u_memory.frame_reads, u_memory.mismatches, u_memory.mismatched_pixels,
+             core_cycle);
   endtask
 
   task automatic run_frame(input string name, input bit latch);
@@ -1487,6 +1504,301 @@ module fx_tb;
     run_frame("after both resets in mid-frame and during commits", 1'b1);
   endtask
 
+  // Identity pose over 40 tiles (identity_wide case). Every sample lands on
+  // its own pixel at the texel centre, so the case's expected frame is the
+  // source itself and every pixel must repeat it.
+  task automatic run_identity_wide();
+    configure();
+    run_frame("identity_wide", 1'b1);
+    $display("identity_wide: %0d of %0d pixels differ from the source",
+             u_memory.mismatched_pixels, 512 * frame_tiles_x * frame_tiles_y);
+  endtask
+
+  // Strobes swept across a commit (strobe_sweep case). Set A is regs.hex,
+  // set B (regs_b.hex) has other buffers, pitches, target, pose and field,
+  // and set C (regs_c.hex) is set B with a target of its own.
+  localparam int SET_A = 0;
+  localparam int SET_B = 1;
+  localparam int SET_C = 2;
+  localparam int SWEEP_MARGIN = 8;
+
+  logic [31:0] set_b_registers [0:255];
+  logic [31:0] set_c_registers [0:255];
+  real         phase_limits [$];
+  real         widest_band;
+  real         band_low;
+  real         band_high;
+
+  function automatic string name_of_set(input int set);
+    return set == SET_A ? "A" : set == SET_B ? "B" : "C";
+  endfunction
+
+  function automatic bit [31:0] set_entry(input int set, input int index);
+    return set == SET_A ? case_registers[index]
+         : set == SET_B ? set_b_registers[index] : set_c_registers[index];
+  endfunction
+
+  function automatic bit [31:0] value_in_set(input int set, input bit [11:0] address);
+    for (int i = 0; i < 127 && set_entry(set, 2 * i) != 32'hFFFF_FFFF; i++)
+      if (set_entry(set, 2 * i)[11:0] == address)
+        return set_entry(set, 2 * i + 1);
+    fail($sformatf("set %s has no register %03h", name_of_set(set), address));
+    return 32'h0;
+  endfunction
+
+  // Writes the registers of a set that differ from those of the set in the
+  // shadow, or all of them when previous is negative
+  task automatic write_set(input int set, input int previous);
+    int        count;
+    bit        error;
+    bit [31:0] data;
+    bit        dropped;
+    count = 0;
+    for (int i = 0; i < 127 && set_entry(set, 2 * i) != 32'hFFFF_FFFF; i++) begin
+      bit [11:0] address;
+      bit [31:0] value;
+      address = set_entry(set, 2 * i)[11:0];
+      value = set_entry(set, 2 * i + 1);
+      if (previous >= 0 && value == value_in_set(previous, address))
+        continue;
+      u_ring.request(1'b1, address, value);
+      count++;
+    end
+    repeat (count) begin
+      u_ring.collect(error, data, dropped);
+      if (error || dropped)
+        fail($sformatf("write of set %s: error %0d, dropped %0d", name_of_set(set), error,
+                       dropped));
+    end
+  endtask
+
+  function automatic logic [39:0] target_of(input int set);
+    bit [31:0] high;
+    high = value_in_set(set, DST_BASE_HI);
+    return {high[7:0], value_in_set(set, DST_BASE_LO)};
+  endfunction
+
+  // The ring edge that takes the CONTROL data word is placed in a band of
+  // phases against the core clock inside which none of the next 10 ring
+  // edges changes its place among the core edges. Every step then meets the
+  // commit's core side in the same cycles, whichever ring edge raises the
+  // request, and step k falls k core edges after the same edge of it. The
+  // phases at which one of those edges meets a core edge bound the bands,
+  // and the first step takes the first band it falls in that is nearly as
+  // wide as the widest.
+  task automatic find_phase_limits();
+    phase_limits.delete();
+    phase_limits.push_back(0.0);
+    phase_limits.push_back(1.0);
+    for (int ring_edge = 1; ring_edge <= 10; ring_edge++) begin
+      real position;
+      position = ring_edge * RING_PERIOD_NS / core_edge_period_ns;
+      phase_limits.push_back(1.0 - (position - $floor(position)));
+    end
+    phase_limits.sort();
+    widest_band = 0.0;
+    for (int i = 1; i < phase_limits.size(); i++)
+      if (phase_limits[i] - phase_limits[i - 1] > widest_band)
+        widest_band = phase_limits[i] - phase_limits[i - 1];
+    band_low = 1.0;
+    band_high = 0.0;
+  endtask
+
+  // The first call picks the band, 2% of a core period inside its limits
+  function automatic bit in_phase_band(input real phase);
+    if (band_low < band_high)
+      return phase > band_low && phase < band_high;
+    for (int i = 1; i < phase_limits.size(); i++)
+      if (phase > phase_limits[i - 1] + 0.02 && phase < phase_limits[i] - 0.02
+          && phase_limits[i] - phase_limits[i - 1] >= 0.9 * widest_band) begin
+        band_low = phase_limits[i - 1] + 0.02;
+        band_high = phase_limits[i] - 0.02;
+        $display("strobe sweep: data word edge at %0.3f to %0.3f of a %0.3f ns core period",
+                 band_low, band_high, core_edge_period_ns);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // A commit whose data word the node takes on a ring edge in the band, with
+  // the strobes sampled on the core edge step edges after the first core
+  // edge that follows that ring edge (the anchor). A word queued on a falling
+  // ring edge is driven on the next rising edge, the header is taken on the
+  // one after, and the data word 25 ns after queueing.
+  task automatic sweep_step(input bit latch, input int step, output int anchor_cycle,
+                            output int sample_cycle);
+    real data_ns;
+    real phase;
+    int  before_anchor;
+    int  commits_seen;
+    int  waited;
+
+    waited = 0;
+    do begin
+      @(negedge ring_clk);
+      data_ns = $realtime + 2.5 * RING_PERIOD_NS;
+      phase = (data_ns - core_edge_ns) / core_edge_period_ns;
+      phase = phase - $floor(phase);
+      waited++;
+    end while (!in_phase_band(phase) && waited < 1000);
+    if (waited >= 1000)
+      fail("no ring edge in the phase band in 1,000 ring cycles");
+    before_anchor = int'($floor((data_ns - core_edge_ns) / core_edge_period_ns));
+    if (step < 1 - before_anchor)
+      fail($sformatf("sweep step %0d lies before the commit is queued", step));
+
+    commits_seen = u_ring.commit_words;
+    u_ring.request(1'b1, CONTROL, 32'h1);
+    fork
+      begin
+        wait (u_ring.commit_words != commits_seen);
+        if ($realtime < data_ns - 0.01 || $realtime > data_ns + 0.01)
+          fail($sformatf("CONTROL data word taken at %0.3f ns, expected %0.3f", $realtime,
+                         data_ns));
+        @(posedge core_clk);
+        anchor_cycle = core_cycle;
+      end
+      begin
+        repeat (before_anchor + step)
+          @(posedge core_clk);
+        @(negedge core_clk);
+        dc_pose_latch = latch;
+        dc_frame_start = 1'b1;
+        @(posedge core_clk);
+        sample_cycle = core_cycle;
+        @(negedge core_clk);
+        dc_pose_latch = 1'b0;
+        dc_frame_start = 1'b0;
+      end
+    join
+    if (sample_cycle - anchor_cycle != step)
+      fail($sformatf("sweep step %0d sampled %0d core edges after the anchor", step,
+                     sample_cycle - anchor_cycle));
+  endtask
+
+  // One sweep, committing set "to" and set "from" in turn, from set "from"
+  // committed and in the shadow. Every frame must land whole in the target
+  // of the set committed before or after the step and match it, and the
+  // outcome must change from the old set to the new one exactly once, with
+  // SWEEP_MARGIN steps or more on either side. Returns the set left in the
+  // shadow.
+  task automatic sweep(input bit latch, input int from, input int to, input int first,
+                       input int last, output int shadow);
+    string kind;
+    string outcomes;
+    string broken;
+    int    current;
+    int    other;
+    int    switches;
+    int    switch_step;
+    bit    previous_new;
+
+    kind = latch ? "both strobes" : "frame start alone";
+    current = from;
+    other = to;
+    outcomes = "";
+    broken = "";
+    switches = 0;
+    switch_step = first - 1;
+    previous_new = 1'b0;
+    write_set(other, current);
+    for (int step = first; step <= last; step++) begin
+      int        anchor_cycle;
+      int        sample_cycle;
+      int        errors_before;
+      bit        error;
+      bit [31:0] data;
+      bit        dropped;
+      bit        whole;
+      bit        new_set;
+
+      begin_frame(1'b0, 1'b0, 1'b1);
+      u_memory.add_target(target_of(current), int'(value_in_set(current, DST_PITCH)));
+      u_memory.add_target(target_of(other), int'(value_in_set(other, DST_PITCH)));
+      errors_before = u_memory.errors;
+      sweep_step(latch, step, anchor_cycle, sample_cycle);
+      u_ring.collect(error, data, dropped);
+      if (error || dropped)
+        fail($sformatf("commit write: error %0d, dropped %0d", error, dropped));
+      commit_wait();
+
+      // The next step commits the set that was current, so it goes to the
+      // shadow while this frame runs
+      write_set(current, other);
+      finish_frame($sformatf("%s, step %0d, %s to %s", kind, step, name_of_set(current),
+                             name_of_set(other)));
+      whole = u_memory.errors == errors_before && u_memory.frame_layout >= 0;
+      new_set = u_memory.frame_layout == 1;
+      $display("%s, step %0d (strobes on core cycle %0d): %s to %s, frame in %s target, %s",
+               kind, step, sample_cycle, name_of_set(current), name_of_set(other),
+               u_memory.frame_layout < 0 ? "no" : {name_of_set(new_set ? other : current), "'s"},
+               whole ? "whole" : $sformatf("not whole, %0d pixels differ",
+                                           u_memory.mismatched_pixels));
+      outcomes = {outcomes, whole ? (new_set ? "N" : "O") : (new_set ? "n" : "o")};
+      if (!whole)
+        broken = {broken, $sformatf(" %0d", step)};
+      if (new_set != previous_new)
+        switches++;
+      if (new_set && !previous_new)
+        switch_step = step;
+      previous_new = new_set;
+      shadow = current;
+      current = other;
+      other = shadow;
+    end
+
+    $display("%s, steps %0d to %0d, old (O) or new (N) set, lower case where not whole: %s",
+             kind, first, last, outcomes);
+    if (broken != "")
+      fail($sformatf("%s: frames not whole at steps%s", kind, broken));
+    if (switches == 0)
+      fail($sformatf("%s: no step takes the new set", kind));
+    else if (switches != 1)
+      fail($sformatf("%s: the outcome changes %0d times between the old and the new set",
+                     kind, switches));
+    else if (switch_step - first < SWEEP_MARGIN || last - switch_step + 1 < SWEEP_MARGIN)
+      fail($sformatf("%s: the new set first at step %0d, fewer than %0d steps from an end",
+                     kind, switch_step, SWEEP_MARGIN));
+    else
+      $display("%s: the new set from step %0d on", kind, switch_step);
+  endtask
+
+  // Both strobes between sets A and B, then the start alone between sets A
+  // and C with set A latched. A start alone keeps the latched pose and field,
+  // so its frames are set A's frame, or set B's buffers seen through A's pose
+  // and field in C's target, which the case lists as C's frame.
+  task automatic run_strobe_sweep();
+    int first;
+    int last;
+    int shadow;
+    for (int i = 0; i < 256; i++) begin
+      set_b_registers[i] = 32'hFFFF_FFFF;
+      set_c_registers[i] = 32'hFFFF_FFFF;
+    end
+    $readmemh({"tests/cases/", case_name, "/regs_b.hex"}, set_b_registers);
+    $readmemh({"tests/cases/", case_name, "/regs_c.hex"}, set_c_registers);
+    if (set_b_registers[0] == 32'hFFFF_FFFF || set_c_registers[0] == 32'hFFFF_FFFF) begin
+      fail({"no second or third set in case ", case_name});
+      return;
+    end
+    if (!$value$plusargs("sweep_first=%d", first))
+      first = 0;
+    if (!$value$plusargs("sweep_last=%d", last))
+      last = 52;
+    find_phase_limits();
+
+    write_set(SET_A, -1);
+    commit();
+    sweep(1'b1, SET_A, SET_B, first, last, shadow);
+
+    write_set(SET_A, shadow);
+    commit();
+    strobe(1'b1, 1'b0);
+    settle();
+    expect_status(8'h09, 8'hFF, "with set A committed and latched");
+    sweep(1'b0, SET_A, SET_C, first, last, shadow);
+  endtask
+
   // Main sequence
 
   function automatic string default_case(input string name);
@@ -1500,6 +1812,8 @@ module fx_tb;
       "arbitration":                 return "arbitration";
       "black_rows":                  return "black_rows";
       "near_depths":                 return "near_depths";
+      "identity_wide":               return "identity_wide";
+      "strobe_sweep":                return "strobe_sweep";
       default:                       return "small";
     endcase
   endfunction
@@ -1545,6 +1859,8 @@ module fx_tb;
       "black_rows":    run_black_rows();
       "near_depths":   run_near_depths();
       "scan":          run_scan();
+      "identity_wide": run_identity_wide();
+      "strobe_sweep":  run_strobe_sweep();
       default:         fail({"unknown test ", name});
     endcase
   endtask

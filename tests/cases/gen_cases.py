@@ -20,6 +20,8 @@ FLAG_ZERO_PIXELS = 1 << 2
 FLAG_ONE_BANK_WORDS = 1 << 3
 FLAG_SMALL = 1 << 4
 FLAG_CLAMPED = 1 << 5
+FLAG_SOURCE_EXPECTED = 1 << 6
+FLAG_SWEEP_SETS = 1 << 7
 
 DEPTH_START = 0x01000
 MEMORY_LIMIT = model.MEMORY_LINES * model.LINE_BYTES
@@ -182,6 +184,8 @@ class Case:
         self.registers['TILES'] = tiles_x | tiles_y << 16
         self.write_segments = False
         self.write_issue = False
+        self.expect_source = False
+        self.model_differences = None
 
     def set_pose(self, pose, field):
         self.registers.update(pose.registers())
@@ -209,21 +213,23 @@ class Case:
         return model.FrameConfig({model.REGISTERS[name]: value
                                   for name, value in self.registers.items()})
 
-    def build_memory(self, scene):
+    def build_memory(self, scene, start=DEPTH_START, widen=0, memory=None):
         x_min, x_max, y_min, y_max = self.clamps
         x0, x1 = x_min, x_max + model.WINDOW_WIDTH
         y0, y1 = y_min, y_max + model.WINDOW_HEIGHT
         depth, color = scene.render(x0, y0, x1, y1)
 
-        # Buffers start on a line at pixel (X_MIN, Y_MIN)
-        depth_pitch = align(2 * (x1 - x0), 64)
-        color_pitch = align(4 * (x1 - x0), 64)
-        color_start = align(DEPTH_START + (y1 - y0) * depth_pitch, 4096)
+        # Buffers start on a line at pixel (X_MIN, Y_MIN). Each step of widen
+        # adds a line to the source pitches and 128 bytes to the target's.
+        depth_pitch = align(2 * (x1 - x0), 64) + 64 * widen
+        color_pitch = align(4 * (x1 - x0), 64) + 64 * widen
+        color_start = align(start + (y1 - y0) * depth_pitch, 4096)
         dst_start = align(color_start + (y1 - y0) * color_pitch, 4096)
-        dst_pitch = align(128 * self.tiles_x, 128) + 128
-        assert dst_start + 16 * self.tiles_y * dst_pitch <= MEMORY_LIMIT, 'buffers above 1 MB'
+        dst_pitch = align(128 * self.tiles_x, 128) + 128 * (1 + widen)
+        self.end = dst_start + 16 * self.tiles_y * dst_pitch
+        assert self.end <= MEMORY_LIMIT, 'buffers above 1 MB'
 
-        depth_base = DEPTH_START - 2 * x0 - y0 * depth_pitch
+        depth_base = start - 2 * x0 - y0 * depth_pitch
         color_base = color_start - 4 * x0 - y0 * color_pitch
         self.registers.update({
             'SRC_DEPTH_BASE_LO': depth_base, 'SRC_DEPTH_BASE_HI': 0,
@@ -233,11 +239,12 @@ class Case:
             'DST_PITCH': dst_pitch,
         })
 
-        memory = model.Memory()
+        if memory is None:
+            memory = model.Memory()
         for v in range(y0, y1):
             depth_row = b''.join(depth[(u, v)].to_bytes(2, 'little') for u in range(x0, x1))
             color_row = b''.join(color[(u, v)].to_bytes(4, 'little') for u in range(x0, x1))
-            memory.write(DEPTH_START + (v - y0) * depth_pitch,
+            memory.write(start + (v - y0) * depth_pitch,
                          depth_row.ljust(depth_pitch, b'\0'))
             memory.write(color_start + (v - y0) * color_pitch,
                          color_row.ljust(color_pitch, b'\0'))
@@ -257,15 +264,19 @@ class Case:
             self.flags |= FLAG_ONE_BANK_WORDS
         assert len(self.beats) == config.beats_per_frame()
 
+        # The expected frame is the source itself, and the model is held to it
+        if self.expect_source:
+            self.flags |= FLAG_SOURCE_EXPECTED
+            source = source_beats(config, self.memory)
+            self.model_differences = differing_pixels(self.beats, source)
+            self.beats = source
+
     def files(self):
         config = self.config()
-        writes = []
-        for name in model.CONFIG_NAMES:
-            writes += [model.REGISTERS[name], self.registers[name] & 0xFFFFFFFF]
         meta = [config.dst_base & 0xFFFFFFFF, config.dst_base >> 32, config.dst_pitch,
                 config.tiles_x, config.tiles_y, config.beats_per_frame(), self.flags]
         files = {
-            'regs.hex': ''.join('%08x\n' % word for word in writes + [0xFFFFFFFF]),
+            'regs.hex': register_file(self.registers),
             'mem.hex': self.memory.to_hex(),
             'expect.hex': model.beats_to_hex(self.beats),
             'meta.hex': ''.join('%08x\n' % word for word in meta),
@@ -278,6 +289,38 @@ class Case:
                 '%08x\n' % count for result in self.results
                 for count in tile_segments(result.pixels))
         return files
+
+
+def register_file(registers):
+    writes = []
+    for name in model.CONFIG_NAMES:
+        writes += [model.REGISTERS[name], registers[name] & 0xFFFFFFFF]
+    return ''.join('%08x\n' % word for word in writes + [0xFFFFFFFF])
+
+
+# Target beats that repeat the source pixel at every target pixel
+def source_beats(config, memory):
+    beats = {}
+    for y in range(model.TILE_HEIGHT * config.tiles_y):
+        for x in range(model.TILE_WIDTH * config.tiles_x):
+            address = config.dst_base + y * config.dst_pitch + 4 * x
+            index = address // model.BEAT_BYTES
+            lane = (address % model.BEAT_BYTES) // 4
+            beats[index] = beats.get(index, 0) | memory.color(config, x, y) << (32 * lane)
+    return beats
+
+
+def differing_pixels(beats, other):
+    count = 0
+    for index in set(beats) | set(other):
+        first = beats.get(index)
+        second = other.get(index)
+        if first is None or second is None:
+            count += model.BEAT_BYTES // 4
+            continue
+        count += sum(1 for lane in range(model.BEAT_BYTES // 4)
+                     if (first ^ second) >> (32 * lane) & 0xFFFFFFFF)
+    return count
 
 
 # Segment cycles of the gather, by the scheduler's pick rule: the lowest
@@ -909,8 +952,161 @@ def put_row(depth, tx, ty, y, row):
         depth[(model.TILE_WIDTH * tx + x, model.TILE_HEIGHT * ty + y)] = value
 
 
+class DistinctScene:
+    # Depths well inside the valid range and a color of its own for every
+    # source pixel, so that any blend of two texels shows
+
+    def __init__(self, seed):
+        self.generator = random.Random(seed)
+
+    def render(self, x0, y0, x1, y1):
+        places = [(u, v) for v in range(y0, y1) for u in range(x0, x1)]
+        colors = self.generator.sample(range(1 << 32), len(places))
+        depth = {place: 0x2000 + self.generator.randrange(0xC000) for place in places}
+        return depth, dict(zip(places, colors))
+
+
+IDENTITY_POSE = {'M00': 1 << 22, 'M11': 1 << 22, 'M23': 1 << 22, 'M03': 1 << 9, 'M13': 1 << 9}
+
+
+def identity_wide():
+    # The identity pose, with the half pixel in the constant column, lands
+    # every sample on its own pixel at fx = fy = 8, where the filter reads the
+    # texel at its centre. So the target must repeat the source pixel for
+    # pixel, and across 40 tiles the low-order errors of the division have
+    # room to move x16 off the centre. The expected frame is the source, not
+    # the model's output.
+    case = Case('identity_wide', 40, 1)
+    pose = Pose((1, 0, 0, Fraction(1, 2)), (0, 1, 0, Fraction(1, 2)), (0, 0, 0, 1))
+    case.set_pose(pose, {name: 0 for name in model.FIELD_NAMES})
+    assert all(case.registers[name] == IDENTITY_POSE.get(name, 0) for name in model.POSE_NAMES)
+    case.set_clamps(*case.natural_clamps())
+    case.expect_source = True
+    case.build_memory(DistinctScene(seed=25))
+    return case
+
+
+SOURCE_DEPTH = ['SRC_DEPTH_BASE_LO', 'SRC_DEPTH_BASE_HI', 'SRC_DEPTH_PITCH']
+SOURCE_COLOR = ['SRC_COLOR_BASE_LO', 'SRC_COLOR_BASE_HI', 'SRC_COLOR_PITCH']
+LATCHED = model.POSE_NAMES + model.FIELD_NAMES
+MIX_LIMIT = 128
+
+
+def frame_beats(registers, memory):
+    config = model.FrameConfig({model.REGISTERS[name]: value
+                                for name, value in registers.items()})
+    check_software_rules(config)
+    return model.target_beats(config, model.run_frame(config, memory))
+
+
+def mixed(registers, other, names):
+    result = dict(registers)
+    result.update({name: other[name] for name in names})
+    return result
+
+
+class SweepCase(Case):
+    # Set A in regs.hex and set B in regs_b.hex, each a single tile with
+    # buffers, pitches, target, pose and field of its own, and set C in
+    # regs_c.hex, which is set B with a third target. A frame start alone
+    # keeps the pose and field latched from set A, so the frame expected at
+    # C's target is B's source seen through A's pose and field.
+
+    def __init__(self, name):
+        super().__init__(name, 1, 1, FLAG_SWEEP_SETS)
+        self.second = None
+        self.third = None
+        self.frames = {}
+        self.mixes = []
+
+    def run(self):
+        super().run()
+        first = self.registers
+        latched = {name: first[name] for name in LATCHED}
+        allowed = {
+            'A': first,
+            'B': self.second,
+            'C': dict(self.third, **latched),
+        }
+        self.frames = {'A': self.beats}
+        self.frames['B'] = frame_beats(allowed['B'], self.memory)
+        self.frames['C'] = frame_beats(allowed['C'], self.memory)
+        beats = {}
+        for frame in self.frames.values():
+            assert not set(frame) & set(beats), 'targets overlap'
+            beats.update(frame)
+        self.beats = beats
+
+        # A frame that takes part of the other set must differ from the one
+        # allowed at its target. At C's target the other pose and field are
+        # B's committed ones and the other buffers A's.
+        others = {'A': (self.second, self.second), 'B': (first, first),
+                  'C': (self.second, first)}
+        for target, (other_pose, other_buffers) in others.items():
+            for label, names, other in (('pose', model.POSE_NAMES, other_pose),
+                                        ('field', model.FIELD_NAMES, other_pose),
+                                        ('pose and field', LATCHED, other_pose),
+                                        ('depth buffer', SOURCE_DEPTH, other_buffers),
+                                        ('color buffer', SOURCE_COLOR, other_buffers)):
+                count = differing_pixels(
+                    frame_beats(mixed(allowed[target], other, names), self.memory),
+                    self.frames[target])
+                self.mixes.append((target, label, count))
+                require(count >= MIX_LIMIT, 'frame %s with the %s of the other set differs '
+                        'in only %d pixels' % (target, label, count))
+
+    def files(self):
+        files = super().files()
+        files['regs_b.hex'] = register_file(self.second)
+        files['regs_c.hex'] = register_file(self.third)
+        return files
+
+
+def strobe_sweep():
+    # Two ordinary poses whose fields put the windows 16 pixels and 5 rows
+    # apart, within one pair of clamps, over two scenes of their own
+    case = SweepCase('strobe_sweep')
+    second = Case('strobe_sweep', 1, 1)
+    first_pose = moving_pose(tan_half=Fraction(1, 40), scale=1, shift_x=Fraction(83, 16),
+                             shift_y=Fraction(37, 16), centre=(16, 8), parallax_x=2,
+                             parallax_y=-1, perspective_u=Fraction(1, 8192))
+    second_pose = moving_pose(tan_half=-Fraction(1, 28), scale=Fraction(103, 100),
+                              shift_x=-Fraction(101, 16), shift_y=-Fraction(53, 16),
+                              centre=(16, 8), parallax_x=-3, parallax_y=2,
+                              perspective_v=-Fraction(1, 6000))
+    first_field = following_field(first_pose, 1, 1, 0xA000)
+    second_field = following_field(second_pose, 1, 1, 0x9000)
+
+    # Only DX0 and DY0 reach a single tile, but the whole field differs
+    first_field.update(DXC=24, DXR=-40, DYC=-8, DYR=16)
+    second_field.update(DXC=-56, DXR=72, DYC=20, DYR=-12)
+    case.set_pose(first_pose, first_field)
+    second.set_pose(second_pose, second_field)
+    bounds = [case.natural_clamps(), second.natural_clamps()]
+    clamps = (min(b[0] for b in bounds), max(b[1] for b in bounds),
+              min(b[2] for b in bounds), max(b[3] for b in bounds))
+    case.set_clamps(*clamps)
+    second.set_clamps(*clamps)
+    windows = [case.config().tiles()[0], second.config().tiles()[0]]
+    assert windows[0].ox != windows[1].ox and windows[0].oy != windows[1].oy
+
+    first_scene = Scene(seed=26, background_depth=0xA000, gradient=(40, -30), noise=200)
+    first_scene.add('ellipse', (6, 2, 26, 14), 0x5000, (230, 80, 40, 255))
+    first_scene.add('rect', (-10, 10, 4, 24), 0x7000, (40, 90, 220, 255))
+    second_scene = Scene(seed=27, background_depth=0x9000, gradient=(-24, 48), noise=200)
+    second_scene.add('rect', (12, -6, 30, 6), 0x4000, (60, 220, 90, 255))
+    second_scene.add('ellipse', (-14, 4, 8, 18), 0x6000, (240, 220, 60, 200))
+    case.build_memory(first_scene)
+    second.build_memory(second_scene, start=align(case.end, 4096), widen=1,
+                        memory=case.memory)
+    case.second = second.registers
+    case.third = dict(second.registers, DST_BASE_LO=align(second.end, 4096))
+    assert case.third['DST_BASE_LO'] + 16 * case.third['DST_PITCH'] <= MEMORY_LIMIT
+    return case
+
+
 CASES = [workload, conflict_free, holes, conflicts, small, far, edges, left_edge, arbitration,
-         black_rows, near_depths]
+         black_rows, near_depths, identity_wide, strobe_sweep]
 
 
 def require(condition, message):
@@ -995,6 +1191,25 @@ def report(case):
         statistics['equal_depth_pixels'], statistics['one_bank_words'],
         len(statistics['fx']), len(statistics['fy']), len(statistics['fu']),
         len(statistics['fv'])))
+    if isinstance(case, SweepCase):
+        for target, label, count in case.mixes:
+            print('  frame %s with the %s of the other set: %d pixels differ' % (
+                target, label, count))
+
+
+def model_miss(case, allowed):
+    # Prints the model's disagreement with a frame that must equal the
+    # source, and returns whether it fails the run
+    pixels = model.TILE_WIDTH * model.TILE_HEIGHT * case.tiles_x * case.tiles_y
+    if case.model_differences:
+        print('%s: the model differs from the source in %d of %d pixels%s' % (
+            case.name, case.model_differences, pixels,
+            ', allowed by --allow-identity-miss' if allowed else ''))
+        return not allowed
+    if allowed:
+        print('%s: the model reproduces the source, --allow-identity-miss is no longer '
+              'needed' % case.name)
+    return False
 
 
 def main():
@@ -1002,16 +1217,28 @@ def main():
     parser.add_argument('--check', action='store_true',
                         help='compare with the files on disk instead of writing them')
     parser.add_argument('--quiet', action='store_true')
+    parser.add_argument('--allow-identity-miss', action='store_true',
+                        help='write the source-expected cases and pass even where the '
+                        'model does not reproduce the source')
+    parser.add_argument('names', nargs='*', metavar='CASE',
+                        help='write or check only these cases, without the coverage check')
     arguments = parser.parse_args()
+    known = [build.__name__ for build in CASES]
+    for name in arguments.names:
+        if name not in known:
+            parser.error('unknown case %s' % name)
 
     cases = []
     for build in CASES:
+        if arguments.names and build.__name__ not in arguments.names:
+            continue
         case = build()
         case.run()
         cases.append(case)
         if not arguments.quiet:
             report(case)
-    check_coverage(cases)
+    if not arguments.names:
+        check_coverage(cases)
 
     stale = []
     for case in cases:
@@ -1028,7 +1255,11 @@ def main():
                     handle.write(text)
     for path in stale:
         print('stale:', os.path.relpath(path, HERE))
-    return 1 if stale else 0
+    missed = False
+    for case in cases:
+        if case.expect_source and model_miss(case, arguments.allow_identity_miss):
+            missed = True
+    return 1 if stale or missed else 0
 
 
 if __name__ == '__main__':
