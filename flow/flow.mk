@@ -10,7 +10,7 @@ flow_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(NUM_COR
 route_openroad = FX_BUILD=$(flow_root) openroad -exit -no_init -threads $(if $(filter frame_extrapolator,$(1)),$(TOP_ROUTE_CORES),$(ROUTE_CORES))
 orfs_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: tile-synth tile-place tile-views tile-report tile-route tile-repair tile-eco tile-final top-synth top-place top-report top-cts top-grt top-route top-repair top-eco top-final ci-flow flow-force
+.PHONY: scan-chains tile-synth tile-place tile-views tile-report tile-route tile-repair tile-eco tile-final top-synth top-place top-report top-cts top-grt top-route top-repair top-eco top-final ci-flow flow-force
 flow-force:
 
 # Input hashes
@@ -210,3 +210,15 @@ ci-flow: $(tile)/scan.odb $(tile)/report.func.txt
 	$(call run_stage,lane_tile,checks_func,flow/checks.tcl,FX_MODE=func)
 	$(call run_stage,lane_tile,checks_shift,flow/checks.tcl,FX_MODE=shift)
 	openroad -python -exit -no_init scripts/check_floorplan.py lane_tile $(flow_root)
+
+# Scan chains of both placed levels, the top's counted through the tiles
+# Both levels run even when the first fails. The full log of each stays
+# beside its database.
+scan-chains:
+	@status=0; \
+	for level in lane_tile frame_extrapolator; do \
+	  log=$(flow_root)/$$level/scan_chains_check.log; \
+	  openroad -python -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.py $$level $(flow_root) --chains-only > $$log 2>&1 || status=1; \
+	  grep "^FAIL\|longest chain\|^check_floorplan\|Error" $$log || status=1; \
+	done; \
+	exit $$status

@@ -154,9 +154,12 @@ while {$assigned < $chain_count} {
 }
 
 # Chain order by placement
-# A domain is cut into columns of equal flop count, west to east. Each chain
-# climbs the west half of its column and comes back down the east half, so
-# it starts and ends near the south edge.
+# A domain is cut into columns west to east, each of an equal share of the
+# flops left, which never exceeds the limit. A synchronizer pair that would
+# cross a cut with one place left gives that place to the next single flop
+# east of it, so that the share is met exactly and no later chain runs over.
+# Each chain climbs the west half of its column and comes back down the east
+# half, so it starts and ends near the south edge.
 set chains {}
 foreach clock [lsort [dict keys $domains]] {
   set units {}
@@ -174,20 +177,47 @@ foreach clock [lsort [dict keys $domains]] {
   }
   set units [lsort -integer -index 0 $units]
   set columns [dict get $chains_of $clock]
-  set total [llength [dict get $domains $clock]]
-  set column 0
-  set filled 0
+  set remaining [llength [dict get $domains $clock]]
+  set share [expr {int(ceil(double($remaining) / $columns))}]
   set current {}
-  foreach unit $units {
-    lappend current $unit
-    incr filled [llength [lindex $unit 2]]
-    if {$filled >= ($column + 1) * double($total) / $columns && $column < $columns - 1} {
+  set filled 0
+  set index 0
+  while {$index < [llength $units]} {
+    set unit [lindex $units $index]
+    set size [llength [lindex $unit 2]]
+    if {$columns > 1 && $filled + $size > $share} {
+      if {$filled < $share} {
+        for {set later [expr {$index + 1}]} {$later < [llength $units]} {incr later} {
+          if {[llength [lindex $units $later 2]] == 1} {
+            lappend current [lindex $units $later]
+            incr filled
+            set units [lreplace $units $later $later]
+            break
+          }
+        }
+      }
       lappend chains [list $clock $current]
+      incr remaining -$filled
+      incr columns -1
+      set share [expr {int(ceil(double($remaining) / $columns))}]
       set current {}
-      incr column
+      set filled 0
+      continue
     }
+    lappend current $unit
+    incr filled $size
+    incr index
   }
   lappend chains [list $clock $current]
+}
+foreach chain $chains {
+  set length 0
+  foreach unit [lindex $chain 1] {
+    incr length [llength [lindex $unit 2]]
+  }
+  if {$length > $scan_chain_limit} {
+    error "scan: a chain of [lindex $chain 0] holds $length flops, over the limit of $scan_chain_limit"
+  }
 }
 
 # Chains take their ports in the same west-to-east order

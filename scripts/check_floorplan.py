@@ -1,4 +1,5 @@
-"""Floorplan and scan targets of a placed level (openroad -python -exit scripts/check_floorplan.py LEVEL BUILD)."""
+"""Floorplan and scan targets of a placed level (openroad -python -exit scripts/check_floorplan.py LEVEL BUILD [--chains-only])."""
+import argparse
 import re
 import sys
 import tomllib
@@ -113,7 +114,7 @@ def source_flop(iterm):
 
 
 def scan_loads(net):
-    """SI pins and scan outputs reached from a net through buffers and inverters."""
+    """SI pins, hardened blocks' scan_in pins and scan outputs reached from a net through buffers and inverters."""
     found = []
     pending = [net]
     while pending:
@@ -123,7 +124,8 @@ def scan_loads(net):
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            if iterm.getMTerm().getName() == "SI":
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" or (inst.getMaster().isBlock() and pin.startswith("scan_in[")):
                 found.append(iterm)
             elif is_buffer(inst) and inst.findITerm("CLK") is None:
                 output = [i for i in inst.getITerms() if i.isOutputSignal()][0]
@@ -132,30 +134,140 @@ def scan_loads(net):
     return found
 
 
-def reaches_block(net):
-    """Whether a net reaches a hardened block's pin through buffers and inverters."""
-    pending = [net]
-    while pending:
-        current = pending.pop()
-        for iterm in current.getITerms():
-            inst = iterm.getInst()
-            if not iterm.isInputSignal():
-                continue
-            if inst.getMaster().isBlock():
-                return True
-            if is_buffer(inst) and inst.findITerm("CLK") is None:
-                output = [i for i in inst.getITerms() if i.isOutputSignal()][0]
-                if output.getNet() is not None:
-                    pending.append(output.getNet())
-    return False
+def trace_chain(block, index, blocks, steps):
+    """Path, length in flops and problem of the chain at scan_in[index].
+
+    The path holds (flop, None) for the level's own flops and (instance,
+    port) for a hardened block's chain, which counts with the length that
+    the block's own database gives it (blocks: master, then port, to length
+    and clock).
+    """
+    path = []
+    length = 0
+    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    while True:
+        if net is None:
+            return path, length, f"unconnected after {length} flops"
+        loads = scan_loads(net)
+        if len(loads) != 1:
+            return path, length, f"{len(loads)} scan loads after {length} flops"
+        load_pin = loads[0]
+        if isinstance(load_pin, odb.dbBTerm):
+            if load_pin.getName() != f"scan_out[{index}]":
+                return path, length, f"ends on {load_pin.getName()}"
+            return path, length, None
+        inst = load_pin.getInst()
+        if inst.getMaster().isBlock():
+            port = int(re.fullmatch(r"scan_in\[(\d+)\]", load_pin.getMTerm().getName()).group(1))
+            chains = blocks.get(inst.getMaster().getName(), {})
+            if port not in chains:
+                return path, length, f"enters {inst.getName()} at scan_in[{port}], which holds no known chain"
+            path.append((inst, port))
+            length += chains[port][0]
+            net = inst.findITerm(f"scan_out[{port}]").getNet()
+        else:
+            path.append((inst, None))
+            length += 1
+            net = inst.findITerm("QN").getNet()
+        if len(path) > steps:
+            return path, length, "loops"
+
+
+def block_chains(path):
+    """Chains of a hardened block's own scan database by port, each as (length, clock port), or a problem."""
+    if not path.exists():
+        return None, f"no database at {path}"
+    block = load(path)
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    chains = {}
+    index = 0
+    while block.findBTerm(f"scan_in[{index}]") is not None:
+        members, length, problem = trace_chain(block, index, {}, len(scan_flops))
+        clocks = {clock_port(inst.findITerm("CLK")) for inst, port in members if port is None}
+        if problem or any(port is not None for _, port in members) or len(clocks) != 1 or None in clocks:
+            return None, f"chain {index} of {path} does not trace: {problem or sorted(map(str, clocks))}"
+        chains[index] = (length, clocks.pop())
+        index += 1
+    if not chains:
+        return None, f"{path} has no scan_in port"
+    return chains, None
+
+
+def check_chains(level, build, settings, placed):
+    """Every chain from scan_in to scan_out, counted through the hardened blocks it passes."""
+    limit = int(settings["scan_chain_limit"])
+    scan_flops = [inst for inst in placed.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    domain = {inst.getName(): clock_port(inst.findITerm("CLK")) for inst in scan_flops}
+
+    # Chains of the hardened blocks, from their own scan databases
+    blocks = {}
+    instances = [inst for inst in placed.getInsts()
+                 if inst.getMaster().isBlock() and inst.findITerm("scan_in[0]") is not None]
+    for master in sorted({inst.getMaster().getName() for inst in instances}):
+        chains, problem = block_chains(build.parent / master / "scan.odb")
+        check(problem is None, f"{master} chains read from its scan database" + (f": {problem}" if problem else ""))
+        if chains:
+            blocks[master] = chains
+    block_ports = {(inst.getName(), port) for inst in instances
+                   for port in blocks.get(inst.getMaster().getName(), {})}
+
+    # Chains at the level's ports
+    lengths = []
+    chained = 0
+    reached = set()
+    index = 0
+    while placed.findBTerm(f"scan_in[{index}]") is not None:
+        path, length, problem = trace_chain(placed, index, blocks, len(scan_flops) + len(block_ports))
+        flops = [inst for inst, port in path if port is None]
+        passed = [(inst, port) for inst, port in path if port is not None]
+        clocks = {domain.get(flop.getName()) for flop in flops}
+        for inst, port in passed:
+            clocks.add(clock_port(inst.findITerm(blocks[inst.getMaster().getName()][port][1])))
+            reached.add((inst.getName(), port))
+        through = "".join(f", through {inst.getName()} scan_in[{port}]" for inst, port in passed)
+        check(problem is None, f"chain {index} runs from scan_in[{index}] to scan_out[{index}]{through}"
+              + (f": {problem}" if problem else ""))
+        check(length <= limit, f"chain {index} has {length} flops, at most {limit}")
+        check(len(clocks) == 1 and None not in clocks, f"chain {index} has one clock, {sorted(map(str, clocks))}")
+        if path and path[-1][1] is None:
+            last = path[-1][0]
+            first_stage = source_flop(last.findITerm("D"))
+            check(first_stage is None or domain.get(first_stage.getName()) == domain.get(last.getName()),
+                  f"chain {index} does not end on a synchronizer's first stage")
+        chained += len(flops)
+        lengths.append(length)
+        index += 1
+    check(len(lengths) > 0 and chained == len(scan_flops), f"{chained} of {len(scan_flops)} own scan flops on {len(lengths)} chains")
+    if block_ports:
+        check(reached == block_ports, f"{len(reached)} of {len(block_ports)} chains of the hardened blocks reached from the ports")
+
+    # The figure for the run records
+    longest = max(lengths, default=0)
+    check(len(lengths) > 0 and longest <= limit, f"{level}: longest chain {longest} flops, limit {limit}, chains {len(lengths)}")
 
 
 def main():
-    level, build = sys.argv[1], Path(sys.argv[2]) / sys.argv[1]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(UTILIZATION))
+    parser.add_argument("build", help="flow build folder")
+    parser.add_argument("--chains-only", action="store_true", help="only the scan chains")
+    arguments = parser.parse_args()
+    level = arguments.level
+    build = Path(arguments.build).resolve() / level
     settings = read_settings(Path("flow") / level / "settings.tcl")
+    if not (build / "scan.odb").exists():
+        check(False, f"scan database at {build / 'scan.odb'}")
+        print(f"check_floorplan: {level}, {len(failures)} failures")
+        sys.exit(1)
+    placed = load(build / "scan.odb")
+
+    if arguments.chains_only:
+        check_chains(level, build, settings, placed)
+        print(f"check_floorplan: {level} chains, {len(failures)} failures")
+        sys.exit(1 if failures else 0)
+
     limits = tomllib.loads(Path(f"signoff/{level}.limits.toml").read_text())
     floorplan = load(build / "floorplan.odb")
-    placed = load(build / "scan.odb")
     dbu = placed.getDbUnitsPerMicron()
 
     # Utilization at the floorplan: standard cells, SRAMs and tile outlines over the core
@@ -254,54 +366,7 @@ def main():
             blocked.append(f"{sram.getName()} by the core edge")
     check(not blocked, f"SRAM pin edges face {PIN_CHANNEL_UM:.0f} um of channel, {len(blocked)} blocked {blocked[:3]}")
 
-    # Scan chains
-    limit = int(settings["scan_chain_limit"])
-    scan_flops = [inst for inst in placed.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-    domain = {inst.getName(): clock_port(inst.findITerm("CLK")) for inst in scan_flops}
-    chained = 0
-    chains = 0
-    through_blocks = 0
-    index = 0
-    while placed.findBTerm(f"scan_in[{index}]") is not None:
-        start = placed.findBTerm(f"scan_in[{index}]")
-        index += 1
-        if start.getNet() is not None and reaches_block(start.getNet()):
-            through_blocks += 1
-            continue
-        chain = index - 1
-        flops = []
-        problem = None
-        net = start.getNet()
-        while net is not None:
-            loads = scan_loads(net)
-            if len(loads) != 1:
-                problem = f"{len(loads)} scan loads after {len(flops)} flops"
-                break
-            load_pin = loads[0]
-            if isinstance(load_pin, odb.dbBTerm):
-                if load_pin.getName() != f"scan_out[{chain}]":
-                    problem = f"ends on {load_pin.getName()}"
-                break
-            flop = load_pin.getInst()
-            flops.append(flop)
-            if len(flops) > len(scan_flops):
-                problem = "loops"
-                break
-            net = flop.findITerm("QN").getNet()
-        clocks = {domain.get(flop.getName()) for flop in flops}
-        check(problem is None, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}]" + (f": {problem}" if problem else ""))
-        check(len(flops) <= limit, f"chain {chain} has {len(flops)} flops, at most {limit}")
-        check(len(clocks) == 1 and None not in clocks, f"chain {chain} has one clock, {sorted(map(str, clocks))}")
-        if flops:
-            last = flops[-1]
-            first_stage = source_flop(last.findITerm("D"))
-            check(first_stage is None or domain.get(first_stage.getName()) == domain.get(last.getName()),
-                  f"chain {chain} does not end on a synchronizer's first stage")
-        chained += len(flops)
-        chains += 1
-    if through_blocks:
-        print(f"note: {through_blocks} scan ports lead into hardened blocks, whose chains their own run checks")
-    check(chains > 0 and chained == len(scan_flops), f"{chained} of {len(scan_flops)} scan flops on {chains} chains")
+    check_chains(level, build, settings, placed)
 
     # Routing layers
     top_layer = limits["routing"]["top_layer"]

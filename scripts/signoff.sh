@@ -19,6 +19,7 @@ signoff_top=$!
 
 # The project's own scripts
 step fourstate make -s fourstate
+step scan_chains make -s scan-chains
 step scan make -s scan
 step checks make -s -f scripts/checks/checks.mk checks
 step power make -s power
@@ -26,5 +27,6 @@ step views make -s views-check
 
 step signoff_top wait $signoff_top
 tail -n 1 $step_logs/signoff_tile.log $step_logs/signoff_top.run.log
+grep -h "longest chain" $step_logs/scan_chains.log $step_logs/scan.log
 
 summary

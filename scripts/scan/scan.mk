@@ -14,7 +14,8 @@ scan-top:
 
 scan: scan-tile scan-top
 
-# Broken tile netlists, each of which must fail with a chain error
+# Broken tile netlists, each of which must fail with a chain error, and the
+# good netlist against a limit one flop below its longest chain
 # An exit status of 2 means the run itself broke, which the self-test does not
 # count as a caught fault. Without a final netlist the scan stage's database
 # stands in.
@@ -35,4 +36,13 @@ scan-selftest:
 	  grep "chains checked\|could not run" $(SCAN_BUILD)/broken/$$fault.log; \
 	  if [ $$status -ne 1 ]; then echo "scan self-test: $$fault not caught (exit $$status)"; exit 1; fi; \
 	done; \
-	echo "scan self-test: every broken chain failed"
+	longest=$$(awk '$$1 == "chain" && $$NF > longest {longest = $$NF} END {print longest + 0}' $(SCAN_FLOW)/lane_tile/scan_chains.txt); \
+	[ $$longest -gt 0 ] || { echo "scan self-test: no chain in the tile's list"; exit 1; }; \
+	sed "s/^set scan_chain_limit .*/set scan_chain_limit $$((longest - 1))/" flow/lane_tile/settings.tcl > $(SCAN_BUILD)/broken/settings.tcl; \
+	grep -q "^set scan_chain_limit $$((longest - 1))$$" $(SCAN_BUILD)/broken/settings.tcl || { echo "scan self-test: no lower limit written"; exit 1; }; \
+	$(scan_run) lane_tile --netlist $$netlist --settings $(SCAN_BUILD)/broken/settings.tcl \
+	  --work $(SCAN_BUILD)/broken/limit > $(SCAN_BUILD)/broken/limit.log 2>&1; \
+	status=$$?; \
+	grep "longest chain\|could not run" $(SCAN_BUILD)/broken/limit.log; \
+	if [ $$status -ne 1 ]; then echo "scan self-test: a chain over the limit not caught (exit $$status)"; exit 1; fi; \
+	echo "scan self-test: every broken chain and the lower limit failed"

@@ -60,6 +60,17 @@ def netlist_from(source, work, name):
     return netlist
 
 
+def chain_limit(path):
+    """scan_chain_limit of a level's settings."""
+    if not os.path.exists(path):
+        raise ScanError(f"no settings at {path}")
+    with open(path) as handle:
+        match = re.search(r"^set\s+scan_chain_limit\s+(\d+)\s*$", handle.read(), re.M)
+    if not match:
+        raise ScanError(f"{path} sets no scan_chain_limit")
+    return int(match.group(1))
+
+
 def read_chains(path):
     """Chains of scan_chains.txt as a dictionary from port index to (clock, flops)."""
     if not os.path.exists(path):
@@ -385,7 +396,7 @@ def check(table, inputs, outputs, peeks):
     return results
 
 
-def report(level, table, results, path):
+def report(level, table, results, limit, path):
     failures = []
     lines = []
     for index in sorted(results):
@@ -396,6 +407,8 @@ def report(level, table, results, path):
         else:
             seen = str(result["seen"]) + (" inverted" if result["inverted"] else "")
         problems = []
+        if result["length"] > limit:
+            problems.append(f"{result['length']} flops, over the limit of {limit}")
         if result["mismatches"]:
             problems.append(f"{result['mismatches']} of {result['compared']} scan_out bits wrong")
         if result["seen"] != result["length"] or result["inverted"] != expected_inverted:
@@ -421,12 +434,15 @@ def report(level, table, results, path):
                        if result["seen"] != result["length"]
                        or result["inverted"] != (result["length"] % 2 == 1))
     misplaced = sum(len(result["misplaced"]) for result in results.values())
+    over = sum(1 for result in results.values() if result["length"] > limit)
     for line in failures[:20]:
         log(line)
     if len(failures) > 20:
         log(f"... {len(failures) - 20} more failing chains in {path}")
     log(f"{level}: chains checked {len(results)}, flops {flops}, mismatches {mismatches}, "
-        f"length errors {wrong_length}, misplaced flops {misplaced}")
+        f"length errors {wrong_length}, misplaced flops {misplaced}, over the limit {over}")
+    longest = max(result["length"] for result in results.values())
+    log(f"{level}: longest chain {longest} flops, limit {limit}, chains {len(results)}")
     return not failures
 
 
@@ -442,6 +458,7 @@ def main():
     parser.add_argument("--chains", help="the level's scan_chains.txt")
     parser.add_argument("--tile-netlist", help="netlist or database of lane_tile for the top")
     parser.add_argument("--tile-chains", help="lane_tile's scan_chains.txt for the top")
+    parser.add_argument("--settings", help="settings with the chain limit; default flow/<level>/settings.tcl")
     parser.add_argument("--work", help="folder for the run; default build/scan/<level>")
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
     parser.add_argument("--threads", type=int, default=4)
@@ -458,6 +475,7 @@ def main():
     started = time.time()
 
     try:
+        limit = chain_limit(arguments.settings or os.path.join(REPOSITORY, "flow", level, "settings.tcl"))
         netlist_source = arguments.netlist or default_netlist(build, level)
         netlist = netlist_from(netlist_source, work, level)
         chains = read_chains(arguments.chains or os.path.join(build, level, "scan_chains.txt"))
@@ -510,7 +528,7 @@ def main():
         if len(inputs) != cycles:
             raise ScanError(f"the trace holds {len(inputs)} cycles, not {cycles}")
         results = check(table, inputs, outputs, read_peeks(os.path.join(work, "peek.txt")))
-        passed = report(level, table, results, os.path.join(work, "chains.txt"))
+        passed = report(level, table, results, limit, os.path.join(work, "chains.txt"))
     except (ScanError, RuntimeError, OSError) as error:
         log(f"{level}: scan shift could not run: {error}")
         log(f"{level}: FAIL")
