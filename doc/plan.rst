@@ -188,29 +188,29 @@ the values are fixed in the table below and in the RTL.
      - 16
      - 4
    * - seed step ``B[i]*t``
-     - 10
-     - 10
-     - 6
-     - 10
+     - 9
+     - 8
+     - 4
+     - 8
      - 1
    * - refinement ``Wn*R0``
      - 24
-     - 15
-     - 10
      - 14
-     - 2
+     - 13
+     - 14
+     - 3
    * - refinement ``R0*E``
-     - 15
-     - 25
-     - 11
-     - 15
+     - 14
+     - 24
+     - 12
+     - 13
      - 3
    * - position ``X*R1``, ``Y*R1``
      - 25
+     - 24
      - 25
-     - 22
      - 30 + sh
-     - 5
+     - 6
 
 The reference model derives each ``C`` from the rule above and checks it
 against this table.
@@ -241,39 +241,43 @@ The sample is dropped (no splat) unless ``2^23 <= W < 2^25`` (W in [0.5, 2)),
 ``sh = 0``, so ``Wn`` has 24 bits with its top bit set and stands for a value
 ``w`` in [1/2, 1) at binary point 24. The seed is a line over each of 32
 segments of ``w``, taken from a table indexed by ``i = Wn[22:18]`` at the
-step ``t = Wn[17:8]`` within the segment:
+step ``t = Wn[17:10]`` within the segment:
 
 .. code-block:: text
 
    D[i] = 2 (65 + 2i)^2 - 1
-   A[i] = (2^24 (33 + i) / D[i] + 1) >> 1        (integer division; binary point at 14)
-   B[i] = (2^24 / D[i] + 1) >> 1
-   R0 = A[i] - TP(B[i], t; 6, 10, C)             binary point at 14, 15 bits
-   T  = TP(Wn, R0; 10, 14, C)                    binary point at 24, 25 bits
-   E  = (2^25 - T) mod 2^25                      binary point at 24
-   R1 = TP(R0, E; 11, 15, C)                     binary point at 23, 25 bits
+   A[i] = (2^23 (33 + i) / D[i] + 1) >> 1        (integer division; binary point at 13)
+   B[i] = (2^23 / D[i] + 1) >> 1
+   R0 = A[i] - TP(B[i], t; 4, 8, C)              binary point at 13, 14 bits
+   T  = TP(Wn, R0; 13, 14, C)                    binary point at 23, 24 bits
+   E  = (2^24 - T) mod 2^24                      binary point at 23
+   R1 = TP(R0, E; 12, 13, C)                     binary point at 23, 24 bits
 
-Over its segment, the line ``A - B t / 2^10`` is the one whose largest
-relative error ``1 - w R0`` is smallest (1.2e-4 in the first segment, and
-below 1.8e-4 with the rounding of the table and of ``t``), so the refinement
-leaves ``R1`` within 1.5e-7 of ``1/w`` relative. The target
-position in 1/16 pixel is
+Over its segment, the line ``A - B t / 2^8`` is the one whose largest
+relative error ``1 - w R0`` is smallest (1.2e-4 in the first segment), and
+the refinement leaves ``R1`` within 4.7e-7 of ``1/w`` relative. ``E`` lies
+within ``2^12`` of ``2^23``, so the lane forms only the low 13 bits of ``T``
+and multiplies ``R0`` by ``E - 2^23 + 2^12`` (13 bits), adding
+``R0 (2^23 - 2^12)``. Since the cut-off columns of ``R0*E`` take only bits
+11 to 0 of ``E``, this gives the truncated product bit for bit.
+
+The target position in 1/16 pixel is
 
 .. code-block:: text
 
-   x16 = (TP(X, R1; 22, 30 + sh, C) + 1) >> 1
-   y16 = (TP(Y, R1; 22, 30 + sh, C) + 1) >> 1
+   x16 = (TP(X, R1; 25, 30 + sh, C) + 1) >> 1
+   y16 = (TP(Y, R1; 25, 30 + sh, C) + 1) >> 1
 
 that is, the exact position ``q = 2^16 X / W`` rounded to nearest (ties up)
-after an error of less than 0.07 of 1/16 pixel. For every ``W`` in
+after an error of less than 0.4 of 1/16 pixel. For every ``W`` in
 ``[2^23, 2^25)`` and every ``X`` and ``Y`` below ``2^25``, ``x16`` and
-``y16`` are therefore within 0.57/16 pixel of ``q``, and equal to ``q``
-rounded wherever ``q`` lies more than 0.07 from a half. The identity pose
+``y16`` are therefore within 0.9/16 pixel of ``q``, and equal to ``q``
+rounded wherever ``q`` lies more than 0.4 from a half. The identity pose
 gives a ``q`` within 1/64 of ``16u + 8``, so every sample lands at
-``fx = fy = 8``. The reference model checks the 0.07 over every ``Wn``, with
+``fx = fy = 8``. The reference model checks the 0.4 over every ``Wn``, with
 the largest quotient (``2^18`` when ``sh = 0``) and the extreme error of the
-cut-off position columns, and then samples ``X`` and ``W`` against the exact
-quotient.
+cut-off position columns, checks the range of ``E`` and the widths, and
+then samples ``X`` and ``W`` against the exact quotient.
 
 The target pixel is ``(px, py) = (x16 >> 4, y16 >> 4)`` with fractions
 ``fx = x16 & 15`` and ``fy = y16 & 15``. The sample splats only if
@@ -485,9 +489,13 @@ lead taken from the measured latency this happens only when the latency
 rises during a frame, or when a window that was not held before its release
 is held afterwards. Each held cycle then brings one word early.
 
-In the testbench's conflict-free and workload runs, ``axi_rd_rready`` stays
-high in steady state for every read latency from 2 to 32 cycles, and the
-conflict-free run holds 120 cycles per tile from 2 to 20 cycles. From 21 to
+In the testbench's conflict-free run, ``axi_rd_rready`` stays high in
+steady state for every read latency from 2 to 32 cycles, and the run holds
+120 cycles per tile from 2 to 20 cycles. The workload run, at a latency of
+20, drops it in 4 steady-state cycles: the splat is held for 3 cycles after
+a macro's release (core cycles 3,324 to 3,326), and the early words fill the
+depth stage. The run fails on it, a miss that the sign-off configurations
+list as pending. From 21 to
 26 cycles the splat still begins a window every 120 cycles, but the first
 write beat of a tile waits up to 5 cycles for its color window, because
 color window ``w`` starts only when the gather of tile ``w-2`` is done. The

@@ -101,10 +101,10 @@ Product = namedtuple('Product', 'name a_bits b_bits k shift correction')
 SPECIFIED_PRODUCTS = [
     Product('depth_xy', 23, 16, 18, 18, 4),
     Product('depth_w', 23, 16, 16, 16, 4),
-    Product('seed_step', 10, 10, 6, 10, 1),
-    Product('refine_t', 24, 15, 10, 14, 2),
-    Product('refine_r', 15, 25, 11, 15, 3),
-    Product('position', 25, 25, 22, None, 5),
+    Product('seed_step', 9, 8, 4, 8, 1),
+    Product('refine_t', 24, 14, 13, 14, 3),
+    Product('refine_r', 14, 24, 12, 13, 3),
+    Product('position', 25, 24, 25, None, 6),
 ]
 
 
@@ -132,9 +132,9 @@ def product(name, a, b, shift=None):
                              spec.shift if shift is None else shift, spec.correction)
 
 
-# Reciprocal seed: a line per segment, base and slope at binary point 14
-SEED_BASE = [((1 << 24) * (33 + i) // (2 * (65 + 2 * i) ** 2 - 1) + 1) >> 1 for i in range(32)]
-SEED_SLOPE = [((1 << 24) // (2 * (65 + 2 * i) ** 2 - 1) + 1) >> 1 for i in range(32)]
+# Reciprocal seed: a line per segment, base and slope at binary point 13
+SEED_BASE = [((1 << 23) * (33 + i) // (2 * (65 + 2 * i) ** 2 - 1) + 1) >> 1 for i in range(32)]
+SEED_SLOPE = [((1 << 23) // (2 * (65 + 2 * i) ** 2 - 1) + 1) >> 1 for i in range(32)]
 
 
 # Configuration from the register ring
@@ -305,9 +305,9 @@ def transform_sample(pose, tile, r, c, depth):
     sh = 1 if big_w >= (1 << 24) else 0
     wn = big_w >> sh
     seed_index = (wn >> 18) & 31
-    r0 = SEED_BASE[seed_index] - product('seed_step', SEED_SLOPE[seed_index], (wn >> 8) & 1023)
+    r0 = SEED_BASE[seed_index] - product('seed_step', SEED_SLOPE[seed_index], (wn >> 10) & 255)
     t_product = product('refine_t', wn, r0)
-    error = ((1 << 25) - t_product) % (1 << 25)
+    error = ((1 << 24) - t_product) % (1 << 24)
     r1 = product('refine_r', r0, error)
     fields.update(sh=sh, Wn=wn, seed_index=seed_index, R0=r0, T=t_product, E=error, R1=r1)
     if not (x_ok and y_ok):
@@ -607,14 +607,14 @@ def selftest():
     for message in CONSTANT_ERRORS:
         failures.append(message)
 
-    # Seed table ends, by hand: 2^23 * 33 / 8449 = 32764.1, 2^23 * 64 / 32257 =
-    # 16643.5, 2^23 / 8449 = 992.9 and 2^23 / 32257 = 260.1
-    check(SEED_BASE[0] == 32764, 'SEED_BASE[0] is %d, expected 32764' % SEED_BASE[0])
-    check(SEED_BASE[31] == 16644, 'SEED_BASE[31] is %d, expected 16644' % SEED_BASE[31])
-    check(SEED_SLOPE[0] == 993, 'SEED_SLOPE[0] is %d, expected 993' % SEED_SLOPE[0])
-    check(SEED_SLOPE[31] == 260, 'SEED_SLOPE[31] is %d, expected 260' % SEED_SLOPE[31])
-    check(all(0 < value < 1 << 15 for value in SEED_BASE), 'a seed base does not fit 15 bits')
-    check(all(0 < value < 1 << 10 for value in SEED_SLOPE), 'a seed slope does not fit 10 bits')
+    # Seed table ends, by hand: 2^22 * 33 / 8449 = 16382.1, 2^22 * 64 / 32257 =
+    # 8321.8, 2^22 / 8449 = 496.4 and 2^22 / 32257 = 130.0
+    check(SEED_BASE[0] == 16382, 'SEED_BASE[0] is %d, expected 16382' % SEED_BASE[0])
+    check(SEED_BASE[31] == 8322, 'SEED_BASE[31] is %d, expected 8322' % SEED_BASE[31])
+    check(SEED_SLOPE[0] == 496, 'SEED_SLOPE[0] is %d, expected 496' % SEED_SLOPE[0])
+    check(SEED_SLOPE[31] == 130, 'SEED_SLOPE[31] is %d, expected 130' % SEED_SLOPE[31])
+    check(all(0 < value < 1 << 14 for value in SEED_BASE), 'a seed base does not fit 14 bits')
+    check(all(0 < value < 1 << 9 for value in SEED_SLOPE), 'a seed slope does not fit 9 bits')
 
     # Hand example: 7 * 7 = 49 with columns 0 to 2 (17) cut off, C = 1
     check(correction_constant(3, 3, 3) == 1, 'C for 3x3, k = 3 is not 1')
@@ -745,7 +745,7 @@ def identity_check():
 
 # Division error
 
-DIVIDE_BOUND = Fraction(7, 100)
+DIVIDE_BOUND = Fraction(2, 5)
 
 
 def divide_check():
@@ -767,16 +767,22 @@ def divide_check():
     base = numpy.array(SEED_BASE, dtype=numpy.int64)[index]
     slope = numpy.array(SEED_SLOPE, dtype=numpy.int64)[index]
     seed_step = PRODUCTS['seed_step']
-    r0 = base - truncated_array(slope, (wn >> 8) & 1023, seed_step, seed_step.shift)
+    r0 = base - truncated_array(slope, (wn >> 10) & 255, seed_step, seed_step.shift)
     check_product = PRODUCTS['refine_t']
     t_product = truncated_array(wn, r0, check_product, check_product.shift)
-    error = ((1 << 25) - t_product) % (1 << 25)
+    error = ((1 << 24) - t_product) % (1 << 24)
     refine_product = PRODUCTS['refine_r']
     r1 = truncated_array(r0, error, refine_product, refine_product.shift)
-    for name, values, bits in (('R0', r0, 15), ('T', t_product, 25), ('E', error, 25), ('R1', r1, 25)):
+    for name, values, bits in (('R0', r0, 14), ('T', t_product, 24), ('E', error, 24), ('R1', r1, 24)):
         if int(values.min()) <= 0 or int(values.max()) >> bits:
             failures.append('divide: %s leaves 1 .. 2^%d - 1 (%d .. %d)'
                             % (name, bits, int(values.min()), int(values.max())))
+
+    # The lane keeps E - 2^23 + 2^12 in 13 bits, and forms R0 * E from it
+    offset = error - (1 << 23) + (1 << 12)
+    if int(offset.min()) < 0 or int(offset.max()) >> 13:
+        failures.append('divide: E - 2^23 + 2^12 leaves 0 .. 2^13 - 1 (%d .. %d)'
+                        % (int(offset.min()), int(offset.max())))
 
     # Spot check of the sweep against the scalar model
     generator = random.Random(3)
@@ -784,9 +790,9 @@ def divide_check():
         position = generator.randrange(len(wn))
         w = int(wn[position])
         scalar_r0 = SEED_BASE[(w >> 18) & 31] - product('seed_step', SEED_SLOPE[(w >> 18) & 31],
-                                                        (w >> 8) & 1023)
+                                                        (w >> 10) & 255)
         scalar_t = product('refine_t', w, scalar_r0)
-        scalar_r1 = product('refine_r', scalar_r0, ((1 << 25) - scalar_t) % (1 << 25))
+        scalar_r1 = product('refine_r', scalar_r0, ((1 << 24) - scalar_t) % (1 << 24))
         if scalar_r1 != int(r1[position]):
             failures.append('divide: the sweep gives R1 = %d at Wn = %#x, the model %d'
                             % (int(r1[position]), w, scalar_r1))

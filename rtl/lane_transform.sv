@@ -332,10 +332,10 @@ module lane_transform (
   logic        in_range;
   logic        w_shift;
   logic [23:0] w_normal;
-  logic [14:0] seed_base;
-  logic [9:0]  seed_slope;
-  logic [13:0] seed_step_sum;
-  logic [13:0] seed_step_carry;
+  logic [13:0] seed_base;
+  logic [8:0]  seed_slope;
+  logic [12:0] seed_step_sum;
+  logic [12:0] seed_step_carry;
   logic [31:0] seed_wide;
 
   assign in_range = (s2_w[31:25] == 0) && (s2_w[24:23] != 0)
@@ -350,25 +350,25 @@ module lane_transform (
   );
 
   lane_truncated_multiplier #(
-    .A_WIDTH    (10),
-    .B_WIDTH    (10),
-    .CUT        (6),
+    .A_WIDTH    (9),
+    .B_WIDTH    (8),
+    .CUT        (4),
     .CORRECTION (1)
   ) u_seed_step (
     .a     (seed_slope),
-    .b     (w_normal[17:8]),
+    .b     (w_normal[17:10]),
     .sum   (seed_step_sum),
     .carry (seed_step_carry)
   );
 
   // R0 = base - (step >> 4); the 15 below the base makes the shift a floor
-  assign seed_wide = add_product({13'd0, seed_base, 4'hf}, 32'(seed_step_sum), 32'(seed_step_carry), 1'b1);
+  assign seed_wide = add_product({14'd0, seed_base, 4'hf}, 32'(seed_step_sum), 32'(seed_step_carry), 1'b1);
 
   sample_tag_t s3_tag;
   logic        s3_keep;
   logic        s3_shift;
   logic [23:0] s3_w_normal;
-  logic [14:0] s3_seed;
+  logic [13:0] s3_seed;
   logic [24:0] s3_x;
   logic [24:0] s3_y;
 
@@ -378,21 +378,24 @@ module lane_transform (
       s3_keep     <= in_range;
       s3_shift    <= w_shift;
       s3_w_normal <= w_normal;
-      s3_seed     <= seed_wide[18:4];
+      s3_seed     <= seed_wide[17:4];
       s3_x        <= s2_x[24:0];
       s3_y        <= s2_y[24:0];
     end
   end
 
-  // Stage 4: Wn * R0 in carry-save form
-  logic [28:0] check_sum;
-  logic [28:0] check_carry;
+  // Stage 4: Wn * R0 in carry-save form, its low 14 columns only
+  // T lies within 2^12 of 2^23, so its low 13 bits give E, and the columns
+  // above are never formed.
+  logic [13:0] check_sum;
+  logic [13:0] check_carry;
 
   lane_truncated_multiplier #(
     .A_WIDTH    (24),
-    .B_WIDTH    (15),
-    .CUT        (10),
-    .CORRECTION (2)
+    .B_WIDTH    (14),
+    .CUT        (13),
+    .CORRECTION (3),
+    .WIDTH      (14)
   ) u_refine_check (
     .a     (s3_w_normal),
     .b     (s3_seed),
@@ -403,9 +406,9 @@ module lane_transform (
   sample_tag_t s4_tag;
   logic        s4_keep;
   logic        s4_shift;
-  logic [14:0] s4_seed;
-  logic [28:0] s4_check_sum;
-  logic [28:0] s4_check_carry;
+  logic [13:0] s4_seed;
+  logic [13:0] s4_check_sum;
+  logic [13:0] s4_check_carry;
   logic [24:0] s4_x;
   logic [24:0] s4_y;
 
@@ -422,16 +425,17 @@ module lane_transform (
     end
   end
 
-  // Stage 5: E = 2^25 - T, where T is the check product >> 4
+  // Stage 5: E - 2^23 + 2^12 = (2^12 - T) mod 2^13, where T is the check
+  // product >> 1
   logic [31:0] error_wide;
 
-  assign error_wide = add_product(32'h2000_000f, 32'(s4_check_sum), 32'(s4_check_carry), 1'b1);
+  assign error_wide = add_product(32'h0000_2001, 32'(s4_check_sum), 32'(s4_check_carry), 1'b1);
 
   sample_tag_t s5_tag;
   logic        s5_keep;
   logic        s5_shift;
-  logic [14:0] s5_seed;
-  logic [24:0] s5_error;
+  logic [13:0] s5_seed;
+  logic [12:0] s5_error;
   logic [24:0] s5_x;
   logic [24:0] s5_y;
 
@@ -441,20 +445,24 @@ module lane_transform (
       s5_keep  <= s4_keep;
       s5_shift <= s4_shift;
       s5_seed  <= s4_seed;
-      s5_error <= error_wide[28:4];
+      s5_error <= error_wide[13:1];
       s5_x     <= s4_x;
       s5_y     <= s4_y;
     end
   end
 
-  // Stage 6: R0 * E in carry-save form
-  logic [28:0] refine_sum;
-  logic [28:0] refine_carry;
+  // Stage 6: R0 * E as R0 * (2^23 - 2^12) plus R0 times the stage 5 offset
+  // E's bits 22 to 12 are all ones below 2^23 and all zeros above, and the
+  // cut columns take only bits 11 to 0, so this is the truncated product of
+  // R0 and E bit for bit.
+  logic [14:0] refine_sum;
+  logic [14:0] refine_carry;
+  logic [24:0] seed_term;
 
   lane_truncated_multiplier #(
-    .A_WIDTH    (25),
-    .B_WIDTH    (15),
-    .CUT        (11),
+    .A_WIDTH    (13),
+    .B_WIDTH    (14),
+    .CUT        (12),
     .CORRECTION (3)
   ) u_refine (
     .a     (s5_error),
@@ -463,11 +471,14 @@ module lane_transform (
     .carry (refine_carry)
   );
 
+  assign seed_term = {s5_seed, 11'd0} - 25'(s5_seed);
+
   sample_tag_t s6_tag;
   logic        s6_keep;
   logic        s6_shift;
-  logic [28:0] s6_refine_sum;
-  logic [28:0] s6_refine_carry;
+  logic [14:0] s6_refine_sum;
+  logic [14:0] s6_refine_carry;
+  logic [24:0] s6_seed_term;
   logic [24:0] s6_x;
   logic [24:0] s6_y;
 
@@ -478,20 +489,21 @@ module lane_transform (
       s6_shift        <= s5_shift;
       s6_refine_sum   <= refine_sum;
       s6_refine_carry <= refine_carry;
+      s6_seed_term    <= seed_term;
       s6_x            <= s5_x;
       s6_y            <= s5_y;
     end
   end
 
-  // Stage 7: R1, the refine product >> 4
-  logic [28:0] reciprocal_wide;
+  // Stage 7: R1, the sum >> 1
+  logic [31:0] reciprocal_wide;
 
-  assign reciprocal_wide = s6_refine_sum + s6_refine_carry;
+  assign reciprocal_wide = add_product(32'(s6_seed_term), 32'(s6_refine_sum), 32'(s6_refine_carry), 1'b0);
 
   sample_tag_t s7_tag;
   logic        s7_keep;
   logic        s7_shift;
-  logic [24:0] s7_reciprocal;
+  logic [23:0] s7_reciprocal;
   logic [24:0] s7_x;
   logic [24:0] s7_y;
 
@@ -500,23 +512,23 @@ module lane_transform (
       s7_tag        <= s6_tag;
       s7_keep       <= s6_keep;
       s7_shift      <= s6_shift;
-      s7_reciprocal <= reciprocal_wide[28:4];
+      s7_reciprocal <= reciprocal_wide[24:1];
       s7_x          <= s6_x;
       s7_y          <= s6_y;
     end
   end
 
   // Stage 8: X * R1 and Y * R1 in carry-save form
-  logic [27:0] position_x_sum;
-  logic [27:0] position_x_carry;
-  logic [27:0] position_y_sum;
-  logic [27:0] position_y_carry;
+  logic [23:0] position_x_sum;
+  logic [23:0] position_x_carry;
+  logic [23:0] position_y_sum;
+  logic [23:0] position_y_carry;
 
   lane_truncated_multiplier #(
     .A_WIDTH    (25),
-    .B_WIDTH    (25),
-    .CUT        (22),
-    .CORRECTION (5)
+    .B_WIDTH    (24),
+    .CUT        (25),
+    .CORRECTION (6)
   ) u_position_x (
     .a     (s7_x),
     .b     (s7_reciprocal),
@@ -526,9 +538,9 @@ module lane_transform (
 
   lane_truncated_multiplier #(
     .A_WIDTH    (25),
-    .B_WIDTH    (25),
-    .CUT        (22),
-    .CORRECTION (5)
+    .B_WIDTH    (24),
+    .CUT        (25),
+    .CORRECTION (6)
   ) u_position_y (
     .a     (s7_y),
     .b     (s7_reciprocal),
@@ -539,10 +551,10 @@ module lane_transform (
   sample_tag_t s8_tag;
   logic        s8_keep;
   logic        s8_shift;
-  logic [27:0] s8_x_sum;
-  logic [27:0] s8_x_carry;
-  logic [27:0] s8_y_sum;
-  logic [27:0] s8_y_carry;
+  logic [23:0] s8_x_sum;
+  logic [23:0] s8_x_carry;
+  logic [23:0] s8_y_sum;
+  logic [23:0] s8_y_carry;
 
   always_ff @(posedge gated_clk) begin
     if (load[8]) begin
@@ -557,8 +569,8 @@ module lane_transform (
   end
 
   // Stage 9: positions in 1/32 pixel, or 1/64 pixel when W was halved
-  logic [27:0] position_x;
-  logic [27:0] position_y;
+  logic [23:0] position_x;
+  logic [23:0] position_y;
 
   assign position_x = s8_x_sum + s8_x_carry;
   assign position_y = s8_y_sum + s8_y_carry;
@@ -574,8 +586,8 @@ module lane_transform (
       s9_tag   <= s8_tag;
       s9_keep  <= s8_keep;
       s9_shift <= s8_shift;
-      s9_x     <= position_x[27:8];
-      s9_y     <= position_y[27:8];
+      s9_x     <= {1'b0, position_x[23:5]};
+      s9_y     <= {1'b0, position_y[23:5]};
     end
   end
 

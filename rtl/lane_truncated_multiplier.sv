@@ -1,17 +1,18 @@
 // Truncated product as a sum and carry row, taken from the columns at and above CUT
+// A WIDTH below A_WIDTH + B_WIDTH - CUT keeps only the product's low WIDTH
+// columns from CUT on, that is the product modulo 2^(CUT + WIDTH).
 module lane_truncated_multiplier #(
   parameter int A_WIDTH    = 23,
   parameter int B_WIDTH    = 16,
   parameter int CUT        = 18,
-  parameter int CORRECTION = 4
+  parameter int CORRECTION = 4,
+  parameter int WIDTH      = A_WIDTH + B_WIDTH - CUT
 ) (
-  input  logic [A_WIDTH-1:0]               a,
-  input  logic [B_WIDTH-1:0]               b,
-  output logic [A_WIDTH+B_WIDTH-CUT-1:0]   sum,
-  output logic [A_WIDTH+B_WIDTH-CUT-1:0]   carry
+  input  logic [A_WIDTH-1:0] a,
+  input  logic [B_WIDTH-1:0] b,
+  output logic [WIDTH-1:0]   sum,
+  output logic [WIDTH-1:0]   carry
 );
-
-  localparam int WIDTH = A_WIDTH + B_WIDTH - CUT;
 
   logic [B_WIDTH:0][WIDTH-1:0] rows;
 
