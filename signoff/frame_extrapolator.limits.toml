@@ -2,9 +2,9 @@
 
 kind = "block"
 kit = "asap7"
-# Size ceiling at twice the planned 64,000 cells of the top (its frozen RTL
-# synthesizes to 64,212), since synthesis settings alone move the count by half.
-cells = 128000
+# Size ceiling at twice the requirements' estimate of 17,000 cells for the top,
+# since synthesis settings alone move the count by half.
+cells = 34000
 
 # core clock
 [[timing.clock]]
