@@ -244,7 +244,8 @@ Scan
 The block has 208 scan chains of at most 250 flops, each on one clock:
 ``scan_in`` and ``scan_out`` bits ``16i+15 : 16i`` are the 16 chains of lane
 tile ``i``, passed straight through, and the upper 80 are the top's own. In
-``top-12`` the chains hold 39,936 flops. In shift mode ``scan_en`` and
+``top-30`` the chains hold 42,573 flops (2,826 in each tile, at most 177 a
+chain, and 19,965 in the top, at most 250 a chain). In shift mode ``scan_en`` and
 ``test_mode`` are held at 1 and both clocks run in phase at 10 ns
 (100 MHz). The scan flops have only an inverted output, so the data inverts
 at every flop, and a chain of odd length returns its input inverted. The

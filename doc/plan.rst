@@ -1537,12 +1537,17 @@ until at most 25% remain and the later stages have room within the 28%.
 Derived sizes
 ~~~~~~~~~~~~~
 
-The size estimate is 26,000 cells for the tile and 64,000 for the top,
-buffers and ties aside. The top's first estimate of 17,000 left out the
-band's segment register and the lanes' pixel registers, and its frozen RTL
-synthesizes to 64,212. The size limits set the ceiling at twice the
-estimate (52,000 and 128,000), since synthesis settings alone move the
-count by half.
+The requirements give 26,000 cells for the tile and 17,000 for the top plus
+its SRAMs, about 225,000 cells and 22 SRAMs for the engine as placed. The
+size limits set the ceiling at twice these (52,000 and 34,000), since
+synthesis settings alone move the count by half, and sign-off allows 1.5
+times the ceiling in the synthesized netlist. The design is larger. The
+tile synthesizes to 28,091 cells and the top to 75,528 (runs ``tile-19`` and
+``top-30``), over sign-off's 51,000 for the top. As placed, before the clock
+tree, the tile holds 28,909 standard cells and the top 86,101, so the engine
+holds 317,373 and its 22 SRAMs. The estimate of 17,000 left out the band's
+segment register and the lanes' pixel registers, and the top's 19,965 scan
+flops alone exceed it.
 
 The tile core is the cell area after the scan swap over 0.62, at 2:1. The
 die adds the 1.08 um margin and is rounded to 0.432 um in x (a multiple of
@@ -1559,14 +1564,11 @@ between the tiles and the color SRAMs.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as run ``top-11`` synthesized it. The first full pass
-(runs ``tile-07`` and ``top-11``) carried both levels to GDS and a full
-sign-off run, and its reports call for no further RTL change that the
-floorplan could not take: the open items are physical (setup and hold after
-routing, IR drop, slew, clock skew) or need a change of architecture (the
-top's cell count, 64,212 against 51,000 at the time, since corrected with
-the top's estimate). The outlines derived from the
-frozen RTL and the starting utilizations are final:
+The outlines were derived from the RTL as run ``top-11`` synthesized it,
+after the first full pass (runs ``tile-07`` and ``top-11``) carried both
+levels to GDS and a full sign-off run, and the limits lock their die areas.
+Later RTL changes are placed within them: the tile's cells take 64.1% of
+its core in run ``tile-19``, against 62.8% at the freeze.
 
 .. list-table::
    :header-rows: 1
