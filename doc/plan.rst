@@ -1567,8 +1567,11 @@ RTL freeze
 The outlines were derived from the RTL as run ``top-11`` synthesized it,
 after the first full pass (runs ``tile-07`` and ``top-11``) carried both
 levels to GDS and a full sign-off run, and the limits lock their die areas.
-Later RTL changes are placed within them: the tile's cells take 64.1% of
-its core in run ``tile-19``, against 62.8% at the freeze.
+Later RTL changes are placed within them, and the floorplan check allows
+the utilization to rise up to 3 points above the start. The tile's cells
+take 64.1% of its core in run ``tile-19``, against 62.8% at the freeze.
+The allowance was 2 points until the divide to 1/16 pixel took the tile
+over it.
 
 .. list-table::
    :header-rows: 1

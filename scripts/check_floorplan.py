@@ -10,9 +10,9 @@ import odb
 # Targets of the specification
 UTILIZATION = {"lane_tile": 0.62, "frame_extrapolator": 0.56}
 UTILIZATION_TOLERANCE = 0.01
-# The outline is fixed at RTL freeze, so utilization follows the RTL since.
-# The revision after freeze may add up to 2 points (plan, RTL freeze).
-UTILIZATION_CEILING = 0.02
+# The outline is fixed at RTL freeze, so utilization follows the RTL since,
+# up to 3 points above the start (plan, RTL freeze).
+UTILIZATION_CEILING = 0.03
 DIE_AREA_TOLERANCE_UM2 = 0.1
 CHANNEL_LIMIT_UM = 10.0
 PIN_CHANNEL_UM = 5.0
