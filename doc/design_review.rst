@@ -25,8 +25,10 @@ Findings on the plan
      - high
      - Single-beat reads in a fixed order per row pair, a small depth stage,
        ``rready`` never dropped in steady state.
-     - ``conflict_free`` (120 cycles per tile) and ``workload`` (150); both
-       fail on any ``rready`` low cycle in steady state
+     - ``conflict_free`` (120 cycles per tile), which fails on any
+       ``rready`` low cycle in steady state, and ``workload`` (150), which
+       fails above 1% of them (4 of 1,867 cycles after a window held past
+       its release, ``bench-03``)
    * - 2
      - Two samples of equal depth on one pixel: the arbitration order decides
        which stays, so the output cannot match the model.

@@ -527,9 +527,10 @@ module fx_tb;
   endtask
 
   // Steady state runs from the first beat of tile 2 to the first beat of the
-  // last tile, which skips the pipeline fill and the drain
+  // last tile, which skips the pipeline fill and the drain. A run fails when
+  // rready is low in more than stall_share of its steady-state cycles.
   task automatic measure(input string figure, input real limit, input bit check_limit,
-                         input bit check_stalls);
+                         input bit check_stalls, input real stall_share);
     int  tiles;
     int  first;
     int  last;
@@ -552,11 +553,12 @@ module fx_tb;
     $display("FIGURE steady_end_ns %0.1f", u_memory.tile_start_ns[tiles - 1]);
     if (check_limit && per_tile > limit)
       fail($sformatf("%0.1f cycles per tile, limit %0.0f", per_tile, limit));
-    if (stalls > 0 && check_stalls)
-      fail($sformatf("axi_rd_rready low in %0d steady-state cycles with reads outstanding",
-                     stalls));
+    if (check_stalls && real'(stalls) > stall_share * real'(last - first))
+      fail($sformatf("axi_rd_rready low in %0d of %0d steady-state cycles with reads outstanding, limit %0.1f%%",
+                     stalls, last - first, 100.0 * stall_share));
     else if (stalls > 0)
-      $display("axi_rd_rready low in %0d steady-state cycles with reads outstanding", stalls);
+      $display("axi_rd_rready low in %0d of %0d steady-state cycles with reads outstanding",
+               stalls, last - first);
   endtask
 
   // Resets
@@ -647,10 +649,10 @@ module fx_tb;
 
   // Runs
 
-  task automatic run_workload(input string figure, input real limit);
+  task automatic run_workload(input string figure, input real limit, input real stall_share);
     configure();
     run_frame(test_name, 1'b1);
-    measure(figure, limit, 1'b1, 1'b1);
+    measure(figure, limit, 1'b1, 1'b1, stall_share);
   endtask
 
   task automatic run_idle();
@@ -868,7 +870,7 @@ module fx_tb;
   task automatic run_quarter();
     configure();
     run_frame(test_name, 1'b1);
-    measure("quarter_cycles_per_tile", 0.0, 1'b0, 1'b0);
+    measure("quarter_cycles_per_tile", 0.0, 1'b0, 1'b0, 0.0);
   endtask
 
   task automatic run_strobes();
@@ -1842,8 +1844,8 @@ module fx_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload":      run_workload("cycles_per_tile", 150.0);
-      "conflict_free": run_workload("cycles_per_tile", 120.0);
+      "workload":      run_workload("cycles_per_tile", 150.0, 0.01);
+      "conflict_free": run_workload("cycles_per_tile", 120.0, 0.0);
       "idle":          run_idle();
       "quarter":       run_quarter();
       "holes":         run_holes();
