@@ -335,13 +335,13 @@ Open items
 ----------
 
 These stand in the project's pending list with the figures of their runs.
-Run ``top-25`` (``make signoff`` in a clean clone of commit ``677068f``, with
-the tile's stages taken from ``tile-16``'s build by their input hashes) is
-the latest that reached sign-off. The tile signs off in it (SIGNOFF PASS,
-27 checks); the top does not (SIGNOFF OPEN, 27 checks passed, slack and
-electrical open). Main has moved on since (the lane FIFOs' registered low
-flags, the clock cells kept untouched at the global route); run ``top-27``
-builds those changes.
+The present RTL (the divide to 1/16 pixel and the config core's apply of
+commits ``f4a1f95`` and ``5c890a4``) has a routed tile, ``tile-19``, which
+misses setup by 8.2 ps at SS on 3 endpoints from its input ports (SIGNOFF
+FAIL, 26 checks passed), and a top, ``top-30``, that has not been routed.
+The latest top that reached sign-off is ``top-25``, on the RTL before those
+changes (SIGNOFF OPEN, 27 checks passed, slack and electrical open), and its
+figures below are from that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +349,11 @@ builds those changes.
    * - item
      - figure
      - run
+   * - tile setup, func
+     - -8.2 ps at SS on 3 endpoints (TNS -0.013 ns), from ``win_valid``
+       into the root clock gate's enable and ``win_x[0]`` into the window
+       base add
+     - ``tile-19``
    * - top setup, func
      - -19.2 ps at SS on 16 endpoints (TNS -0.19 ns), through the gather's
        compares of the carried candidate

@@ -432,17 +432,56 @@ clocks and placement parasitics.
      - 0
      - 0 (route of the changed nets)
      - not read
+   * - ``tile-18``
+     - tile
+     - global route, stopped in its first route's overflow iterations (the
+       first divide to 1/16 pixel, ``5c890a4``)
+     - -58.5 at the tree stage
+     - -5,130 at the tree stage
+     - +9.7 at the tree stage
+     - not reached
+     - not run
+     - 30,793 cells synthesized, 4,110.6 um2 at the floorplan (70.2%)
+   * - ``top-29``
+     - top
+     - scan stage (``5c890a4``), stopped with ``tile-18``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 75,528 cells synthesized
+   * - ``tile-19``
+     - tile
+     - final (``make`` in a clean clone of ``d3450f9``)
+     - -8.2 final; -39.9 as routed; -39.8 at the global route
+     - -13 final; -749 as routed
+     - +3.9 final
+     - 0
+     - 0 (detailed route)
+     - 28,091 cells synthesized, 3,752.7 um2 at the floorplan (64.1%)
+   * - ``top-30``
+     - top
+     - TOP30_STAGE
+     - TOP30_WNS
+     - TOP30_TNS
+     - TOP30_HOLD
+     - TOP30_OVERFLOW
+     - not run
+     - 75,528 cells synthesized, 86,101 placed
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
 
-Testbench runs that decided the RTL are in ``bench-01`` (gather throughput)
-and ``bench-02`` (depth macro hand-over).
+Testbench runs that decided the RTL are in ``bench-01`` (gather throughput),
+``bench-02`` (depth macro hand-over) and ``bench-03`` (the workload's
+``rready`` stalls after the divide to 1/16 pixel).
 
-The pictures ``lane_tile_place.png`` and ``frame_extrapolator_place.png``
-show the placed ``tile-16`` and ``top-25``, ``lane_tile_final.png`` and
-``frame_extrapolator_final.png`` the metal of their GDS; ``make pictures``
-drew them in ``top-25``'s checkout from its build.
+The pictures ``lane_tile_place.png`` and ``lane_tile_final.png`` show the
+placed ``tile-19`` and the metal of its GDS, drawn with the scripts of
+``make pictures`` on its build; ``frame_extrapolator_place.png`` and
+``frame_extrapolator_final.png`` show ``top-25``, drawn by ``make pictures``
+in its checkout.
 
 ``tile-11`` and ``top-14`` are one ``make signoff`` from a clean checkout;
 ``top-14`` records both. ``tile-12`` and ``top-15`` are the next one, and
@@ -461,3 +500,8 @@ offset with the scaled wire estimates. ``top-25`` is the next ``make signoff``
 of hold-buffer cells in the balancing chains, ``top-27`` the next
 ``make``, to the global route, with the lane FIFOs' flags, and ``top-28`` a
 trial of a second routed repair on ``top-25``'s final database.
+``tile-18`` and ``top-29`` are the first run of the divide to 1/16 pixel and
+the config core's mend, stopped when the tile's global route did not
+converge, and ``tile-19`` and ``top-30`` the run of the narrower divide,
+recorded in ``tile-18`` and ``tile-19``. ``bench-03`` records the workload
+run's ``rready`` stalls after the divide and a trial against them.

@@ -18,18 +18,18 @@ frame_extrapolator,setup_slack_ns,-0.019214
 frame_extrapolator,synth_cells,75295
 frame_extrapolator,timed_endpoints,111682
 frame_extrapolator,wire_length_um,2.2716e+06
-lane_tile,bench_cycles_per_tile,144.7
-lane_tile,bench_steady_end_ns,3460
-lane_tile,bench_steady_start_ns,1688
-lane_tile,cell_area_um2,4016.63
+lane_tile,bench_cycles_per_tile,143.6
+lane_tile,bench_steady_end_ns,3448
+lane_tile,bench_steady_start_ns,1689
+lane_tile,cell_area_um2,4150.78
 lane_tile,core_area_um2,5855.33
 lane_tile,die_area_um2,6210.85
 lane_tile,excepted_endpoints,0
 lane_tile,exceptions,2
-lane_tile,hold_slack_ns,0.004104
+lane_tile,hold_slack_ns,0.003918
 lane_tile,period_ns,0.941176
-lane_tile,power_mw,5.5397
-lane_tile,setup_slack_ns,0.008514
-lane_tile,synth_cells,27428
-lane_tile,timed_endpoints,11558
-lane_tile,wire_length_um,111103
+lane_tile,power_mw,5.86756
+lane_tile,setup_slack_ns,-0.00817
+lane_tile,synth_cells,28091
+lane_tile,timed_endpoints,11650
+lane_tile,wire_length_um,120179
