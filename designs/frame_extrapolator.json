@@ -81,7 +81,7 @@
       "+test=holes +then=left_edge",
       "+test=conflicts +then=arbitration",
       "+test=far +then=near_depths",
-      "+test=strobes",
+      "+test=strobes +then=divide_range",
       "+test=ring +then=strobe_sweep",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_ring +verilator+rand+reset+2",

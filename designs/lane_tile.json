@@ -68,6 +68,7 @@
       "+test=conflicts",
       "+test=far",
       "+test=identity_wide",
+      "+test=divide_range",
       "+test=reset_both +verilator+rand+reset+2"
     ]
   },

@@ -1279,13 +1279,15 @@ tile, so a step costs about 1,500 core cycles.
        and ``Y_CLAMP`` by 8) must not reach the frame. Then the ``edges``
        case, whose clamps bind on all four sides.
      - none
-   * - ``strobes``
+   * - ``strobes +then=divide_range``
      - Strobes before any commit and before any latch, both in one cycle, a
        start during a frame, a commit and a latch during a frame, the zero
        pose, a frame of no tiles, SLVERR on one read and one write and the
        commit that clears them. Then a frame start in each core cycle of a
        commit (``+start_steps``), with the sets alternating between open
-       and crossed clamps; both outcomes must occur.
+       and crossed clamps; both outcomes must occur. Then W from 1/2 to 2
+       against the model, with splats in the output from every seed segment
+       with both values of ``sh`` and ``E`` on either side of ``2^23``.
      - 14
    * - ``ring +then=strobe_sweep``
      - ``ID``, unknown addresses, a read-only write, read-back of every
@@ -1328,8 +1330,8 @@ tile, so a step costs about 1,500 core cycles.
 
 The three reset runs start from random state (``+verilator+rand+reset+2``).
 The tile's bench runs ``workload``, ``holes +then=left_edge``,
-``conflicts``, ``far``, ``identity_wide`` and ``reset_both`` with the tile
-as the instance under test.
+``conflicts``, ``far``, ``identity_wide``, ``divide_range`` and
+``reset_both`` with the tile as the instance under test.
 
 The memory model also checks the reset behaviour of the AXI ports. The five
 handshake outputs (``arvalid``, ``rready``, ``awvalid``, ``wvalid`` and

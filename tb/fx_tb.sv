@@ -1816,6 +1816,7 @@ module fx_tb;
       "near_depths":                 return "near_depths";
       "identity_wide":               return "identity_wide";
       "strobe_sweep":                return "strobe_sweep";
+      "divide_range":                return "divide_range";
       default:                       return "small";
     endcase
   endfunction
@@ -1863,6 +1864,7 @@ module fx_tb;
       "scan":          run_scan();
       "identity_wide": run_identity_wide();
       "strobe_sweep":  run_strobe_sweep();
+      "divide_range":  begin configure(); run_frame("divide_range", 1'b1); end
       default:         fail({"unknown test ", name});
     endcase
   endtask

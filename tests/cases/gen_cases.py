@@ -2,6 +2,7 @@
 """Writes the frame test cases of tests/cases from the reference model."""
 
 import argparse
+import bisect
 import os
 import random
 import sys
@@ -213,14 +214,17 @@ class Case:
         return model.FrameConfig({model.REGISTERS[name]: value
                                   for name, value in self.registers.items()})
 
-    def build_memory(self, scene, start=DEPTH_START, widen=0, memory=None):
+    def build_memory(self, scene, start=DEPTH_START, widen=0, memory=None, rows=None):
         x_min, x_max, y_min, y_max = self.clamps
         x0, x1 = x_min, x_max + model.WINDOW_WIDTH
         y0, y1 = y_min, y_max + model.WINDOW_HEIGHT
         depth, color = scene.render(x0, y0, x1, y1)
+        if rows is None:
+            rows = range(y0, y1)
 
         # Buffers start on a line at pixel (X_MIN, Y_MIN). Each step of widen
         # adds a line to the source pitches and 128 bytes to the target's.
+        # With rows given, only those source rows are written.
         depth_pitch = align(2 * (x1 - x0), 64) + 64 * widen
         color_pitch = align(4 * (x1 - x0), 64) + 64 * widen
         color_start = align(start + (y1 - y0) * depth_pitch, 4096)
@@ -241,7 +245,7 @@ class Case:
 
         if memory is None:
             memory = model.Memory()
-        for v in range(y0, y1):
+        for v in rows:
             depth_row = b''.join(depth[(u, v)].to_bytes(2, 'little') for u in range(x0, x1))
             color_row = b''.join(color[(u, v)].to_bytes(4, 'little') for u in range(x0, x1))
             memory.write(start + (v - y0) * depth_pitch,
@@ -368,7 +372,8 @@ def measure(results, config, memory):
         'carried_left_edge': 0, 'first_row_lanes': set(), 'extra_segments': 0,
         'carried_above': 0, 'carried_passed': 0, 'hole_tiles_between': 0,
         'row_zero_holes': 0, 'uncarried_above_rows': set(), 'carried_below_black': 0,
-        'near_compares': set(),
+        'near_compares': set(), 'divide_facts': set(), 'wide_refine': [0, 0],
+        'output_w': [],
     }
     for result in results:
         origin = min(abs(result.tile.ox), abs(result.tile.oy))
@@ -396,6 +401,11 @@ def measure(results, config, memory):
                     statistics['outside'] += 1
                     continue
                 statistics['splats'] += 1
+                if result.buffer[(sample.x, sample.y)] == sample.entry:
+                    statistics['divide_facts'] |= divide_facts(sample)
+                    statistics['wide_refine'][sample.sh] += wide_refine(
+                        sample.R0, sample.E + REFINE_OFFSET)
+                    statistics['output_w'].append(sample.W)
                 depths = nearest.setdefault((sample.x, sample.y), [])
                 depths.append(sample.depth)
         statistics['equal_depth_pixels'] += sum(
@@ -986,6 +996,205 @@ def identity_wide():
     return case
 
 
+# Division over the whole range of W. The lane refines R0 with E - 2^23 +
+# 2^12, 13 bits, and sums R0 times it in 15 bits. That sum reaches 2^14 only
+# where R0 is near 2 (w just above 1/2) and E lies above 2^23.
+REFINE_OFFSET = (1 << 12) - (1 << 23)
+WIDE_REFINE = 1 << 14
+SEGMENTS = 32
+STEPS = 256
+SIDES = ('above', 'below')
+DIVIDE_FACTS = ({(sh, index, side) for sh in (0, 1) for index in range(SEGMENTS)
+                 for side in SIDES}
+                | {(sh, end) for sh in (0, 1) for end in ('first step', 'last step')})
+WIDE_LIMIT = 160
+WIDE_REQUIRED = (96, 32)
+
+
+def reciprocal_terms(big_w):
+    # sh, seed segment, R0 and E - 2^23 + 2^12 of one W
+    sh = 1 if big_w >= 1 << 24 else 0
+    wn = big_w >> sh
+    index = (wn >> 18) & 31
+    r0 = model.SEED_BASE[index] - model.product('seed_step', model.SEED_SLOPE[index],
+                                                (wn >> 10) & 255)
+    error = ((1 << 24) - model.product('refine_t', wn, r0)) % (1 << 24)
+    return sh, index, r0, error + REFINE_OFFSET
+
+
+def wide_refine(r0, offset):
+    return ((r0 * offset) >> 12) + 3 >= WIDE_REFINE
+
+
+def divide_facts(sample):
+    offset = sample.E + REFINE_OFFSET
+    step = (sample.Wn >> 10) & (STEPS - 1)
+    facts = set()
+    if offset != 1 << 12:
+        facts.add((sample.sh, sample.seed_index, SIDES[offset < 1 << 12]))
+    if sample.seed_index == 0 and step == 0:
+        facts.add((sample.sh, 'first step'))
+    if sample.seed_index == SEGMENTS - 1 and step == STEPS - 1:
+        facts.add((sample.sh, 'last step'))
+    return facts
+
+
+def step_intervals(sh, index, step, keep=None):
+    # Runs of W in one seed step whose terms pass keep
+    first = 1 << 23 | index << 18 | step << 10
+    intervals = []
+    for wn in range(first, first + 1024):
+        if keep is not None and not keep(*reciprocal_terms(wn << sh)[2:]):
+            continue
+        if intervals and intervals[-1][1] == wn << sh:
+            intervals[-1][1] = (wn + 1) << sh
+        else:
+            intervals.append([wn << sh, (wn + 1) << sh])
+    return intervals
+
+
+class DivideScene:
+    # Depths by source pixel, the far depth elsewhere, and a color of its own
+    # for every pixel
+
+    def __init__(self, seed, depth):
+        self.generator = random.Random(seed)
+        self.depth = depth
+
+    def render(self, x0, y0, x1, y1):
+        places = [(u, v) for v in range(y0, y1) for u in range(x0, x1)]
+        return ({place: self.depth.get(place, FAR) for place in places},
+                {place: self.generator.getrandbits(32) for place in places})
+
+
+def divide_range():
+    # The depth adds up to 1/2 to W in every window, and m20 and m21 take
+    # almost 1/512 from it a pixel, so windows that the field sets 197 rows
+    # apart from one tile column to the next and 312 from one tile row to the
+    # next cover W from 1/2 to 2 between them. X and Y are 32 W and 16 W plus terms in u and
+    # v alone, so a sample lands at (32, 16) + (Nx, Ny) / W and stays on the
+    # side of the frame centre that its own tile covers, whatever its depth.
+    # W is lowest in tile (1, 1), where the positions are largest and a change
+    # in R1 moves them most.
+    #
+    # Each sample needed takes the depth that puts its W in a chosen set and
+    # lands on a pixel of its own. Every other sample is at the far depth and
+    # loses wherever it meets one.
+    #
+    # The depth product of W grows by almost exactly 128 a depth code, so a
+    # sample reaches a short run of W only if its screen term lies right
+    # modulo 128. m20 and m21 step that term by about 37 and 91 modulo 128.
+    case = Case('divide_range', 2, 2)
+    w_u = -Fraction(255 * 2 ** 15 + 37 * 256 + 77, 1 << 32)
+    w_v = -Fraction(255 * 2 ** 15 + 91 * 256 + 13, 1 << 32)
+    w_d = Fraction((1 << 23) - 1, 1 << 40)
+    centre = (16, 8)
+    w_c = Fraction(147, 100) - w_u * centre[0] - w_v * centre[1]
+
+    def row(scale, per_u, per_v, offset):
+        return (scale * w_u + per_u, scale * w_v + per_v, scale * w_d,
+                scale * w_c + offset - per_u * centre[0] - per_v * centre[1])
+
+    pose = Pose(row(32, Fraction(2, 3), Fraction(3, 40), -44),
+                row(16, -Fraction(1, 3), Fraction(1, 32), -Fraction(37, 8)),
+                (w_u, w_v, w_d, w_c))
+    case.set_pose(pose, {'DX0': 0, 'DXC': 0, 'DXR': 0, 'DY0': 0, 'DYC': 197 * 16,
+                         'DYR': 296 * 16})
+    case.set_clamps(*case.natural_clamps())
+    config = case.config()
+    tiles = config.tiles()
+    m02, m12, m22 = config.pose[2], config.pose[6], config.pose[10]
+    w_products = [model.depth_product('depth_w', m22, depth) for depth in range(FAR + 1)]
+    x_products = [model.depth_product('depth_xy', m02, depth) for depth in range(FAR + 1)]
+    y_products = [model.depth_product('depth_xy', m12, depth) for depth in range(FAR + 1)]
+
+    # Screen terms of every sample, in a fixed random order
+    samples = []
+    for tile in tiles:
+        for r in range(model.WINDOW_HEIGHT):
+            for c in range(model.WINDOW_WIDTH):
+                terms = model.transform_sample(config.pose, tile, r, c, 0)
+                samples.append((tile, r, c, terms.SX >> 10, terms.SY >> 10, terms.SW >> 8))
+    generator = random.Random(28)
+    generator.shuffle(samples)
+
+    depth = {}
+    taken = set()
+
+    def place(intervals, wanted):
+        # The first free sample that reaches a run of W on a free pixel of its
+        # tile. A sample tries at most four runs, spread over those it reaches.
+        lows = [low for low, _ in intervals]
+        highs = [high for _, high in intervals]
+        for tile, r, c, sx, sy, sw in samples:
+            if (tile.ox + c, tile.oy + r) in depth:
+                continue
+            reached = intervals[bisect.bisect_right(highs, sw + w_products[0]):
+                                bisect.bisect_left(lows, sw + w_products[FAR - 1])]
+            for position in range(min(4, len(reached))):
+                low, high = reached[position * len(reached) // min(4, len(reached))]
+                first = bisect.bisect_left(w_products, low - sw)
+                last = min(bisect.bisect_left(w_products, high - sw), FAR)
+                if first >= last:
+                    continue
+
+                # A float estimate of the landing first, the model for a free pixel
+                code = (first + last) // 2
+                scale = 4096 / (sw + w_products[code])
+                x = int((sx + x_products[code]) * scale) - model.TILE_WIDTH * tile.tx
+                y = int((sy + y_products[code]) * scale) - model.TILE_HEIGHT * tile.ty
+                if not (0 <= x < model.TILE_WIDTH and 0 <= y < model.TILE_HEIGHT) \
+                        or (tile.index, x, y) in taken:
+                    continue
+                sample = model.transform_sample(config.pose, tile, r, c, code)
+                if not sample.splat or (tile.index, sample.x, sample.y) in taken \
+                        or not wanted(sample):
+                    continue
+                depth[(sample.u, sample.v)] = code
+                taken.add((tile.index, sample.x, sample.y))
+                return True
+        return False
+
+    def first_runs(sh, index, keep, steps):
+        for step in steps:
+            intervals = step_intervals(sh, index, step, keep)
+            if intervals:
+                return intervals
+        return []
+
+    # The ends of the range and both sides of 2^23 in every segment, then as
+    # many sums that reach bit 14 as find a pixel. E lies above 2^23 at the
+    # start of a segment and in some steps near its end.
+    def has(fact):
+        return lambda sample: fact in divide_facts(sample)
+
+    above = lambda r0, offset: offset > 1 << 12
+    below = lambda r0, offset: offset < 1 << 12
+    for sh in (0, 1):
+        for end, index, step in (('first step', 0, 0), ('last step', SEGMENTS - 1, STEPS - 1)):
+            require(place(step_intervals(sh, index, step), has((sh, end))),
+                    'no pixel for the %s of W with sh = %d' % (end, sh))
+        for index in range(SEGMENTS):
+            for side, keep, steps in (('above', above, [0] + list(range(STEPS - 1, 0, -1))),
+                                      ('below', below, range(STEPS // 2, STEPS))):
+                runs = first_runs(sh, index, keep, steps)
+                require(place(runs, has((sh, index, side))),
+                        'no pixel for segment %d with sh = %d and E %s 2^23' % (index, sh, side))
+    def wide(sample):
+        return wide_refine(sample.R0, sample.E + REFINE_OFFSET)
+
+    for sh in (0, 1):
+        runs = [run for index in range(5) for step in range(16)
+                for run in step_intervals(sh, index, step, wide_refine)]
+        placed = 0
+        while placed < WIDE_LIMIT and place(runs, wide):
+            placed += 1
+
+    rows = sorted({tile.oy + r for tile in tiles for r in range(model.WINDOW_HEIGHT)})
+    case.build_memory(DivideScene(29, depth), rows=rows)
+    return case
+
+
 SOURCE_DEPTH = ['SRC_DEPTH_BASE_LO', 'SRC_DEPTH_BASE_HI', 'SRC_DEPTH_PITCH']
 SOURCE_COLOR = ['SRC_COLOR_BASE_LO', 'SRC_COLOR_BASE_HI', 'SRC_COLOR_PITCH']
 LATCHED = model.POSE_NAMES + model.FIELD_NAMES
@@ -1106,7 +1315,7 @@ def strobe_sweep():
 
 
 CASES = [workload, conflict_free, holes, conflicts, small, far, edges, left_edge, arbitration,
-         black_rows, near_depths, identity_wide, strobe_sweep]
+         black_rows, near_depths, identity_wide, strobe_sweep, divide_range]
 
 
 def require(condition, message):
@@ -1159,6 +1368,14 @@ def check_coverage(cases):
                      key=str)
     require(not missing, '%d near-equal compares for the next tile not shown, first %s'
             % (len(missing), missing[:1]))
+    divide = by_name['divide_range']
+    missing = sorted(DIVIDE_FACTS - divide['divide_facts'], key=str)
+    require(not missing, '%d facts of the divide not shown by a splat in the output, first %s'
+            % (len(missing), missing[:1]))
+    for sh, least in enumerate(WIDE_REQUIRED):
+        require(divide['wide_refine'][sh] >= least,
+                '%d splats in the output with sh = %d whose refinement sum reaches 2^14, '
+                'at least %d needed' % (divide['wide_refine'][sh], sh, least))
     average = sum(by_name['workload']['conflicts']) / 16
     require(20 <= average <= 45, 'workload conflicts %.1f per tile' % average)
 
@@ -1187,6 +1404,12 @@ def report(case):
               len(statistics['uncarried_above_rows']), statistics['carried_below_black']))
     print('  near-equal compares for the next tile shown at its left edge %d' % (
         len(statistics['near_compares'])))
+    if statistics['output_w']:
+        print('  divide in the output: %d of %d facts, W %07x to %07x, refinement sums of '
+              '2^14 or more %d with sh = 0 and %d with sh = 1' % (
+                  len(statistics['divide_facts'] & DIVIDE_FACTS), len(DIVIDE_FACTS),
+                  min(statistics['output_w']), max(statistics['output_w']),
+                  *statistics['wide_refine']))
     print('  equal-depth pixels %d, one-bank words %d, fx %d fy %d fu %d fv %d values' % (
         statistics['equal_depth_pixels'], statistics['one_bank_words'],
         len(statistics['fx']), len(statistics['fy']), len(statistics['fu']),
