@@ -1271,13 +1271,14 @@ tile, so a step costs about 1,500 core cycles.
        tile from the third on must come within 12 cycles of its issue count
        in ``issue.hex``.
      - 2, 9
-   * - ``far``
+   * - ``far +then=near_depths``
      - Source windows about 2,000 pixels from the origin in x and 1,800 in
        y, ``M12`` and ``M22`` at their largest magnitude and W just above
        1/2, so that low-order errors change the output. Shadow writes that
        are never committed (the second set, ``X_CLAMP`` moved by 16 pixels
        and ``Y_CLAMP`` by 8) must not reach the frame. Then the ``edges``
-       case, whose clamps bind on all four sides.
+       case, whose clamps bind on all four sides, and the ``near_depths``
+       case, the near-equal compares of each row's carried candidate.
      - none
    * - ``strobes +then=divide_range``
      - Strobes before any commit and before any latch, both in one cycle, a
