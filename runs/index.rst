@@ -462,11 +462,11 @@ clocks and placement parasitics.
      - 28,091 cells synthesized, 3,752.7 um2 at the floorplan (64.1%)
    * - ``top-30``
      - top
-     - TOP30_STAGE
-     - TOP30_WNS
-     - TOP30_TNS
-     - TOP30_HOLD
-     - TOP30_OVERFLOW
+     - global route; detailed route running at the record's writing
+     - -71.5 at the global route; -15.2 at the tree stage
+     - -966 at the global route
+     - -38.0 at the global route (left to the routed repair)
+     - 0
      - not run
      - 75,528 cells synthesized, 86,101 placed
 

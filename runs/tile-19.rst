@@ -111,4 +111,11 @@ scan chain check read 250 at most on the top and 177 in the tiles, 208
 chains. Its tree stage (742 s) ended at -15.2 ps (TNS -31.9 ps) with hold
 at +5.9 ps (``top-25``: -48.2 ps).
 
-TOP30_LATER
+Its global route stage (2,124 s at 14 threads) routed with no GCell over
+capacity and ended at -71.5 ps (TNS -0.97 ns) with hold at -38.0 ps, left
+to the routed repair. The worst path is the gather's carried-candidate
+compare, as in ``top-25`` (-26.9 ps there), from
+``u_gather_seq.above_depth[10]`` to ``carry_depth[94]``: launched at
+741.9 ps and captured at 621.9 ps, on the two halves of the clock tree,
+with 212.1 ps in one BUFx3 on the compare's long input net. The detailed
+route was still running when this record was written.
