@@ -10,7 +10,7 @@
 # The changed nets are then routed again from new guides, which the
 # incremental global route lays for them (flow/repair_route.tcl).
 #
-# The tile (repair_on_route 0 in its settings) gets no timing repair here,
+# A level with repair_on_route 0 in its settings gets no timing repair here,
 # and its database passes on unchanged unless slew or capacitance misses.
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level

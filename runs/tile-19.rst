@@ -61,11 +61,15 @@ threshold swaps mended the fill unit. What is left is two port paths:
 
 and ``win_x[0]`` into ``u_transform.window_u[12]`` and ``[13]`` through the
 15-bit add of the lane index (-4.4 ps). ``tile-16`` had passed at +8.5 ps on
-the RTL before the divide. The tile's flow repairs no timing on the routed
-database (``repair_on_route 0``) and its ECO swaps thresholds only, so
-sizing the inverter (or the repair stage's timing repair) is the next step;
-a change to the tile's settings reruns every tile stage, since they are an
-input of each.
+the RTL before the divide. The tile's flow repaired no timing on the routed
+database (``repair_on_route 0``) and its ECO swaps thresholds only. A trial
+of the repair stage with ``repair_on_route 1`` on this run's routed
+database (a scratch copy, 3 threads) resized 28 cells, cloned one, added
+42 hold buffers and changed 166 nets, and estimated +6.4 ps setup (TNS 0)
+and +10.1 ps hold on the routed parasitics with estimates for the changed
+nets; their route was not run. The tile's settings take that repair from
+the next run on; a change to them reruns every tile stage, since they are
+an input of each.
 
 The project's own checks on the final tile: 98.3% of the flops behind a
 clock gate, 11.6% SLVT, 71.3% utilization, clock skew 63.0 ps (missed, the
