@@ -462,10 +462,12 @@ clocks and placement parasitics.
      - 28,091 cells synthesized, 3,752.7 um2 at the floorplan (64.1%)
    * - ``top-30``
      - top
-     - global route; detailed route running at the record's writing
-     - -71.5 at the global route; -15.2 at the tree stage
-     - -966 at the global route
-     - -38.0 at the global route (left to the routed repair)
+     - routed repair; its route of the changed nets left 2 violations,
+       and the full route that follows was stopped
+     - -86.9 as routed; -71.5 at the global route; +5.4 on the routed
+       repair's estimates
+     - -1,774 as routed; -966 at the global route
+     - -43.2 as routed; +10.0 on the routed repair's estimates
      - 0
      - not run
      - 75,528 cells synthesized, 86,101 placed

@@ -121,5 +121,28 @@ to the routed repair. The worst path is the gather's carried-candidate
 compare, as in ``top-25`` (-26.9 ps there), from
 ``u_gather_seq.above_depth[10]`` to ``carry_depth[94]``: launched at
 741.9 ps and captured at 621.9 ps, on the two halves of the clock tree,
-with 212.1 ps in one BUFx3 on the compare's long input net. The detailed
-route was still running when this record was written.
+with 212.1 ps in one BUFx3 on the compare's long input net.
+
+The detailed route (3,405 s) read -86.9 ps (TNS -1.77 ns), hold -43.2 ps
+(TNS -3.20 ns) and 112 slew pins on its extracted parasitics
+(``top-25``: -39.4 ps). ``scripts/probes/setup_groups.tcl`` on the routed
+database:
+
+.. code-block:: text
+
+   endpoints | TNS (ps) | worst (ps) | MAJ cells | from | to
+   100 | -1636.4 | -86.9 | 1 | u_gather_seq.above_depth[] | u_gather_seq.carry_depth[]
+   2 | -63.6 | -57.0 | 1 | u_gather_seq.above_depth[] | u_gather_seq.above_depth[]
+   3 | -33.5 | -17.9 | 0 | u_crossbar.g_lane[].u_fifo.head_request[] | u_crossbar.g_bank[].entry[]
+
+so 100 of the 115 missing endpoints, and 92% of the TNS, are the carried
+candidate's compares, which ``top-25`` also ended on. The routed repair
+estimated +5.4 ps and +10.0 ps hold with 2,952 hold buffers and 5,879
+changed nets. The route of the changed nets
+(1,472 s) ended with 2 violations left after its last iteration, not on
+DRT-1231, so the stage went on to route every net again. That route was
+stopped at 30% of its first iteration when the session ended, and ``top-30``
+has no ECO, final database or sign-off. Its stage databases up to the routed
+repair stay in the build (``/var/cache/fx_rel8``), and its tile models are
+``tile-19``'s, which the tile's next run (with the routed timing repair of
+``e2ccc34``) replaces, so the top's stages from the tree on will rerun.
