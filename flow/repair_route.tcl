@@ -13,12 +13,39 @@ if {![file exists $build/repair_nets.txt]} {
   puts "repair route: nothing to route at this level"
   exit
 }
-read_db $build/repair_unrouted.odb
+set scope $::env(FX_ROUTE_NETS)
+if {$scope eq "violations"} {
+  # The nets named in the violations that the route of the changed nets
+  # left, taken off that route's database and routed again with every other
+  # wire kept (run top-30's route of the changed nets left two end-of-line
+  # keep-out violations on M4 between a repair net and two SRAM pin nets).
+  set file [open $build/repair_drc_changed.rpt]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set name [string map {\\ {}} $name]
+    if {[lsearch -exact $names $name] < 0} {
+      lappend names $name
+    }
+  }
+  close $file
+  if {[llength $names] == 0} {
+    error "repair route (violations): no net named in repair_drc_changed.rpt"
+  }
+  read_db $build/repair_violations.odb
+} else {
+  read_db $build/repair_unrouted.odb
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-set scope $::env(FX_ROUTE_NETS)
-if {$scope eq "changed"} {
+if {$scope eq "violations"} {
+  foreach name $names {
+    if {[$block findNet $name] eq "NULL"} {
+      error "repair route (violations): no net $name"
+    }
+  }
+  puts "repair route (violations): nets [join $names {, }]"
+} elseif {$scope eq "changed"} {
   set file [open $build/repair_nets.txt]
   set names [split [string trim [read $file]] "\n"]
   close $file
@@ -87,6 +114,11 @@ set violations [regexp -all {violation type} [read $file]]
 close $file
 puts "repair route ($scope): $violations violations left"
 if {$violations > 0} {
+  if {$scope eq "changed"} {
+    # Kept for a route of the violations' nets alone (flow/repair_route.sh)
+    write_db $build/repair_violations.odb
+    file copy -force $build/repair_drc.rpt $build/repair_drc_changed.rpt
+  }
   error "repair route ($scope): $violations violations left"
 }
 

@@ -54,8 +54,5 @@ set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set grt_iterations 100
 set route_iterations 64
 
-# Repair on the routed database with a route of the changed nets
-# (flow/repair.tcl). The routed tile of run tile-19 missed setup by 8.2 ps
-# after the ECO, at input port paths that only sizing mends (an INVx1 at
-# 126.7 ps of slew); the repair on its routed database estimated +6.4 ps.
-set repair_on_route 1
+# No repair on the routed database: the stage passes it on (flow/repair.tcl)
+set repair_on_route 0
