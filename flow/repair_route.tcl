@@ -22,7 +22,6 @@ if {$scope eq "violations"} {
   set file [open $build/repair_drc_changed.rpt]
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    set name [string map {\\ {}} $name]
     if {[lsearch -exact $names $name] < 0} {
       lappend names $name
     }
@@ -39,6 +38,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 if {$scope eq "violations"} {
+  # The report writes a name as the database keeps it, escapes and all
   foreach name $names {
     if {[$block findNet $name] eq "NULL"} {
       error "repair route (violations): no net $name"
