@@ -4,9 +4,6 @@
 # an access point (DRT-1231), that pin's net is named in
 # repair_route_pins.txt and the changed nets are routed again, at most
 # eight times; then every net is routed from the guides.
-# A route of the changed nets that ends with violations but no DRT-1231
-# keeps its database, and the nets that its violations name are routed
-# again alone on it before every net is.
 # Each stop names a new pin and its net routes clean in the next attempt:
 # run top-17 stopped three times at three gather pins (queue_u[6][17]/SE,
 # carry_valid[8]/D, queue_v[0][24]/SE), the third in the router's third
@@ -22,8 +19,7 @@
 set -u
 build=$FX_BUILD/$FX_LEVEL
 start=$(date +%s)
-rm -f "$build/repair_route_pins.txt" "$build"/repair_route_changed*.log "$build/repair_route_violations.log" \
-  "$build/repair_violations.odb" "$build/repair_drc_changed.rpt"
+rm -f "$build/repair_route_pins.txt" "$build"/repair_route_changed*.log
 route() {
   FX_ROUTE_NETS=$1 openroad -exit -no_init -threads "$ROUTE_THREADS" flow/repair_route.tcl > "$build/repair_route.log" 2>&1
 }
@@ -38,17 +34,6 @@ while [ $attempt -le 8 ]; do
   pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$build/repair_route_changed_$attempt.log")
   if [ -z "$pins" ]; then
     echo "$FX_LEVEL repair_route: the changed nets failed, not on DRT-1231"
-    # Violations left: the nets they name are routed again alone, on the
-    # changed route's database, before a route of every net
-    if [ -f "$build/repair_violations.odb" ]; then
-      if route violations; then
-        echo "$FX_LEVEL repair_route (changed nets, then the violations' nets): $(( $(date +%s) - start )) s" | tee -a "$build/times.txt"
-        exit 0
-      fi
-      tail -5 "$build/repair_route.log"
-      mv "$build/repair_route.log" "$build/repair_route_violations.log"
-      echo "$FX_LEVEL repair_route: the violations' nets failed"
-    fi
     break
   fi
   printf '%s\n' "$pins" >> "$build/repair_route_pins.txt"

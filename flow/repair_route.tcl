@@ -13,39 +13,12 @@ if {![file exists $build/repair_nets.txt]} {
   puts "repair route: nothing to route at this level"
   exit
 }
-set scope $::env(FX_ROUTE_NETS)
-if {$scope eq "violations"} {
-  # The nets named in the violations that the route of the changed nets
-  # left, taken off that route's database and routed again with every other
-  # wire kept (run top-30's route of the changed nets left two end-of-line
-  # keep-out violations on M4 between a repair net and two SRAM pin nets).
-  set file [open $build/repair_drc_changed.rpt]
-  set names {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    if {[lsearch -exact $names $name] < 0} {
-      lappend names $name
-    }
-  }
-  close $file
-  if {[llength $names] == 0} {
-    error "repair route (violations): no net named in repair_drc_changed.rpt"
-  }
-  read_db $build/repair_violations.odb
-} else {
-  read_db $build/repair_unrouted.odb
-}
+read_db $build/repair_unrouted.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-if {$scope eq "violations"} {
-  # The report writes a name as the database keeps it, escapes and all
-  foreach name $names {
-    if {[$block findNet $name] eq "NULL"} {
-      error "repair route (violations): no net $name"
-    }
-  }
-  puts "repair route (violations): nets [join $names {, }]"
-} elseif {$scope eq "changed"} {
+set scope $::env(FX_ROUTE_NETS)
+if {$scope eq "changed"} {
   set file [open $build/repair_nets.txt]
   set names [split [string trim [read $file]] "\n"]
   close $file
@@ -108,18 +81,33 @@ puts "repair route ($scope): wires taken off $unwired of [llength $names] nets"
 detailed_route -output_drc $build/repair_drc.rpt -output_maze $build/repair_maze.log \
   -droute_end_iter $route_iterations -verbose 1
 
-# Violations left fail the stage, so that make routes every net instead
-set file [open $build/repair_drc.rpt]
-set violations [regexp -all {violation type} [read $file]]
-close $file
-puts "repair route ($scope): $violations violations left"
-if {$violations > 0} {
-  if {$scope eq "changed"} {
-    # Kept for a route of the violations' nets alone (flow/repair_route.sh)
-    write_db $build/repair_violations.odb
-    file copy -force $build/repair_drc.rpt $build/repair_drc_changed.rpt
+# Violations that the route stage did not leave fail the stage, so that
+# make routes every net instead. Those it did leave stay for sign-off's
+# DRC: run top-30's route left two end-of-line keep-out violations on M4
+# between net26986 and two SRAM read data pins, and its repair's route of
+# the changed nets and of every net left the same two.
+proc violations_of {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    lappend found [string trim [regsub -all {\s+} $block " "]]
   }
-  error "repair route ($scope): $violations violations left"
+  return $found
+}
+set route_violations [violations_of $build/route_drc.rpt]
+set new_violations 0
+set violations [violations_of $build/repair_drc.rpt]
+foreach violation $violations {
+  if {$violation ni $route_violations} {
+    incr new_violations
+    puts "repair route ($scope): not left by the route: $violation"
+  }
+}
+puts "repair route ($scope): [llength $violations] violations left, $new_violations of them not left by the route"
+if {$new_violations > 0} {
+  error "repair route ($scope): $new_violations violations that the route did not leave"
 }
 
 write_db $build/repair.odb
