@@ -471,6 +471,28 @@ clocks and placement parasitics.
      - 0
      - not run
      - 75,528 cells synthesized, 86,101 placed
+   * - ``tile-20``
+     - tile
+     - final (``make`` in a clean clone of ``10bc472``, with the routed
+       timing repair)
+     - -29.2 final; -43.5 after the repair's route; +6.4 on the repair's
+       estimates
+     - -95 final
+     - +8.0 final
+     - 0
+     - 0 (route of the changed nets)
+     - ``tile-19``'s placement and route
+   * - ``top-31``
+     - top
+     - final (clean clones of ``a437f26`` and ``4df47a4`` on ``top-30``'s
+       routed database)
+     - -80.0 final; -146.4 after the repair's route; +5.4 on the repair's
+       estimates
+     - -707 final
+     - +0.2 final
+     - 0
+     - 2 (end-of-line keep-out at two SRAM pins, left by the route stage)
+     - 64 slew violations after the ECO
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -482,8 +504,8 @@ Testbench runs that decided the RTL are in ``bench-01`` (gather throughput),
 The pictures ``lane_tile_place.png`` and ``lane_tile_final.png`` show the
 placed ``tile-19`` and the metal of its GDS, drawn with the scripts of
 ``make pictures`` on its build; ``frame_extrapolator_place.png`` and
-``frame_extrapolator_final.png`` show ``top-25``, drawn by ``make pictures``
-in its checkout.
+``frame_extrapolator_final.png`` show ``top-31`` (its placement is
+``top-30``'s), drawn by ``make pictures`` in its checkout.
 
 ``tile-11`` and ``top-14`` are one ``make signoff`` from a clean checkout;
 ``top-14`` records both. ``tile-12`` and ``top-15`` are the next one, and
@@ -505,5 +527,7 @@ trial of a second routed repair on ``top-25``'s final database.
 ``tile-18`` and ``top-29`` are the first run of the divide to 1/16 pixel and
 the config core's mend, stopped when the tile's global route did not
 converge, and ``tile-19`` and ``top-30`` the run of the narrower divide,
-recorded in ``tile-18`` and ``tile-19``. ``bench-03`` records the workload
+recorded in ``tile-18`` and ``tile-19``. ``tile-20`` (the tile's routed
+timing repair) and ``top-31`` (the top's routed repair to its final
+database) are recorded in ``tile-20``. ``bench-03`` records the workload
 run's ``rready`` stalls after the divide and a trial against them.
