@@ -1,23 +1,23 @@
 name,figure,value
-frame_extrapolator,bench_cycles_per_tile,144.7
+frame_extrapolator,bench_cycles_per_tile,143.6
 frame_extrapolator,bench_idle_end_ns,4970.5
 frame_extrapolator,bench_idle_start_ns,1203.3
 frame_extrapolator,bench_quarter_cycles_per_tile,480
-frame_extrapolator,bench_steady_end_ns,3460
-frame_extrapolator,bench_steady_start_ns,1688
-frame_extrapolator,cell_area_um2,16176.6
+frame_extrapolator,bench_steady_end_ns,3448
+frame_extrapolator,bench_steady_start_ns,1689
+frame_extrapolator,cell_area_um2,16029.3
 frame_extrapolator,core_area_um2,131696
 frame_extrapolator,die_area_um2,135335
 frame_extrapolator,excepted_endpoints,2516
 frame_extrapolator,exceptions,8
-frame_extrapolator,hold_slack_ns,-0.011622
+frame_extrapolator,hold_slack_ns,0.000188
 frame_extrapolator,max_delays_ns,10.9412
 frame_extrapolator,period_ns,0.941176
-frame_extrapolator,power_mw,234.036
-frame_extrapolator,setup_slack_ns,-0.019214
-frame_extrapolator,synth_cells,75295
-frame_extrapolator,timed_endpoints,111682
-frame_extrapolator,wire_length_um,2.2716e+06
+frame_extrapolator,power_mw,235.49
+frame_extrapolator,setup_slack_ns,-0.079992
+frame_extrapolator,synth_cells,75498
+frame_extrapolator,timed_endpoints,111404
+frame_extrapolator,wire_length_um,2.26288e+06
 lane_tile,bench_cycles_per_tile,143.6
 lane_tile,bench_steady_end_ns,3448
 lane_tile,bench_steady_start_ns,1689

@@ -110,3 +110,23 @@ limit: the net from ``above_depth`` to the eight compares is long, as the
 212 ps of wire delay on it in ``top-30`` showed. The compares and their
 source register lie far apart, on the two halves of the clock tree
 (``top-30``: launch 728.5 ps, capture 602.9 ps on the routed database).
+
+Sign-off
+--------
+
+``signoff run signoff/lane_tile.toml --record`` and then
+``signoff run signoff/frame_extrapolator.toml --record`` in the clean clone
+of ``4df47a4`` on these builds:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lane_tile (not signed off): 26 passed; open: slack
+   SIGNOFF FAIL frame_extrapolator (not signed off): 23 passed; failed: routing, clocks; open: size, slack, electrical, levels
+   fail rules/Lef58EolKeepOut/M4: 2 ... g_bank[3].g_set[1].u_splat_ram.read_data[52] and net26986 at 238.843 98.052 um, ...[53] ...
+   fail port_skew/func/SS/core_clk: 0.049697 ns (at most 0.047059), u_crossbar.g_lane[7].u_fifo.slot_entry[149]$_DFFE_PP_/CLK at 0.7358, mean 0.6861
+   fail setup/func/SS: -0.079992 ns (at least 0), u_gather_seq.above_depth[8]$_DFFE_PP_/QN to u_gather_seq.carry_depth[98]$_DFFE_PP_/D; 16 of 55115 endpoints miss
+   fail slew/func/SS: 64 pins over; worst u_gather_seq.g_left_compare[0].u_compare/_076_/B2 0.4364 ns (at most 0.32)
+
+The top's other checks passed, among them bench, equivalence, coverage,
+mutants, power, LVS, gate-level simulation, IR and the SDC checks.
+``runs/signoff.csv`` holds both levels' figures from these runs.
