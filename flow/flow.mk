@@ -104,7 +104,7 @@ $(flow_root)/$(1)/route.hash: $(flow_root)/$(1)/grt.odb flow/route.tcl $(2) flow
 $(flow_root)/$(1)/route.odb: $(flow_root)/$(1)/route.hash
 	$$(call run_route_stage,$(1),route,flow/route.tcl)
 
-$(flow_root)/$(1)/repair.hash: $(flow_root)/$(1)/route.odb flow/repair_extract.tcl flow/repair.tcl flow/repair_route.tcl flow/repair_route.sh flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
+$(flow_root)/$(1)/repair.hash: $(flow_root)/$(1)/route.odb flow/repair_extract.tcl flow/repair.tcl flow/size_in_place.tcl $(wildcard flow/$(1)/repair_settings.tcl) flow/repair_route.tcl flow/repair_route.sh flow/corners.tcl constraints/$(1).sdc $(2) $(4) flow-force
 	$$(hash_inputs)
 $(flow_root)/$(1)/repair.odb: $(flow_root)/$(1)/repair.hash
 	$$(call run_route_stage,$(1),repair_extract,flow/repair_extract.tcl)

@@ -11,7 +11,10 @@
 # incremental global route lays for them (flow/repair_route.tcl).
 #
 # A level with repair_on_route 0 in its settings gets no timing repair here,
-# and its database passes on unchanged unless slew or capacitance misses.
+# and its database passes on unchanged unless slew or capacitance misses or
+# its repair settings (flow/<level>/repair_settings.tcl) ask for setup
+# repair by threshold swaps and sizing in place (size_on_route 1,
+# flow/size_in_place.tcl).
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level
 source flow/$level/settings.tcl
@@ -49,7 +52,11 @@ repair_report "as routed"
 # A level without timing repair here still mends slew and capacitance,
 # which the ECO's threshold swaps alone cannot: the routed tile of run
 # tile-12 had a BUFx10 net of 22 loads at 330 ps of slew at FF.
-if {!$repair_on_route && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+set size_on_route 0
+if {[file exists flow/$level/repair_settings.tcl]} {
+  source flow/$level/repair_settings.tcl
+}
+if {!$repair_on_route && !$size_on_route && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   puts "repair: none at this level, the routed database passes on unchanged"
   file delete -force $build/repair_nets.txt
   write_db $build/repair.odb
@@ -85,6 +92,15 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental -congestion_iterations $grt_iterations
 repair_design -slew_margin 5 -cap_margin 5
+if {$size_on_route} {
+  # Threshold swaps first, which keep every footprint, then stronger cells
+  # where they fit in their rows
+  repair_timing -setup -setup_margin $size_margin -repair_tns 100 -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+    -skip_last_gasp
+  source flow/size_in_place.tcl
+  size_in_place $size_margin 8
+}
 if {$repair_on_route} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
