@@ -85,12 +85,11 @@ proc place_gather_compares {} {
 
 # The cells around the compares then settle to their new place
 # (compare_settle): "incremental" holds the compares where they were put and
-# runs the global placement again from the placed cells, "again" holds them
-# and runs the whole global placement again around them; "cone" moves the
+# runs the global placement again from the placed cells; "cone" moves the
 # combinational cells behind each compare's result, up to the registers,
 # beside them as well.
 if {![info exists compare_settle]} {
-  set compare_settle incremental
+  set compare_settle cone
 }
 set compare_cone_depth 5
 
@@ -148,15 +147,6 @@ proc settle_gather_compares {args} {
       $inst setPlacementStatus PLACED
     }
     puts "compare placement: [llength $compares] compares held, the rest placed again incrementally"
-  } elseif {$::compare_settle eq "again"} {
-    foreach inst $compares {
-      $inst setPlacementStatus LOCKED
-    }
-    global_placement_stock {*}$args
-    foreach inst $compares {
-      $inst setPlacementStatus PLACED
-    }
-    puts "compare placement: [llength $compares] compares held, the global placement run again around them"
   } elseif {$::compare_settle eq "cone"} {
     set cone [compare_cone $compares]
     lassign [compare_centroid $compares] target_x target_y
@@ -175,7 +165,7 @@ proc settle_gather_compares {args} {
     }
     puts "compare placement: $moved of [llength $cone] cells behind the compares moved beside them"
   } else {
-    error "compare placement: compare_settle $::compare_settle is not incremental, again or cone"
+    error "compare placement: compare_settle $::compare_settle is neither incremental nor cone"
   }
 }
 
