@@ -184,9 +184,9 @@ top_rtl := $(filter-out $(tile_rtl),$(sort $(wildcard rtl/*.sv))) rtl/fx_pkg.sv 
 # follows every tile change. Only the abstract (outline and pins) is in their
 # hashes, so a tile rerun that keeps its pins leaves the top's placement as
 # it is. From the clock tree on, the routed tile's corner models are inputs.
-top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl flow/frame_extrapolator/compare_placement.tcl
-top_cts_inputs := flow/frame_extrapolator/clock_offsets.tcl flow/frame_extrapolator/rc_correlation.tcl flow/frame_extrapolator/cts_before.tcl flow/frame_extrapolator/sram_clock_buffers.tcl flow/frame_extrapolator/clock_gate_clones.tcl flow/frame_extrapolator/cts_after.tcl flow/frame_extrapolator/tile_latency.tcl flow/clock_balance.tcl flow/frame_extrapolator/scan_reorder.tcl
-top_grt_inputs := flow/frame_extrapolator/clock_offsets.tcl flow/frame_extrapolator/grt_before.tcl flow/frame_extrapolator/grt_balance.tcl flow/frame_extrapolator/tile_latency.tcl flow/clock_balance.tcl
+top_inputs := flow/frame_extrapolator/settings.tcl flow/libraries.tcl
+top_cts_inputs := flow/frame_extrapolator/rc_correlation.tcl flow/frame_extrapolator/cts_before.tcl flow/frame_extrapolator/sram_clock_buffers.tcl flow/frame_extrapolator/clock_gate_clones.tcl flow/frame_extrapolator/cts_after.tcl flow/frame_extrapolator/tile_latency.tcl flow/clock_balance.tcl flow/frame_extrapolator/scan_reorder.tcl
+top_grt_inputs := flow/frame_extrapolator/grt_before.tcl flow/frame_extrapolator/grt_balance.tcl flow/frame_extrapolator/tile_latency.tcl flow/clock_balance.tcl
 
 top-synth: $(top)/synth.v
 top-place: $(top)/scan.odb

@@ -172,7 +172,6 @@ set balance_max_chain 16
 # less early than half the fastest buffer is left.
 set balance_buffers {BUFx4_ASAP7_75t_L 27.0 BUFx2_ASAP7_75t_L 22.0 BUFx6f_ASAP7_75t_L 19.0}
 set balance_tolerance 9.5
-source flow/frame_extrapolator/clock_offsets.tcl
 source flow/clock_balance.tcl
 
 # Scan chains by leaf net, now that the leaves are final

@@ -34,7 +34,6 @@ proc balance_after_changes {inserted} {
   global_route_stock -end_incremental -congestion_report_file $path -allow_congestion
   grt_overflow $path
 }
-source flow/frame_extrapolator/clock_offsets.tcl
 source flow/clock_balance.tcl
 
 # The port budgets count from the register nearest the new mean

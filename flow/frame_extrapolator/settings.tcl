@@ -42,10 +42,6 @@ set clock_layers M4-M7
 # set between.
 set place_density 0.55
 
-# The gather's carried-candidate compares are moved beside above_depth after
-# the global placement (flow/frame_extrapolator/compare_placement.tcl).
-source flow/frame_extrapolator/compare_placement.tcl
-
 # Scan
 set scan_chain_limit 250
 set chain_pin_layer M7
