@@ -493,6 +493,53 @@ clocks and placement parasitics.
      - 0
      - 2 (end-of-line keep-out at two SRAM pins, left by the route stage)
      - 64 slew violations after the ECO
+   * - ``tile-21``
+     - tile
+     - final (``make`` in a clean clone of ``b7777b3``, setup sized in
+       place on the routed database)
+     - +3.1 final; -18.8 after the repair's route; +9.6 on the repair's
+       estimates
+     - 0 final
+     - +4.0 final
+     - 0
+     - 0 (route of the changed nets)
+     - ``tile-19``'s placement and route
+   * - ``top-32``
+     - top
+     - placement, scan (the compares moved beside ``above_depth``)
+     - -65.2 from ``above_depth`` (ideal clocks; ``top-30``: +16.7)
+     - not read
+     - not read
+     - not run
+     - not run
+     - ``top-30``'s global placement
+   * - ``top-33``
+     - top
+     - placement trials; the cone trial to the tree stage
+     - -36.9 after the tree (``top-30``'s placement: -27.5)
+     - -4,417 after the tree (-1,848)
+     - not read
+     - not run
+     - not run
+     - ``top-32``'s placement with the cells behind the compares moved
+   * - ``top-34``
+     - top
+     - global route (stopped in the detailed route)
+     - -120.6 at the global route
+     - -3,692 at the global route
+     - -41.3 at the global route
+     - 0
+     - not run
+     - the cone trial's placement, ``carry_depth`` clocked 70 ps late
+   * - ``top-35``
+     - top
+     - final (``top-31``'s layout with two ECOs by hand, with ``tile-21``)
+     - -79.9 final
+     - -704 final
+     - +0.2 final
+     - 0
+     - 0 (ECO route of ``net26986`` and the scan enable nets)
+     - one reroute and one clock buffer swap on ``top-31``'s ECO database
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -529,5 +576,8 @@ the config core's mend, stopped when the tile's global route did not
 converge, and ``tile-19`` and ``top-30`` the run of the narrower divide,
 recorded in ``tile-18`` and ``tile-19``. ``tile-20`` (the tile's routed
 timing repair) and ``top-31`` (the top's routed repair to its final
-database) are recorded in ``tile-20``. ``bench-03`` records the workload
+database) are recorded in ``tile-20``. ``tile-21`` (the tile's setup sized in
+place), ``top-32`` to ``top-34`` (the compare placement trials) and
+``top-35`` (``top-31`` with two ECOs, with ``tile-21``) are recorded in
+``tile-21``. ``bench-03`` records the workload
 run's ``rready`` stalls after the divide and a trial against them.
