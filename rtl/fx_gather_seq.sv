@@ -518,20 +518,39 @@ module fx_gather_seq (
   // for the pick (run top-23: 460.6 ps of pick, then 154.9 ps of compare).
   // The row's carried candidate starts the pick in group k = 0 only, whose
   // result nothing writes, so it needs no compare of its own.
+  // The compares of lanes 0 to 6 are made from the splat buffer outputs as
+  // the group is captured, and registered with it, so that the path into
+  // carry_depth starts at their results (runs top-25 to top-35: the compare
+  // behind the long net from above_depth, between the two halves of the
+  // clock tree, missed setup by up to 80 ps). A group k = 3 is captured
+  // straight after group k = 2 of its row, while above_depth holds that
+  // row's row above; only a group k = 3 writes carry_depth, so the value
+  // does not change at that capture. The registered results therefore equal
+  // the compares of the group register's own entries whenever it holds a
+  // group k = 3, the only group whose result is written; for other groups
+  // they are not read.
   logic [6:0] candidate_less;
   logic       running_less;
   logic       left_depth_less;
 
   assign last_above_valid = !group_top && above_valid;
 
+  logic [6:0] candidate_less_next;
+
   for (genvar source = 0; source < 7; source++) begin : g_left_compare
     fx_key_compare #(
       .WIDTH(16)
     ) u_compare (
-      .a    (group_entry[source][47:32]),
+      .a    (bank_entry[49*source + 32 +: 16]),
       .b    (above_depth),
-      .less (candidate_less[source])
+      .less (candidate_less_next[source])
     );
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (capture) begin
+      candidate_less <= candidate_less_next;
+    end
   end
 
   fx_key_compare #(
@@ -990,6 +1009,17 @@ module fx_gather_seq (
         for (int lane = 0; lane < 8; lane++)
           assert (left[lane] === chain_left[lane]);
       end
+    end
+  end
+`endif
+
+`ifndef SYNTHESIS
+  // The compares registered at capture equal the compares of the group
+  // register's entries with above_depth whenever it holds a group k = 3.
+  for (genvar source = 0; source < 7; source++) begin : g_less_check
+    always_ff @(posedge gated_clk) begin
+      if (core_rst_n && reset_seen && group_seen && group_address[1:0] == 2'd3)
+        assert (candidate_less[source] === (group_entry[source][47:32] < above_depth));
     end
   end
 `endif
