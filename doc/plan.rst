@@ -661,8 +661,8 @@ eight candidates that lane 7's left pick can give in group ``(y, 3)``
 once, and lane 7's choice then selects the result, so the compare does not
 wait for the pick. The compares of lanes 0 to 6 are made from the splat
 buffer outputs as group ``(y, 3)`` is captured, against the row above that
-the group register already holds for group ``(y, 2)``, and registered with
-the group (7 flops).
+the group register already holds for group ``(y, 2)``, and lane 7's choice
+among them is registered with the group (one flop).
 Row ``y``'s candidate for the next tile is written in two parts. Its valid bit
 and depth are formed while group ``(y, 3)`` is in the group register, and
 written as it leaves, by the

@@ -519,23 +519,26 @@ module fx_gather_seq (
   // The row's carried candidate starts the pick in group k = 0 only, whose
   // result nothing writes, so it needs no compare of its own.
   // The compares of lanes 0 to 6 are made from the splat buffer outputs as
-  // the group is captured, and registered with it, so that the path into
-  // carry_depth starts at their results (runs top-25 to top-35: the compare
+  // the group is captured, and lane 7's choice among them with the choice
+  // captured with the group, into one register, so that the path into
+  // carry_depth starts at its result (runs top-25 to top-35: the compare
   // behind the long net from above_depth, between the two halves of the
   // clock tree, missed setup by up to 80 ps). A group k = 3 is captured
   // straight after group k = 2 of its row, while above_depth holds that
   // row's row above; only a group k = 3 writes carry_depth, so the value
-  // does not change at that capture. The registered results therefore equal
-  // the compares of the group register's own entries whenever it holds a
-  // group k = 3, the only group whose result is written; for other groups
-  // they are not read.
-  logic [6:0] candidate_less;
+  // does not change at that capture. The registered result therefore equals
+  // the choice among the compares of the group register's own entries
+  // whenever it holds a group k = 3, the only group whose result is
+  // written; for other groups it is not read. One register, not one for
+  // each lane: the top's core_clk scan chains had 5 flops to spare.
+  logic       lanes_less;
   logic       running_less;
   logic       left_depth_less;
 
   assign last_above_valid = !group_top && above_valid;
 
   logic [6:0] candidate_less_next;
+  logic [7:0] lane7_sources_next;
 
   for (genvar source = 0; source < 7; source++) begin : g_left_compare
     fx_key_compare #(
@@ -547,9 +550,11 @@ module fx_gather_seq (
     );
   end
 
+  assign lane7_sources_next = pick_source_next[7];
+
   always_ff @(posedge gated_clk) begin
     if (capture) begin
-      candidate_less <= candidate_less_next;
+      lanes_less <= (lane7_sources_next[6:0] & candidate_less_next) != 7'd0;
     end
   end
 
@@ -561,9 +566,7 @@ module fx_gather_seq (
     .less (running_less)
   );
 
-  logic [7:0] lane7_sources;
-  assign lane7_sources = pick_source[7];
-  assign left_depth_less = pick_found[7] ? (lane7_sources[6:0] & candidate_less) != 7'd0
+  assign left_depth_less = pick_found[7] ? lanes_less
                          : running_less;
 
   always_comb begin
@@ -1014,13 +1017,20 @@ module fx_gather_seq (
 `endif
 
 `ifndef SYNTHESIS
-  // The compares registered at capture equal the compares of the group
-  // register's entries with above_depth whenever it holds a group k = 3.
+  // The choice among the compares registered at capture equals the choice
+  // among the compares of the group register's entries with above_depth
+  // whenever it holds a group k = 3.
+  logic [6:0] candidate_less_check;
+  logic [7:0] lane7_sources_check;
+
   for (genvar source = 0; source < 7; source++) begin : g_less_check
-    always_ff @(posedge gated_clk) begin
-      if (core_rst_n && reset_seen && group_seen && group_address[1:0] == 2'd3)
-        assert (candidate_less[source] === (group_entry[source][47:32] < above_depth));
-    end
+    assign candidate_less_check[source] = group_entry[source][47:32] < above_depth;
+  end
+  assign lane7_sources_check = pick_source[7];
+
+  always_ff @(posedge gated_clk) begin
+    if (core_rst_n && reset_seen && group_seen && group_address[1:0] == 2'd3)
+      assert (lanes_less === ((lane7_sources_check[6:0] & candidate_less_check) != 7'd0));
   end
 `endif
 
