@@ -441,6 +441,7 @@ module fx_gather_seq (
   end
 
   logic [49:0] running_start;
+  logic [49:0] lane7_pick;
   assign running_start = group_address[1:0] == 2'd0 ? row_carried : running_left;
 
   // Which lane gives each lane its left candidate depends on the lanes' valid
@@ -493,6 +494,9 @@ module fx_gather_seq (
       sources = pick_source[lane];
       for (int source = 0; source < lane; source++) begin
         pick = pick | (sources[source] ? group_candidate[source] : 50'd0);
+      end
+      if (lane == 7) begin
+        lane7_pick = pick;
       end
       if (!pick_found[lane]) begin
         pick = running_start;
@@ -569,13 +573,20 @@ module fx_gather_seq (
   assign left_depth_less = pick_found[7] ? lanes_less
                          : running_less;
 
+  // Lane 7's left candidate as group k = 3 has it: the running start is
+  // then running_left, so the row's carried candidate and the tile column
+  // count behind it (a path of 17 cells from tiles_x into carry_depth at
+  // the placement of commit 3a8589a) do not reach the result.
+  logic [49:0] carry_left;
+  assign carry_left = pick_found[7] ? lane7_pick : running_left;
+
   always_comb begin
     if (group_entry[7][48]) begin
       last_valid = 1'b1;
       last_depth = group_entry[7][47:32];
-    end else if (left[7][49] && (!last_above_valid || !left_depth_less)) begin
+    end else if (carry_left[49] && (!last_above_valid || !left_depth_less)) begin
       last_valid = 1'b1;
-      last_depth = left[7][47:32];
+      last_depth = carry_left[47:32];
     end else begin
       last_valid = last_above_valid;
       last_depth = above_depth;
@@ -1018,8 +1029,9 @@ module fx_gather_seq (
 
 `ifndef SYNTHESIS
   // The choice among the compares registered at capture equals the choice
-  // among the compares of the group register's entries with above_depth
-  // whenever it holds a group k = 3.
+  // among the compares of the group register's entries with above_depth,
+  // and lane 7's left candidate for the carried candidate equals its left
+  // candidate, whenever the group register holds a group k = 3.
   logic [6:0] candidate_less_check;
   logic [7:0] lane7_sources_check;
 
@@ -1029,8 +1041,10 @@ module fx_gather_seq (
   assign lane7_sources_check = pick_source[7];
 
   always_ff @(posedge gated_clk) begin
-    if (core_rst_n && reset_seen && group_seen && group_address[1:0] == 2'd3)
+    if (core_rst_n && reset_seen && group_seen && group_address[1:0] == 2'd3) begin
       assert (lanes_less === ((lane7_sources_check[6:0] & candidate_less_check) != 7'd0));
+      assert (carry_left === left[7]);
+    end
   end
 `endif
 
