@@ -2,7 +2,8 @@
 # at SS, on one database: placement estimates with ideal clocks on a scan
 # database (FX_STAGE=scan, the func constraints as flow/report.tcl reads
 # them), or propagated clocks with the design's probe set-up on a later one
-# (global route estimates on a database with guides, SPEF where given).
+# (placement estimates after the tree with FX_STAGE=cts, global route
+# estimates on a database with guides, SPEF where given).
 #   FX_BUILD=build/flow FX_LEVEL=frame_extrapolator FX_DATABASE=.../scan.odb FX_STAGE=scan \
 #   openroad -exit -no_init -threads 4 scripts/probes/gather_paths.tcl
 # A group without a path is an error: its register names have changed.
@@ -17,7 +18,9 @@ if {[info exists ::env(FX_STAGE)] && $::env(FX_STAGE) eq "scan"} {
   estimate_parasitics -placement
 } else {
   source scripts/probes/design.tcl
-  if {[info exists ::env(SPEF)]} {
+  if {[info exists ::env(FX_STAGE)] && $::env(FX_STAGE) eq "cts"} {
+    estimate_parasitics -placement
+  } elseif {[info exists ::env(SPEF)]} {
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(SPEF)
     }
