@@ -450,9 +450,10 @@ module fx_gather_seq (
   // plain AND-OR of the candidates; made from the group register's own valid
   // bits, the choice took 460.6 ps ahead of the compare below on the top's
   // worst path at the global route (run top-23). Lane 8 is the running
-  // candidate of the next group.
-  logic [7:0]      pick_source [9];
-  logic [7:0]      pick_source_next [9];
+  // candidate of the next group. The choices are packed arrays, which
+  // synthesis never takes for a memory, so that each flop keeps its name.
+  logic [8:0][7:0] pick_source;
+  logic [8:0][7:0] pick_source_next;
   logic [8:0]      pick_found;
   logic [8:0]      pick_found_next;
   logic [7:0]      bank_valid;

@@ -356,9 +356,16 @@ module fx_splat_issue (
     end
   end
 
+  // The window origin's low three bits are constant (the tile walker), and
+  // are driven as constants, not registered: a register of them has no
+  // value before the first window, while the netlist ties them.
+  logic [13:3] win_x_high;
+
+  assign win_x = {win_x_high, origin_x[2:0]};
+
   always_ff @(posedge gated_clk) begin
     if (win_pending) begin
-      win_x <= origin_x;
+      win_x_high <= origin_x[13:3];
       win_y <= origin_y;
       win_tx <= tile_x;
       win_ty <= tile_y;

@@ -23,7 +23,7 @@ module fx_gather_seq_invariants (
   input logic [3:0]        open_groups,
   input logic              segment_done,
   input logic [7:0][48:0]  group_entry,
-  input logic [7:0]        pick_source [9],
+  input logic [8:0][7:0]   pick_source,
   input logic [8:0]        pick_found
 );
 
