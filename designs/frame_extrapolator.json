@@ -83,7 +83,7 @@
       "+test=far +then=near_depths",
       "+test=strobes +then=divide_range",
       "+test=ring +then=strobe_sweep",
-      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_capture +then=reset_core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_ring +verilator+rand+reset+2",
       "+test=reset_both +verilator+rand+reset+2"
     ]

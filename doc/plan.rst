@@ -1306,9 +1306,13 @@ tile, so a step costs about 1,500 core cycles.
        with ``tb/fx_apply_probe.sv``, outside sign-off, the bench prints each
        step's offset from the commit's apply.
      - 14
-   * - ``reset_core``
-     - A core reset with reads outstanding and one inside a write burst,
-       strobes in the last cycle in reset and the first after it,
+   * - ``reset_capture +then=reset_core``
+     - From the start state of seed 5 (``+verilator+seed+5``), in which the
+       gather captures a group k = 3 on its first edge in reset, both resets
+       and a frame against the model; the gather's checks must hold at the
+       frame's first edge. Then a core reset with reads outstanding and one
+       inside a write burst, strobes in the last cycle in reset and the
+       first after it,
        ``core_reset_seen``, and a core reset in each core cycle of a commit
        (``+commit_steps``). Then a ``CONTROL`` commit whose header reaches
        the node in each ring cycle from 0 to 6 after ``core_rst_n`` rises.
@@ -1332,7 +1336,9 @@ tile, so a step costs about 1,500 core cycles.
        core cycle of a commit, each followed by a frame.
      - 3, 5
 
-The three reset runs start from random state (``+verilator+rand+reset+2``).
+The four reset runs start from random state (``+verilator+rand+reset+2``),
+the one with ``reset_capture`` from its own seed and the others from the
+seed that sign-off gives every run.
 The tile's bench runs ``workload``, ``holes +then=left_edge``,
 ``conflicts``, ``far``, ``identity_wide``, ``divide_range`` and
 ``reset_both`` with the tile as the instance under test.

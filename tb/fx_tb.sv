@@ -1442,6 +1442,17 @@ module fx_tb;
     both_resets_now();
   endtask
 
+  // A frame from a start state in which the gather captures a group k = 3 on
+  // its first edge in reset, with splat buffer outputs whose compare changes
+  // when above_depth loads at that capture. The reset clears group_valid but
+  // not the group register, so the frame's first edge still finds that
+  // group. The bench cannot reach the state from the ports, so the run picks
+  // it with its seed; most seeds give an ordinary start.
+  task automatic run_reset_capture();
+    configure();
+    run_frame("after a capture in reset", 1'b1);
+  endtask
+
   task automatic run_reset_both();
     int steps;
 
@@ -1857,6 +1868,7 @@ module fx_tb;
       "reset_core":    run_reset_core();
       "reset_ring":    run_reset_ring();
       "reset_both":    run_reset_both();
+      "reset_capture": run_reset_capture();
       "left_edge":     run_left_edge();
       "arbitration":   run_arbitration();
       "black_rows":    run_black_rows();
