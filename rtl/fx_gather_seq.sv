@@ -983,13 +983,14 @@ module fx_gather_seq (
 
   // The registered reads equal the arrays' entries for the group register's
   // rows, and the choice for all lanes at once equals the choice lane after
-  // lane, once a group has been captured.
+  // lane, once a group has been captured after the reset. A capture in
+  // reset takes the power-up state and is not counted.
   logic group_seen = 1'b0;
   logic [49:0] chain_running;
   logic [49:0] chain_left [8];
 
   always_ff @(posedge gated_clk) begin
-    if (capture)
+    if (capture && core_rst_n && reset_seen)
       group_seen <= 1'b1;
   end
 
@@ -1032,7 +1033,8 @@ module fx_gather_seq (
   // The choice among the compares registered at capture equals the choice
   // among the compares of the group register's entries with above_depth,
   // and lane 7's left candidate for the carried candidate equals its left
-  // candidate, whenever the group register holds a group k = 3.
+  // candidate, whenever the group register holds a valid group k = 3, the
+  // only group whose result is written.
   logic [6:0] candidate_less_check;
   logic [7:0] lane7_sources_check;
 
@@ -1042,7 +1044,7 @@ module fx_gather_seq (
   assign lane7_sources_check = pick_source[7];
 
   always_ff @(posedge gated_clk) begin
-    if (core_rst_n && reset_seen && group_seen && group_address[1:0] == 2'd3) begin
+    if (core_rst_n && reset_seen && group_seen && group_valid && group_address[1:0] == 2'd3) begin
       assert (lanes_less === ((lane7_sources_check[6:0] & candidate_less_check) != 7'd0));
       assert (carry_left === left[7]);
     end
