@@ -540,6 +540,52 @@ clocks and placement parasitics.
      - 0
      - 0 (ECO route of ``net26986`` and the scan enable nets)
      - one reroute and one clock buffer swap on ``top-31``'s ECO database
+   * - ``tile-22``
+     - tile
+     - final (``make`` in a clean clone following main to ``3d9c045``)
+     - +3.1 final
+     - 0 final
+     - +4.0 final
+     - 0
+     - 0
+     - ``tile-21``'s sources and results, 28,091 cells synthesized
+   * - ``top-36``
+     - top
+     - final (``make`` in the same clone, RTL of ``3d9c045``)
+     - +5.1 final; -45.7 after the repair's route; +1.6 at the global route
+     - 0 final
+     - -6.6 final (FF)
+     - 0
+     - 0
+     - the carried candidate's compares registered at capture; 75,934 cells
+       synthesized
+   * - ``top-37``
+     - top
+     - final (resizer ECO on ``top-36``, ``scripts/eco/top36_eco.sh``)
+     - -2.3 final
+     - -3 final
+     - -8.6 final
+     - 0
+     - 0
+     - 794 cells and 1,542 nets changed, not kept
+   * - ``top-38``
+     - top
+     - final (hold and slew ECO on ``top-36``, ``scripts/eco/top38_eco.sh``)
+     - +5.2 final
+     - 0 final
+     - +4.9 final
+     - 0
+     - 0
+     - 4 cells and 7 nets changed; the top's build
+   * - ``top-39``
+     - top
+     - final (``make top-final``, RTL of ``531702d``)
+     - -35.8 final; -10.3 at the global route
+     - -104 final
+     - -16.8 final
+     - 0
+     - 0
+     - registers under their RTL names; 23 slew pins, not kept
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
@@ -579,5 +625,9 @@ timing repair) and ``top-31`` (the top's routed repair to its final
 database) are recorded in ``tile-20``. ``tile-21`` (the tile's setup sized in
 place), ``top-32`` to ``top-34`` (the compare placement trials) and
 ``top-35`` (``top-31`` with two ECOs, with ``tile-21``) are recorded in
-``tile-21``. ``bench-03`` records the workload
+``tile-21``. ``tile-22`` and ``top-36`` (both levels from their sources,
+with the carried candidate's compares registered), ``top-37`` and
+``top-38`` (two ECOs on ``top-36``) and ``top-39`` (the top laid out again
+with its registers under their RTL names) are recorded in ``top-36``.
+``bench-03`` records the workload
 run's ``rready`` stalls after the divide and a trial against them.
