@@ -91,6 +91,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -congestion_iterations $grt_iterations
+# A level's repair settings may define repair_begin, run here once the
+# incremental global route has started, and repair_after_legalization, run
+# once the new and changed cells are legal
+if {[info procs repair_begin] ne ""} {
+  repair_begin
+}
 repair_design -slew_margin 5 -cap_margin 5
 if {$size_on_route} {
   # Threshold swaps first, which keep every footprint, then stronger cells
@@ -125,6 +131,9 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement {120 60}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {[info procs repair_after_legalization] ne ""} {
+  repair_after_legalization
 }
 check_placement
 global_connect
