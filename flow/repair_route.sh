@@ -15,34 +15,38 @@
 # of this session lie in that box; the three pins' preferred access points
 # were the same before and after a fresh pin access on top-17's database,
 # so the pins that will stop cannot be listed beforehand.
-# Usage: FX_LEVEL=level FX_BUILD=flow_folder ROUTE_THREADS=n flow/repair_route.sh
+# FX_ROUTE_STEP (default repair) names the step whose changes are routed
+# (flow/repair_route.tcl).
+# Usage: FX_LEVEL=level FX_BUILD=flow_folder ROUTE_THREADS=n [FX_ROUTE_STEP=step] flow/repair_route.sh
 set -u
 build=$FX_BUILD/$FX_LEVEL
+step=${FX_ROUTE_STEP:-repair}
+export FX_ROUTE_STEP=$step
 start=$(date +%s)
-rm -f "$build/repair_route_pins.txt" "$build"/repair_route_changed*.log
+rm -f "$build/${step}_route_pins.txt" "$build"/${step}_route_changed*.log
 route() {
-  FX_ROUTE_NETS=$1 openroad -exit -no_init -threads "$ROUTE_THREADS" flow/repair_route.tcl > "$build/repair_route.log" 2>&1
+  FX_ROUTE_NETS=$1 openroad -exit -no_init -threads "$ROUTE_THREADS" flow/repair_route.tcl > "$build/${step}_route.log" 2>&1
 }
 attempt=1
 while [ $attempt -le 8 ]; do
   if route changed; then
-    echo "$FX_LEVEL repair_route (changed nets, attempt $attempt): $(( $(date +%s) - start )) s" | tee -a "$build/times.txt"
+    echo "$FX_LEVEL ${step}_route (changed nets, attempt $attempt): $(( $(date +%s) - start )) s" | tee -a "$build/times.txt"
     exit 0
   fi
-  tail -5 "$build/repair_route.log"
-  mv "$build/repair_route.log" "$build/repair_route_changed_$attempt.log"
-  pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$build/repair_route_changed_$attempt.log")
+  tail -5 "$build/${step}_route.log"
+  mv "$build/${step}_route.log" "$build/${step}_route_changed_$attempt.log"
+  pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$build/${step}_route_changed_$attempt.log")
   if [ -z "$pins" ]; then
-    echo "$FX_LEVEL repair_route: the changed nets failed, not on DRT-1231"
+    echo "$FX_LEVEL ${step}_route: the changed nets failed, not on DRT-1231"
     break
   fi
-  printf '%s\n' "$pins" >> "$build/repair_route_pins.txt"
-  echo "$FX_LEVEL repair_route: DRT-1231 at $pins, its net is routed again too"
+  printf '%s\n' "$pins" >> "$build/${step}_route_pins.txt"
+  echo "$FX_LEVEL ${step}_route: DRT-1231 at $pins, its net is routed again too"
   attempt=$((attempt + 1))
 done
-echo "$FX_LEVEL repair_route: every net is routed again"
+echo "$FX_LEVEL ${step}_route: every net is routed again"
 if ! route all; then
-  tail -30 "$build/repair_route.log"
+  tail -30 "$build/${step}_route.log"
   exit 1
 fi
-echo "$FX_LEVEL repair_route (every net): $(( $(date +%s) - start )) s" | tee -a "$build/times.txt"
+echo "$FX_LEVEL ${step}_route (every net): $(( $(date +%s) - start )) s" | tee -a "$build/times.txt"

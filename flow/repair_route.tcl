@@ -6,24 +6,28 @@
 # repair_route_pins.txt and runs the stage again, which takes the wires off
 # those pins' nets as well, up to eight times, before FX_ROUTE_NETS=all
 # routes every net from the guides (66 minutes at the top, run top-14).
+# FX_ROUTE_STEP names the step whose changes are routed (repair, the
+# default, or a round of the closing ECO): it reads <step>_unrouted.odb
+# and <step>_nets.txt and writes <step>.odb.
 set level $::env(FX_LEVEL)
 set build $::env(FX_BUILD)/$level
+set step [expr {[info exists ::env(FX_ROUTE_STEP)] ? $::env(FX_ROUTE_STEP) : "repair"}]
 source flow/$level/settings.tcl
-if {![file exists $build/repair_nets.txt]} {
+if {![file exists $build/${step}_nets.txt]} {
   puts "repair route: nothing to route at this level"
   exit
 }
-read_db $build/repair_unrouted.odb
+read_db $build/${step}_unrouted.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 set scope $::env(FX_ROUTE_NETS)
 if {$scope eq "changed"} {
-  set file [open $build/repair_nets.txt]
+  set file [open $build/${step}_nets.txt]
   set names [split [string trim [read $file]] "\n"]
   close $file
-  if {[file exists $build/repair_route_pins.txt]} {
-    set file [open $build/repair_route_pins.txt]
+  if {[file exists $build/${step}_route_pins.txt]} {
+    set file [open $build/${step}_route_pins.txt]
     foreach pin_name [split [string trim [read $file]] "\n"] {
       set slash [string last / $pin_name]
       set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -78,7 +82,7 @@ foreach name $names {
 }
 puts "repair route ($scope): wires taken off $unwired of [llength $names] nets"
 
-detailed_route -output_drc $build/repair_drc.rpt -output_maze $build/repair_maze.log \
+detailed_route -output_drc $build/${step}_drc.rpt -output_maze $build/${step}_maze.log \
   -droute_end_iter $route_iterations -verbose 1
 
 # Violations that the route stage did not leave fail the stage, so that
@@ -98,7 +102,7 @@ proc violations_of {path} {
 }
 set route_violations [violations_of $build/route_drc.rpt]
 set new_violations 0
-set violations [violations_of $build/repair_drc.rpt]
+set violations [violations_of $build/${step}_drc.rpt]
 foreach violation $violations {
   if {$violation ni $route_violations} {
     incr new_violations
@@ -110,4 +114,4 @@ if {$new_violations > 0} {
   error "repair route ($scope): $new_violations violations that the route did not leave"
 }
 
-write_db $build/repair.odb
+write_db $build/${step}.odb
