@@ -54,6 +54,14 @@ define run_synthesis
 	echo "$(1) synthesis: $$(( $$(date +%s) - start )) s" | tee -a $(flow_root)/$(1)/times.txt
 endef
 
+# The closing ECO rounds on the routed database (flow/close.sh) run at the
+# end of the ECO stage of the levels named here. The top's routed repair
+# buffers and moves cells on estimates; the tile's only swaps and sizes
+# cells in place (flow/lane_tile/repair_settings.tcl), and it closes on its
+# extracted parasitics without them.
+close_levels := frame_extrapolator
+close_inputs = flow/close.sh flow/close.tcl flow/repair_route.sh flow/repair_route.tcl flow/size_in_place.tcl $(wildcard flow/$(1)/repair_settings.tcl) $(wildcard flow/$(1)/rc_correlation.tcl)
+
 # Stages after synthesis: level, inputs every stage shares, extra inputs of
 # the floorplan, extra inputs from the clock tree on, extra inputs of the GDS,
 # extra ORFS arguments, extra inputs of the global route
@@ -112,11 +120,12 @@ $(flow_root)/$(1)/repair.odb: $(flow_root)/$(1)/repair.hash
 	@echo "$(1) repair_route"
 	@FX_LEVEL=$(1) FX_BUILD=$(flow_root) ROUTE_THREADS=$(if $(filter frame_extrapolator,$(1)),$(TOP_ROUTE_CORES),$(ROUTE_CORES)) sh flow/repair_route.sh
 
-$(flow_root)/$(1)/eco.hash: $(flow_root)/$(1)/repair.odb flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/$(1).sdc constraints/$(1).func.sdc $(2) $(4) flow-force
+$(flow_root)/$(1)/eco.hash: $(flow_root)/$(1)/repair.odb flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/$(1).sdc constraints/$(1).func.sdc $(2) $(4) $(if $(filter $(1),$(close_levels)),$(call close_inputs,$(1))) flow-force
 	$$(hash_inputs)
 $(flow_root)/$(1)/eco.odb: $(flow_root)/$(1)/eco.hash
 	$$(call run_route_stage,$(1),eco,flow/eco.tcl)
 	$$(call run_route_stage,$(1),eco_apply,flow/eco_apply.tcl)
+	$(if $(filter $(1),$(close_levels)),@FX_LEVEL=$(1) FX_BUILD=$(flow_root) ROUTE_THREADS=$(TOP_ROUTE_CORES) sh flow/close.sh)
 
 $(flow_root)/$(1)/finish.hash: $(flow_root)/$(1)/eco.odb flow/finish.tcl $(2) flow-force
 	$$(hash_inputs)

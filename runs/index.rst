@@ -586,6 +586,24 @@ clocks and placement parasitics.
      - 0
      - 0
      - registers under their RTL names; 23 slew pins, not kept
+   * - ``tile-23``
+     - tile
+     - final (``make tile-final``, ``c0c99b1`` to ``512eb25``)
+     - +3.1 final
+     - 0 final
+     - +4.0 final
+     - 0
+     - 0
+     - ``tile-22``'s figures; not signed off (``top-40.rst``)
+   * - ``top-40``
+     - top
+     - scan (``make top-place``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - stopped after scan; the repair and closing mends not yet run on the top
 
 The power of the placed netlists at idle, quarter and full load is in
 ``power-01``.
